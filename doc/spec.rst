@@ -1,0 +1,584 @@
+Hwamei-VOQ specification
+========================
+
+Hwamei-VOQ is the ingress virtual-output-queue scheduler of the Dragonfly NIC.
+It takes one 128-bit descriptor a cycle from the transmit engine, chooses one of
+eight source routes for it, stores it in one of 64 virtual output queues (VOQs)
+and sends one 160-bit packet a cycle to the link layer, only on a virtual channel
+(VC) that holds link credit. Acknowledgments from the network carry queue depths
+that are folded into per-route congestion estimates. Software configures the
+block and reads its counters over a 32-bit AHB-Lite port.
+
+The block is one flat level, ``hwamei_voq``, built on ASAP7 with
+OpenROAD-flow-scripts for 850 MHz at SS, 0.63 V, 100 C. Two instances sit on
+the NIC, one for each 400 Gb/s network port. Ports and registers are given in
+:doc:`interface`, which is the reference for verification. This document gives
+the function, the timing of the pipeline, the clocking and reset behaviour, and
+the derivation of the main sizes.
+
+Overview
+--------
+
+.. code-block:: text
+
+   desc_* --> voq_ingress --> voq_lookup --> voq_select --> voq_queue --> voq_dispatch --> disp_*
+                                 |   ^                        (store)          ^
+                   route sets ---+   | estimates                                |
+                   (2 x 256x128)     | (2 x 128x64)                         crd_return
+                                 voq_feedback <-- ack_*
+   AHB --> voq_ahb ==(bridge)==> voq_csr  (fab_clk | core_clk)
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``voq_ingress``
+     - Port registers, a two-entry skid buffer and store reservations. ``desc_ready`` is driven from a flop and is forced low while the synchronized core reset is asserted.
+   * - ``voq_lookup``
+     - Reads the route set and the estimate word of the descriptor's group. Serves software access to both memories.
+   * - ``voq_select``
+     - Computes the cost of each of the eight routes, picks the best valid one and forms the dispatch word.
+   * - ``voq_queue``
+     - Keeps the 64 VOQs as linked lists in flops over the 256-entry store.
+   * - ``voq_dispatch``
+     - Two-level round-robin pick over VCs with credit, credit counters, store read and the output register.
+   * - ``voq_feedback``
+     - Folds acknowledgment depth samples into the estimates by read-modify-write.
+   * - ``voq_csr``
+     - Core-domain configuration registers and counters.
+   * - ``voq_ahb``
+     - Fabric-domain AHB-Lite slave and its half of the request and acknowledge bridge.
+
+Sizing parameter
+~~~~~~~~~~~~~~~~
+
+``NUM_TC`` sets the traffic classes per VC and so the number of VOQs,
+``8 * NUM_TC``. The plan allows 4 to 8. The rate does not depend on it. The
+value is chosen from the first synthesis, see `Size`_.
+
+The link layer's buffer count for each VC is the parameter ``LINK_BUFFERS``, a
+packed vector of eight 8-bit counts with VC 0 in bits 7:0. Its default is 32
+for every VC.
+
+Word formats
+------------
+
+.. list-table:: Descriptor (``desc_data``, 128 bits)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 7:0
+     - Destination group
+   * - 10:8
+     - Traffic class
+   * - 127:11
+     - Payload, carried unchanged
+
+.. list-table:: Route word (32 bits, slot ``i`` of a route set)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31
+     - Valid
+   * - 30:28
+     - Hop count
+   * - 27:25
+     - VC used at the first hop
+   * - 24:0
+     - Source route (path)
+
+A route set holds eight route words. Slots 0 to 3 are minimal routes and
+slots 4 to 7 non-minimal ones. The estimate word of a group holds eight
+unsigned 8-bit estimates, slot ``i`` in bits ``8i+7:8i``.
+
+.. list-table:: Acknowledgment (``ack_data``, 48 bits)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 7:0
+     - Group
+   * - 15:8
+     - Update mask, bit ``i`` for route slot ``i``
+   * - 47:16
+     - Depth samples, 4 bits each, slot ``i`` in bits ``16+4i+3:16+4i``
+
+The dispatch word (``disp_data``, 160 bits) is the chosen route word in bits
+159:128 above the descriptor in bits 127:0.
+
+Data path
+---------
+
+Pipeline and latency
+~~~~~~~~~~~~~~~~~~~~
+
+Edges are rising edges of ``core_clk``, counted from the edge that completes
+the descriptor handshake (edge 0).
+
+.. list-table:: Pipeline of one descriptor in an idle block with credit
+   :header-rows: 1
+
+   * - Edge
+     - Action
+   * - 0
+     - Handshake; the descriptor enters the ingress register and reserves a store entry
+   * - 1
+     - The group addresses both route-set macros and the estimate bank
+   * - 2
+     - Route set (256 bits) and estimate word (64 bits) are registered with the descriptor
+   * - 3 to 6
+     - Selector: cost terms, sums, pairwise minimum, decision and VOQ index
+   * - 7
+     - Enqueue: store write and linked-list update, or a drop
+   * - 8
+     - The dispatcher can pick the VOQ
+   * - 9
+     - The store is read at the picked entry, and the entry returns to the free list
+   * - 10
+     - The packet is in the output register and on ``disp_data``
+
+The idle latency, from the acceptance edge to the edge that launches the
+packet on ``disp_data``, is 10 cycles. The bound is 14 cycles, so four cycles
+remain for stages that timing or distance may need. The link layer samples the
+packet at the edge after launch. The testbench prints this figure as
+``FIGURE idle_latency_cycles``.
+
+The sustained rate is one descriptor in and one packet out per cycle, while
+software does not access the SRAMs and the link returns credit at that rate.
+
+Ingress
+~~~~~~~
+
+A descriptor is accepted at an edge where ``desc_valid`` and ``desc_ready``
+are both high. ``desc_ready`` is high in a cycle only when all of the following
+held at the edge before it: the ingress is enabled (``CTRL.INGRESS_EN``), the
+skid buffer can take a descriptor whatever leaves it in that cycle, and at
+least one store entry is unreserved beyond the one that a descriptor accepted
+at that edge takes. A store entry is reserved at acceptance and released when
+its entry is freed at the store read, or when the descriptor is dropped.
+Because every accepted descriptor holds a reservation, the store never
+overflows and the enqueue stage never stalls. The ingress enable resets to 0,
+so no descriptor is admitted until software has written the route sets.
+
+The lookup stage takes the oldest descriptor of the skid buffer in every cycle
+that software does not use the SRAMs. A software access to a route set or an
+estimate word takes one lookup cycle, in which no descriptor advances.
+
+Lookup
+~~~~~~
+
+The route set of group ``g`` is at address ``g`` of both ``fakeram_256x128``
+macros, slots 0 to 3 in the first and slots 4 to 7 in the second, slot ``i``
+of each in bits ``32(i mod 4)+31:32(i mod 4)``. The estimate word of group
+``g`` is in bank ``b = g[7] ^ g[6] ^ ... ^ g[0]`` (the parity of the group) at
+word ``g[7:1]`` of that bank's ``fakeregfile_128x64``. The pair
+``(b, g[7:1])`` is unique for each group. Banking by parity rather than by
+group bit 0 keeps strided traffic, such as all even groups, spread over both
+banks (review case S3).
+
+Route selection
+~~~~~~~~~~~~~~~
+
+For each slot ``i`` with route word ``r`` and estimate ``e``:
+
+.. code-block:: text
+
+   cost(i) = W_EST * e + W_DEPTH * depth(r.vc) + W_HOP * r.hops
+
+``W_EST``, ``W_DEPTH`` and ``W_HOP`` are the 4-bit fields of the ``WEIGHT``
+register. ``depth(v)`` is the number of descriptors held in VC ``v``'s VOQs
+(0 to 256), as registered when the selector samples it. The products are 12,
+13 and 7 bits wide and the cost is computed exactly in 15 bits, so no
+saturation is needed.
+
+#. Invalid routes (bit 31 clear) are excluded.
+#. The best minimal route is the valid slot of 0 to 3 with the lowest cost,
+   ties to the lower slot. The best non-minimal route is found the same way in
+   slots 4 to 7.
+#. The non-minimal route is chosen when no minimal route is valid, or when
+   ``cost(non-minimal) + BIAS < cost(minimal)``, with the 16-bit ``BIAS``
+   register and the sum in 17 bits. Otherwise the minimal route is chosen.
+#. When no route of the group is valid, the descriptor is dropped at the
+   enqueue stage, ``CNT_NO_ROUTE`` counts it and its store reservation is
+   released.
+
+The chosen route's VC field gives the VOQ's VC. The descriptor's traffic class
+``t`` (bits 10:8) is mapped by the ``TC_MAP`` field ``m = TC_MAP[3t+2:3t]`` to
+the queue class ``min(m, NUM_TC-1)``. The VOQ index is
+``vc * NUM_TC + class``.
+
+Queue manager
+~~~~~~~~~~~~~
+
+The store holds 256 entries of 160 bits in six ``fakeregfile_128x64``
+macros, three wide (192 bits, the top 32 unused) and two deep. Entry bit 7
+selects the row and bits 6:0 address the word. Each VOQ is a linked list: a
+head, a tail and a count (0 to 256) per VOQ, and a next pointer per entry,
+all in flops. Free entries sit in a 256-deep FIFO of entry numbers, which
+holds every entry in ascending order after reset.
+
+At an enqueue edge the entry at the head of the free list is written with the
+dispatch word and appended to its VOQ. The descriptor is written to the store
+exactly once, with its route.
+
+At a pick edge the head entry of the picked VOQ leaves the list. The next
+pointer of the head gives the new head. When the VOQ holds one entry and an
+enqueue to the same VOQ happens at the same edge, the new entry becomes the
+head directly, because its link is being written at that edge (the bypass). A
+VOQ that was empty before an enqueue edge can be picked at the next edge.
+
+At the edge after the pick the store is read at the picked entry and the entry
+is pushed onto the free list. The free list hands it out at the following edge
+at the earliest, so the store is never read and written at one address at one
+edge.
+
+These rules were model-checked before the RTL was written, see `Model
+checking`_.
+
+Dispatcher
+~~~~~~~~~~
+
+A VC is eligible when its credit counter is above zero and at least one of its
+VOQs is not empty. At each edge the dispatcher picks one VOQ:
+
+#. The VC is the first eligible VC after the last served VC, in cyclic order.
+#. Within that VC the class is the first non-empty class after that VC's own
+   last served class, in cyclic order.
+#. The VC pointer moves to the served VC, and only the served VC's class
+   pointer moves. The pointers reset so that VC 0 and class 0 come first.
+
+A flat 64-way round-robin is not used: picks on other VCs would move its
+pointer past the classes of a VC whose credit returns one at a time, and those
+classes would starve (review R2). With the two-level scheme every backlogged
+class of a VC is served within ``NUM_TC`` picks of that VC.
+
+The pick, the credit decrement and the eligibility update close in one cycle.
+Eligibility is kept in flops together with next-cycle flags (count above one,
+credit above one), so the loop holds no arithmetic. Each pick decrements the
+VC's credit counter by one.
+
+Credits
+~~~~~~~
+
+``crd_return[v]`` high at an edge returns one credit for VC ``v``. The bits
+are registered at the east edge and added to the counters one edge later, so a
+credit returned at edge ``E`` can be used by a pick at edge ``E+2``. Each
+counter resets to the VC's ``LINK_BUFFERS`` count, so no credit needs to cross
+the port at reset. A counter never exceeds that count: a return that would
+take it above is dropped and sets the VC's sticky bit in ``STATUS``. The link
+layer is reset by ``core_rst_n`` together with this block and returns no
+credit while in reset.
+
+Feedback
+~~~~~~~~
+
+An acknowledgment is registered at the edge where ``ack_valid`` is high and
+``CTRL.FEEDBACK_EN`` is set. It goes into the FIFO of its group's bank, four
+entries deep. The acknowledgment stream has no ready, so an acknowledgment is
+dropped and counted in ``CNT_ACK_DROP_FULL`` when its FIFO is full, and in
+``CNT_ACK_DROP_AGE`` when it has waited ``FOLD.MAX_AGE`` cycles in the FIFO
+without being issued.
+
+Each bank issues at most one fold per cycle. The fold reads the group's
+estimate word and writes back, for each slot ``i`` whose mask bit is set:
+
+.. code-block:: text
+
+   s      = {sample(i), 4'b0000}                  8 bits
+   e_new  = e - (e >> SHIFT) + (s >> SHIFT)       SHIFT = FOLD.SHIFT, 0 to 7
+
+The result never exceeds 255, so no saturation is needed. Slots with a clear
+mask bit keep their estimate.
+
+The read comes from one of two places. When the lookup reads the bank in a
+cycle, any pending acknowledgment of the same group, the oldest such one, uses
+that read. Otherwise, when the lookup leaves the bank idle, the oldest pending
+acknowledgment issues a read of its own. Estimate words in flight are forwarded
+to a later fold, a lookup and a software read of the same group, so every fold
+sees every earlier fold of its group (review R3). Folds of one group are
+applied in arrival order. ``CNT_ACK_FOLDED`` counts folds.
+
+With traffic to one group, every lookup read serves a fold of that group, so
+acknowledgments at one a cycle are folded without drops (review R1). Traffic
+confined to the groups of one bank keeps that bank's read port busy, and
+acknowledgments for other groups of that bank are then served only by matching
+lookups. They can be dropped. This residual case is counted and listed as a
+known limitation in :doc:`design_review`.
+
+Software estimate writes go through the fold pipeline as whole-word
+replacements. Each takes the bank's slot in the fold stage, so it never meets
+a fold write on the write port, and later folds and lookups see it by
+forwarding (review case S2).
+
+Software access
+~~~~~~~~~~~~~~~
+
+Software reads and writes route sets and estimate words through windows. It
+fills ``ROUTE_DATA0`` to ``ROUTE_DATA7`` (or ``EST_DATA_LO`` and
+``EST_DATA_HI``) and writes the command register with the group and the
+operation. The core performs the access in the next lookup cycle, stalling the
+ingress for that cycle. A read loads the window. The AHB transfer that writes
+a command register completes only after the access has been performed, so a
+descriptor accepted after that transfer completes sees the new contents.
+
+Control and status
+~~~~~~~~~~~~~~~~~~
+
+The register map is in :doc:`interface`. Counters are 32 bits wide, wrap at
+their maximum and are cleared by the core reset.
+
+Clocking and reset
+------------------
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Period (SDC)
+     - Logic
+   * - ``core_clk``
+     - 850 MHz
+     - 1176 ps
+     - All but the AHB slave
+   * - ``fab_clk``
+     - 400 MHz
+     - 2500 ps
+     - ``voq_ahb`` and its half of the bridge
+
+The clocks are asynchronous. The AHB bridge is the only crossing between them.
+
+Resets
+~~~~~~
+
+``core_rst_n`` and ``fab_rst_n`` are active low and asynchronous at the pins.
+Each is synchronized into its own domain by two flops and used as a
+synchronous reset, because ASAP7's scan flops have no asynchronous reset. With
+``test_mode`` high the pin bypasses the synchronizer, so a tester controls the
+reset directly. Only control state is reset. SRAM contents are never reset, and
+payload registers hold whatever they last loaded. A domain is *in reset* while
+its synchronized reset is asserted.
+
+Clock gates force their clock on while their domain's synchronized reset is
+asserted, so every gated flop that is reset sees a clock edge during reset
+(review R6). Payload registers of the bridge sit behind no reset-forced gate,
+and load only outside reset (review case S1).
+
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time, with both clocks running
+     - What it must cover
+   * - ``core_rst_n``
+     - 32 ``core_clk`` cycles (37.6 ns)
+     - Its synchronizer (2 cycles), the clock-gate latches (1 cycle), the pipeline, and the fabric side seeing the core in reset (3 ``fab_clk`` cycles, 7.5 ns)
+   * - ``fab_rst_n``
+     - 16 ``fab_clk`` cycles (40 ns)
+     - Its synchronizer (2 cycles), the clock-gate latches, and the core side seeing the request fall (3 ``core_clk`` cycles)
+
+Core reset alone
+   The pipeline, the VOQs, the free list, the reservations, the credit
+   counters (to ``LINK_BUFFERS``), the registers and the counters return to
+   their reset values. Descriptors held in the block are lost and never sent.
+   ``desc_ready`` and ``disp_valid`` are low, acknowledgments and credit
+   returns are ignored, and an AHB access ends with an ERROR response. An
+   access that the core was performing when the reset came ends with ERROR or
+   OKAY, and is performed once or not at all. After the reset no access is
+   repeated or invented.
+
+Fabric reset alone
+   The AHB slave and the fabric half of the bridge return to idle. The core
+   keeps running, and the registers keep their values. An access that had
+   reached the core is performed once. An access whose address phase falls
+   while the fabric side is in reset is held in wait states and ends with
+   ERROR once the slave leaves reset (review case S4).
+
+Both together
+   Both of the above. After both resets end, an access in the first cycle is
+   served normally.
+
+The bridge
+~~~~~~~~~~
+
+The bridge is a four-phase request and acknowledge handshake. The fabric side
+loads the address, write flag and write data into payload registers and then
+raises the request. The core side synchronizes the request (two flops),
+performs the register access once, loads the read data into its payload
+register and raises the acknowledgment. The fabric side synchronizes the
+acknowledgment, takes the read data and lowers the request, and the core lowers
+the acknowledgment when it sees the request low. Payloads are stable for the
+whole time the other side can sample them.
+
+The core's reset state is synchronized into the fabric domain. While it is
+set, a new access ends with ERROR and an access waiting for its acknowledgment
+is ended with ERROR. After a core reset the core side ignores the request until
+it has seen it low, so a request left high across the reset is never
+performed. The fabric side starts a request only when its synchronized
+acknowledgment is low.
+
+Scan and clock gating
+---------------------
+
+Every flop is a scan flop (``SDFHx*``, whose QN-only output inverts the
+chain). The flow swaps and stitches them by location with its own odb script:
+15 chains on ``core_clk`` and one on ``fab_clk``, none longer than 800 flops,
+none ending on a synchronizer's first stage. Chains do not mix clocks, so no
+lockup latch is needed. The RTL declares ``scan_in[15:0]`` and
+``scan_out[15:0]``, with the outputs tied low until the flow stitches them.
+
+Clock gates are ``ICGx*_ASAP7_75t_L`` cells behind the wrapper
+``voq_clock_gate``, with ``scan_en`` on the test enable. In ``func``
+``scan_en`` and ``test_mode`` are 0 by case analysis. In ``shift``
+``scan_en`` is 1 and both clocks run at 100 MHz.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Count
+     - Organization
+   * - Route sets
+     - ``fakeram_256x128``
+     - 2
+     - One address, 256 bits, single port
+   * - Estimates
+     - ``fakeregfile_128x64``
+     - 2
+     - One bank each, 1R1W
+   * - Store
+     - ``fakeregfile_128x64``
+     - 6
+     - Three wide, two deep, 1R1W
+
+Each macro sits behind a wrapper. Simulation uses the project's own models
+(``sim/``) with the LEF's pin names, writes that replace the word, and an
+unknown result for a read and a write of one address at one edge. The kit's
+Verilog views OR a write into the word and give the register file single-port
+pins, so they are not used (review R4). The design never reads a word at the
+edge that writes it.
+
+The Liberty views of both macros exist at the typical corner only, so every
+timing figure on a macro pin is an estimate.
+
+Model checking
+--------------
+
+Two Murphi models in ``model/`` are run by ``make model`` (outside CI). The
+first is the VOQ store with the enqueue and pick pipeline, cycle by cycle. The
+second is the link-credit exchange across resets. Their sizes, results and what
+they leave out are recorded in `Model results`_.
+
+Model results
+~~~~~~~~~~~~~
+
+To be filled from the model runs.
+
+Size
+----
+
+To be filled from the first synthesis.
+
+Floorplan
+---------
+
+The outline is a rectangle of 3:2, wider than tall, so that data flows west to
+east. Its size comes from 52% utilization, defined as the standard-cell area
+of the scan-inserted netlist plus the macro area, over the core area. Taps,
+fill and padding are not counted. The plan's first estimate was 11,000 scan
+flops (about 4,000 um2), 38,000 other cells (about 3,400 um2) and 5,056 um2 of
+macros, which gives a core of about 190 by 127 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - West edge, middle
+     - Descriptor pins and ``voq_ingress``
+   * - West third
+     - The two route-set macros side by side, pins facing each other across a shared channel that holds the lookup's output registers, and the two estimate macros above them near the north edge
+   * - Centre
+     - ``voq_select``, then ``voq_queue``
+   * - East third
+     - The six store macros in two rows of three, pins facing east, then ``voq_dispatch``, the credit registers and the output register
+   * - North edge
+     - Acknowledgment pins and ``voq_feedback``
+   * - South edge
+     - AHB, clock, reset and scan pins, ``voq_ahb`` and ``voq_csr``
+
+Macros sit flush with the core edge or at least 14 um from it, so that no
+short row loses its taps, and are placed in R0 or MY only.
+
+Product rules
+-------------
+
+Padding
+   Every flop, clock gate and cell with five or more signal pins gets one site
+   of padding on each side. The master list is derived from the installed
+   Liberty by a script and applied before every legalization.
+Clock layers
+   The nets of each clock from the root to the last buffer above the leaf
+   clusters are routed on M5 and M6 only, apart from the via stacks to pins.
+   Leaf nets are free.
+M7 reservation
+   Every third M7 track, counted from the layer's track origin across the
+   outline, carries no shape of the block. Routing blockages keep the router
+   off them, and power via stacks through M7 are placed on the other tracks.
+   The LEF abstract keeps those tracks free too (review case S5).
+
+A script audits the routed database and reports the violations of each rule,
+zero being required, and the clock wire length by layer.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Core clock setup uncertainty
+     - 35 ps
+   * - Fabric clock setup uncertainty
+     - 75 ps
+   * - Hold uncertainty
+     - 8 ps
+   * - On-chip variation
+     - 5% early and late on cells and nets, 10% on the typical-only macro views
+   * - Descriptor input and output, credit input, feedback input
+     - 500, 500, 530 and 420 ps of the 1176 ps period
+   * - Dispatch output
+     - 590 ps
+   * - AHB inputs and outputs
+     - 1100 ps of the 2500 ps period
+   * - Scan ports, and every port in ``shift``
+     - 40% of the period
+   * - Core clock insertion delay
+     - 350 ps at most, every corner
+   * - Core clock skew
+     - 80 ps at most, over every sink including the macros
+
+Port budgets count from the mean clock arrival at the registers. An input with
+500 ps outside leaves 676 ps, less 35 ps of uncertainty and the flop's setup,
+for the path to its port register, so every port is registered next to its pin
+with no logic before the flop. Outputs are driven straight from flops.
+
+The SRAM clock pins are sinks of the tree on leaf buffers of their own, about
+30 ps ahead of the register leaves (review R9). That gives the macros' 50 ps
+input hold most of its margin at FF and moves the cost to setup into the
+macros, which has more than 600 ps to spare.
+
+LVT is the primary flavour, for flops and clock buffers. SLVT is used only where
+repair needs it and stays at most 28% of the standard cells. RVT may be used
+for leakage recovery.

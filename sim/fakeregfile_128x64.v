@@ -1,0 +1,35 @@
+// Register file model, 128 x 64, 1R1W
+
+module fakeregfile_128x64 (
+  input  wire        rclk,
+  input  wire        ren_in,
+  input  wire [6:0]  raddr_in,
+  output reg  [63:0] rdata_out,
+  input  wire        wclk,
+  input  wire        wen_in,
+  input  wire [6:0]  waddr_in,
+  input  wire [63:0] wdata_in,
+  input  wire [63:0] wmask_in
+);
+
+  reg [63:0] mem [0:127];
+
+  // Replace the masked bits of the word
+  always @(posedge wclk) begin
+    if (wen_in) begin
+      mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  // Read; a read of the word being written at the same edge is unknown
+  always @(posedge rclk) begin
+    if (ren_in) begin
+      if (wen_in && (waddr_in == raddr_in)) begin
+        rdata_out <= {64{1'bx}};
+      end else begin
+        rdata_out <= mem[raddr_in];
+      end
+    end
+  end
+
+endmodule
