@@ -1,0 +1,89 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements. Each row
+below gives a failing case that the review showed, its severity, the fix now
+in :doc:`spec`, and the testbench run or flow run that covers it. Rows R1 to R9
+come from the first review of the plan, rows S1 to S5 from a second one, and
+rows M1 onwards from the Murphi models. Testbench runs are named by their
+plusargs (``test=feedback``) and are defined in ``design.json``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Descriptors to one group, or to groups of one bank, keep the lookup on one estimate bank every cycle. Acknowledgments never get a read, a single FIFO fills and every acknowledgment is dropped, those of the other bank too.
+     - High
+     - One FIFO per bank. A fold uses the lookup's own read when the groups match. A wait limit with a counted drop.
+     - ``test=feedback``: all traffic to one group with an acknowledgment every cycle, no drops, estimates read back against the model
+   * - R2
+     - A flat 64-way round-robin over credit-gated VOQs passes the classes of a VC whose credit returns one at a time. VOQ 0 takes every credit of VC 0 and VOQs 1 to 7 never go.
+     - High
+     - Two-level round-robin, with a class pointer per VC that moves only when the VC is served.
+     - ``test=fairness``: every backlogged class served within ``8 * NUM_TC`` picks of its VC
+   * - R3
+     - Acknowledgments of one group on consecutive cycles. The second reads the word before the first has written it and overwrites its fold. A lookup of that group reads an old word.
+     - Medium
+     - Words in flight are forwarded to later folds and to the lookup of the same group.
+     - ``test=feedback``: back-to-back acknowledgments of one group with lookups of it
+   * - R4
+     - The kit's simulation views OR a write into the word, and the register file's view has single-port pins. A reused store entry reads back the OR of two descriptors.
+     - Medium
+     - Own models with the LEF's pin names, replacing writes and an unknown read for a read and a write of one address at one edge.
+     - ``test=reuse``: every store entry reused with new data, route sets rewritten; on RTL and netlists by gatesim
+   * - R5
+     - Credit counters that reset to zero learn the link's buffers only from pulses. Credits returned around reset are lost, a VC is left with none and the store fills.
+     - High
+     - Counters reset to ``LINK_BUFFERS``. The link layer shares ``core_rst_n`` and returns no credit in reset. Counters saturate with a sticky error.
+     - ``test=reset_core``: reset in mid-traffic, credits read back, traffic resumes on every VC; model ``link_credit``
+   * - R6
+     - A clock gate enabled only by its VOQ's enqueue or dequeue stays closed through a synchronous reset. The VOQ keeps a stale count and list while the free list is reset.
+     - High
+     - The clock-gate wrapper ORs the synchronized reset into the enable. The reset lengths include the gate's latch.
+     - ``test=reset_both``: reset at minimum length from an idle block with every gate closed, then traffic against the model
+   * - R7
+     - A group with no valid route is still enqueued on slot 0, and the bias compare can let an invalid minimal route win.
+     - High
+     - The selector excludes invalid routes and drops, counts and releases a descriptor with no valid route. The ingress enable resets to off.
+     - ``test=select``: a group with no valid route and a group with only non-minimal routes valid
+   * - R8
+     - ``desc_ready`` cleared at the same edge as the ingress register stays high for a cycle or two after reset is asserted, and a descriptor taken then is lost.
+     - Medium
+     - ``desc_ready`` is low whenever the synchronized core reset is asserted.
+     - ``test=reset_core``: reset asserted with ``desc_valid`` held high, and an access in the first cycle after reset
+   * - R9
+     - Macro inputs need about 67 ps of hold at FF. SRAM clocks hung on the register tree afterwards arrive late and about 2,000 to 4,000 hold buffers follow.
+     - Medium
+     - SRAM clock pins are tree sinks on leaf buffers of their own, about 30 ps ahead of the register leaves. Hold buffers are planned into the pin channels.
+     - Clock-tree run record in ``runs/``: hold at FF on the macro inputs and the hold-buffer count
+   * - S1
+     - A reset-forced clock gate reloads the bridge payload from the bus while the other domain samples it, so a wrong address or data reaches a live register.
+     - High
+     - Bridge payload registers sit behind no reset-forced gate and load only outside reset.
+     - ``test=reset_fab`` and ``test=reset_core``: resets in each cycle of a bridge transfer, registers read back
+   * - S2
+     - A software estimate write and a fold write-back need the one write port at one edge, or the fold overwrites the software word with a value from the old word.
+     - Medium
+     - Software estimate writes go through the fold pipeline as whole-word replacements.
+     - ``test=feedback``: software estimate write during folds
+   * - S3
+     - Traffic to all even groups keeps the lookup on bank 0 when the bank is group bit 0, and nearly all acknowledgments are dropped.
+     - Medium
+     - The bank is the parity of the group, and any pending acknowledgment of the lookup's group uses its read. Traffic confined to the groups of one bank still starves that bank's other acknowledgments, which are counted as drops; this is listed as a limitation.
+     - ``test=feedback``: traffic to all even groups with acknowledgments
+   * - S4
+     - An AHB access that starts while the synchronized fabric reset is still asserted is not recorded and is answered OKAY.
+     - Medium
+     - Such an access is held in wait states and answered ERROR once the slave leaves reset.
+     - ``test=reset_fab``: an access in the first fabric cycle after the pin rises
+   * - S5
+     - The stock abstract writes one M7 obstruction over the whole outline, so the chip cannot use the reserved M7 tracks.
+     - Medium
+     - The abstract's M7 obstructions are written from the real shapes, and the audit checks the delivered LEF too.
+     - Not built yet: comes with the hand-off views
