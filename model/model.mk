@@ -14,6 +14,8 @@ MODEL_BUILD := build/model
 define model_cases
 voq_store|voq_store||pass
 voq_store_wide|voq_store|VOQ_COUNT=3 ENTRY_COUNT=4 TAG_COUNT=3|pass
+voq_store_second_cache|voq_store|SECOND_CACHE=true|pass
+voq_store_second_cache_wide|voq_store|SECOND_CACHE=true VOQ_COUNT=3 ENTRY_COUNT=4 TAG_COUNT=3|pass
 voq_store_no_bypass|voq_store|NO_BYPASS=true|read of undefined value in before.next[picked]
 voq_store_free_at_pick|voq_store|FREE_AT_PICK=true FREE_LIST_FLOW=true|store read and written at one address at one edge
 voq_store_drop_pops|voq_store|DROP_POPS_FREE_LIST=true|invariant "every entry has exactly one owner" failed
@@ -22,6 +24,8 @@ voq_store_drop_leak_hang|voq_store|DROP_KEEPS_RESERVATION=true STATE_INVARIANTS=
 voq_store_link_at_head|voq_store|LINK_AT_HEAD=true|invariant "every list holds its descriptors in order" failed
 voq_store_flag|voq_store|FLAG_IGNORES_PICK=true|invariant "eligibility flags match the counts" failed
 voq_store_flag_port|voq_store|FLAG_IGNORES_PICK=true STATE_INVARIANTS=false|pick of an empty VOQ
+voq_store_chase_ignored|voq_store|SECOND_CACHE=true CHASE_IGNORED=true|invariant "every entry has exactly one owner" failed
+voq_store_refresh_wins|voq_store|SECOND_CACHE=true REFRESH_WINS=true|within property "second entry is current or being chased"
 voq_store_link_at_head_port|voq_store|LINK_AT_HEAD=true STATE_INVARIANTS=false|invariant "dispatched word is the one written for its descriptor" failed
 link_credit|link_credit||pass
 link_credit_early1|link_credit|LINK_EARLY_EDGES=1|pass

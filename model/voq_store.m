@@ -10,6 +10,10 @@ const
   IDLE: VOQ_COUNT + 1;
   NONE: VOQ_COUNT;
 
+  -- Keep the second entry of every VOQ in a register, refreshed by a chase
+  -- read of the next pointers one edge after each pick
+  SECOND_CACHE: false;
+
   -- Fault switches, all false for the design as specified
   NO_BYPASS: false;               -- a one-entry VOQ's pick ignores a same-edge enqueue
   FREE_AT_PICK: false;            -- the entry returns to the free list at the pick
@@ -18,6 +22,8 @@ const
   DROP_POPS_FREE_LIST: false;     -- a drop takes a free entry
   LINK_AT_HEAD: false;            -- an enqueue links in front of the head
   FLAG_IGNORES_PICK: false;       -- flags see an enqueue at a pick edge alone
+  CHASE_IGNORED: false;           -- a repeated pick takes the stale second entry
+  REFRESH_WINS: false;            -- a chase refresh overrides an enqueue's second
 
   -- Set false to let a fault run on to the port and progress checks
   STATE_INVARIANTS: true;
@@ -38,6 +44,7 @@ type
   -- The flags give the pick its eligibility without a compare of the count.
   List: record
     head: Entry;
+    second: Entry;
     tail: Entry;
     count: Count;
     not_empty: boolean;
@@ -59,6 +66,12 @@ type
     expected: Tag;
   end;
 
+  Chase: record
+    valid: boolean;
+    voq: Voq;
+    entry: Entry;
+  end;
+
   Reference: record
     count: Count;
     tag: array [Slot] of Tag;
@@ -75,6 +88,7 @@ type
     read: ReadStage;
     sram: DataStage;
     output: DataStage;
+    chase: Chase;
     reference: array [Voq] of Reference;
   end;
 
@@ -181,6 +195,7 @@ begin
   s.read.valid := false;
   s.sram.valid := false;
   s.output.valid := false;
+  s.chase.valid := false;
 end;
 
 -- One core clock edge. Every update is computed from the state before it.
@@ -207,6 +222,8 @@ var
   released: 0..2;
   remaining: Count;
   target: Voq;
+  chase_known: boolean;
+  chase_next: Entry;
 begin
   before := s;
   if FREE_LIST_FLOW then
@@ -216,6 +233,17 @@ begin
   end;
   enqueue := action < VOQ_COUNT;
   popped := enqueue | (DROP_POPS_FREE_LIST & action = DROP);
+
+  -- read the next pointer that the chase addresses
+  chase_known := false;
+  if before.chase.valid then
+    if !isundefined(before.chase.entry) then
+      if !isundefined(before.next[before.chase.entry]) then
+        chase_known := true;
+        chase_next := before.next[before.chase.entry];
+      end;
+    end;
+  end;
 
   -- check the store ports
   if popped then
@@ -279,6 +307,14 @@ begin
     if before.voq[pick].count = 1 & !(NO_BYPASS & action = pick) then
       undefine s.voq[pick].head;
       undefine s.voq[pick].tail;
+    elsif SECOND_CACHE then
+      if before.chase.valid & before.chase.voq = pick & !CHASE_IGNORED then
+        assert chase_known "new head from an unwritten next pointer";
+        s.voq[pick].head := chase_next;
+      else
+        assert !isundefined(before.voq[pick].second) "new head from an empty second entry";
+        s.voq[pick].head := before.voq[pick].second;
+      end;
     else
       s.voq[pick].head := before.next[picked];
     end;
@@ -303,6 +339,28 @@ begin
     s.read.valid := false;
   end;
 
+  -- refresh the second entry from the chase
+  if SECOND_CACHE & before.chase.valid then
+    if chase_known then
+      s.voq[before.chase.voq].second := chase_next;
+    else
+      undefine s.voq[before.chase.voq].second;
+    end;
+  end;
+
+  -- start the chase at the new head
+  undefine s.chase;
+  s.chase.valid := false;
+  if SECOND_CACHE & pick != NONE then
+    s.chase.valid := true;
+    s.chase.voq := pick;
+    if before.voq[pick].count >= 2 then
+      s.chase.entry := s.voq[pick].head;
+    elsif before.free_count > 0 then
+      s.chase.entry := before.free_list[0];
+    end;
+  end;
+
   -- append the enqueued entry
   if enqueue then
     target := action;
@@ -322,11 +380,23 @@ begin
       s.voq[target].tail := written;
       undefine s.next[written];
     end;
+    if SECOND_CACHE & remaining = 1 then
+      if !(REFRESH_WINS & before.chase.valid & before.chase.voq = target) then
+        s.voq[target].second := written;
+      end;
+    end;
     s.voq[target].count := s.voq[target].count + 1;
     s.store[written] := tag;
 
     s.reference[target].tag[s.reference[target].count] := tag;
     s.reference[target].count := s.reference[target].count + 1;
+  end;
+
+  -- drop second entries that no pick can use
+  for q: Voq do
+    if s.voq[q].count < 2 then
+      undefine s.voq[q].second;
+    end;
   end;
 
   -- update the flags without arithmetic on the counts
@@ -380,6 +450,14 @@ invariant "every entry has exactly one owner"
 
 invariant "every list holds its descriptors in order"
   !STATE_INVARIANTS | forall q: Voq do list_matches(q) end;
+
+invariant "second entry is current or being chased"
+  !STATE_INVARIANTS | !SECOND_CACHE | forall q: Voq do
+    s.voq[q].count >= 2 ->
+      (s.chase.valid & s.chase.voq = q
+        ? s.chase.entry = s.voq[q].head
+        : s.voq[q].second = s.next[s.voq[q].head])
+  end;
 
 invariant "eligibility flags match the counts"
   !STATE_INVARIANTS | forall q: Voq do
