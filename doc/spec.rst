@@ -482,7 +482,116 @@ they leave out are recorded in `Model results`_.
 Model results
 ~~~~~~~~~~~~~
 
-To be filled from the model runs.
+You run both models with ``make model``. Each model is checked at its smallest
+size and at a wider one, and then once for every fault switch, which must give
+its counterexample. The verifiers are compiled with ``cc -O2 -mcx16`` and run
+on four threads. A run that takes longer than five minutes fails.
+
+The store model follows `Queue manager`_ edge by edge with two VOQs and three
+entries. That is the smallest store in which an enqueue, a pick, a free-list
+return and an entry reuse meet at one edge. At every edge the model may accept
+a descriptor and move the oldest accepted descriptor to the enqueue stage, as
+an enqueue to either VOQ or a drop. It may also pick any non-empty VOQ. Each
+stored word carries one of two tags, and a reference queue per VOQ gives the
+word that each dispatch must carry. The model checks that every entry belongs
+to exactly one VOQ list, the free list or the read stage, that every list holds
+its words in order with no successor after its tail, that the reservation count
+equals the descriptors held, that the eligibility flags match the counts, that
+every dispatched word is the one written for its descriptor, that no entry is
+read and written at one edge, and that everything can drain from every
+reachable state.
+
+The credit model follows `Credits`_ with two VCs of two link buffers each. It
+keeps the packets between the pick and the link, the credit pulses, the east
+edge register, and a core reset of one or more edges at any edge, with at most
+three reset edges in one run. It checks that credit is conserved at every edge,
+in reset too, that the eligibility flags match the counters, that no pick is
+made at zero credit, that no packet reaches a full link buffer or a link in
+reset, that ``STATUS.CREDIT_ERR`` stays clear, and that every VC can get all
+its credit back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Size
+     - States
+     - Time
+     - Result
+   * - Store
+     - 2 VOQs, 3 entries, 2 tags
+     - 2,232
+     - below 1 s
+     - pass
+   * - Store
+     - 3 VOQs, 4 entries, 3 tags
+     - 249,240
+     - 48 s
+     - pass
+   * - Store with the second-entry register
+     - 2 VOQs, 3 entries, 2 tags
+     - 3,588
+     - below 1 s
+     - pass
+   * - Store with the second-entry register
+     - 3 VOQs, 4 entries, 3 tags
+     - 628,032
+     - 123 s
+     - pass
+   * - Credit
+     - 2 VCs, 2 buffers, 3 reset edges
+     - 1,696
+     - below 1 s
+     - pass
+   * - Credit, link out of reset 1 or 2 edges early
+     - as above
+     - 1,699 and 1,702
+     - below 1 s
+     - pass
+   * - Credit, link out of reset 3 edges late
+     - as above
+     - 1,735
+     - below 1 s
+     - pass
+   * - Credit
+     - 2 VCs, 3 buffers, 4 reset edges
+     - 8,040
+     - 1 s
+     - pass
+
+The models leave out the following. Credit and the round-robin order are free
+in the store model, so any non-empty VOQ or none can be picked at every edge.
+The ingress pipeline is a count whose oldest descriptor reaches the enqueue
+stage at any later edge, which covers the selector latency and lookup stalls.
+Route selection is reduced to a VOQ or a drop. The store model has no reset,
+no software access and none of the clock gating. Its free list is an ordered
+queue rather than the pointer ring of the RTL. The credit model's dispatcher
+always has a backlog, even at the first edge after reset. The link frees at
+most one buffer a VC at each edge. The model has two VCs rather than eight and
+two or three buffers rather than ``LINK_BUFFERS``.
+
+What the models decided:
+
+- Acceptance is governed by reservations, and a reservation is released no
+  earlier than its entry's return to the free list. That alone keeps a store
+  read and a write of one entry apart, because a freed entry is written at
+  least one acceptance-to-enqueue latency after its read.
+- An enqueue chooses between setting the head and writing the tail's next
+  pointer from the count after the same edge's pick. Without that the new head
+  comes from a next pointer that is not yet written.
+- A drop releases its reservation and takes no free entry.
+- At an edge with a pick and an enqueue on one VOQ, or a pick and a credit
+  return on one VC, the eligibility flags keep their values. A return dropped
+  for saturation leaves them unchanged.
+- Credit is conserved at every edge, in reset too: the counter, the pulse on
+  the port, the east-edge register, the packets between pick and link and the
+  occupied link buffers add up to ``LINK_BUFFERS``. "Returns no credit in
+  reset" also covers buffers that the link's reset flushes and credits owed
+  from before it.
+- With counters reset to ``LINK_BUFFERS`` the link may leave reset up to two
+  edges before the block. It must not leave reset later than the block. The
+  rejected scheme with counters reset to zero loses credits and hangs a VC
+  when the link leaves reset two edges early.
 
 Size
 ----
