@@ -98,6 +98,8 @@ module voq_ahb (
         LOAD: begin
           state <= START;
         end
+        // Raise the request a cycle after the payload, once the last
+        // acknowledgment has dropped
         START: begin
           if (core_rst_sync) begin
             state <= ERROR;
@@ -107,6 +109,7 @@ module voq_ahb (
             br_req <= 1'b1;
           end
         end
+        // An acknowledgment wins over a core reset seen at the same edge
         WAIT: begin
           if (ack_sync) begin
             state     <= br_err ? ERROR : IDLE;

@@ -55,6 +55,10 @@ module voq_csr #(
   logic              armed;
   logic              start;
   logic [5:0]        index;
+  logic [2:0]        block;
+  logic [2:0]        slot;
+  logic              odd;
+  logic              pair;
   logic              mapped;
   logic              read_only;
   logic              error;
@@ -101,6 +105,10 @@ module voq_csr #(
 
   // Decode the register address
   assign index        = br_addr[7:2];
+  assign block        = br_addr[7:5];
+  assign slot         = br_addr[4:2];
+  assign odd          = br_addr[2];
+  assign pair         = br_addr[4:3] == 2'd0;
   assign credit_count = credit;
   assign depth_count  = vc_depth;
 
@@ -108,9 +116,9 @@ module voq_csr #(
     read_value = 32'h0;
     mapped     = 1'b1;
     read_only  = 1'b0;
-    case (index[5:3])
+    case (block)
       3'd0: begin
-        case (index[2:0])
+        case (slot)
           3'd0: read_value = {30'h0, feedback_en, ingress_en};
           3'd1: read_value = {24'h0, credit_err};
           3'd2: read_value = {20'h0, weight};
@@ -121,31 +129,31 @@ module voq_csr #(
         endcase
       end
       3'd1: begin
-        mapped     = index[2:1] == 2'd0;
-        read_value = {23'h0, index[0] ? est_cmd : route_cmd};
+        mapped     = pair;
+        read_value = {23'h0, odd ? est_cmd : route_cmd};
       end
       3'd2: begin
-        read_value = route_data[index[2:0]];
+        read_value = route_data[slot];
       end
       3'd3: begin
-        mapped     = index[2:1] == 2'd0;
-        read_value = est_data[index[0]];
+        mapped     = pair;
+        read_value = est_data[odd];
       end
       3'd4: begin
-        mapped     = index[2:1] != 2'd3;
+        mapped     = slot < 3'd6;
         read_only  = 1'b1;
-        read_value = counter[index[2:0]];
+        read_value = counter[slot];
       end
       3'd5: begin
         read_only  = 1'b1;
-        read_value = {24'h0, credit_count[index[2:0]]};
+        read_value = {24'h0, credit_count[slot]};
       end
       3'd6: begin
         read_only  = 1'b1;
-        read_value = {23'h0, depth_count[index[2:0]]};
+        read_value = {23'h0, depth_count[slot]};
       end
       default: begin
-        mapped     = index[2:0] == 3'd0;
+        mapped     = slot == 3'd0;
         read_only  = 1'b1;
         read_value = {24'h564F51, 8'(NUM_TC)};
       end
@@ -154,7 +162,7 @@ module voq_csr #(
 
   assign error   = ~mapped | (br_addr[11:8] != 4'h0) | (br_write & read_only);
   assign write   = start & br_write & ~error;
-  assign command = br_write & (br_addr[11:8] == 4'h0) & (index[5:1] == 5'b00100);
+  assign command = br_write & (br_addr[11:8] == 4'h0) & (block == 3'd1) & pair;
 
   // Hand route-set and estimate commands to the lookup
   always_ff @(posedge clk) begin
@@ -163,7 +171,7 @@ module voq_csr #(
       sw_target <= 1'b0;
     end else if (start & command) begin
       sw_req    <= 1'b1;
-      sw_target <= index[0];
+      sw_target <= odd;
     end else if (sw_done) begin
       sw_req <= 1'b0;
     end
@@ -334,6 +342,9 @@ module voq_csr #(
   assign load_est   = sw_req & sw_done & ~sw_write & sw_target;
 
   // Route window, one gate per word
+  // Select the word's data by sw_req, not by the load enable, to keep the
+  // wide select off the sw_done path. The bus writes a window only while no
+  // command is pending, so both choices give the same result.
   for (genvar i = 0; i < 8; i++) begin : gen_route
     logic        gclk;
     logic [31:0] word;
@@ -349,7 +360,7 @@ module voq_csr #(
     always_ff @(posedge gclk) begin
       if (rst) begin
         word <= 32'h0;
-      end else if (load_route) begin
+      end else if (sw_req) begin
         word <= sw_rdata[32 * i +: 32];
       end else begin
         word <= br_wdata;
@@ -375,7 +386,7 @@ module voq_csr #(
     always_ff @(posedge gclk) begin
       if (rst) begin
         word <= 32'h0;
-      end else if (load_est) begin
+      end else if (sw_req) begin
         word <= sw_rdata[32 * i +: 32];
       end else begin
         word <= br_wdata;
