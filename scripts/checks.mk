@@ -1,0 +1,146 @@
+# Own checks beside sign-off
+
+FLOW_RESULTS ?= build/flow/results/asap7/hwamei_voq/base
+CHECKS_WORK ?= build/checks
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+CHECK_THREADS ?= 4
+OPENROAD_RUN = openroad -no_init -threads $(CHECK_THREADS) -exit
+
+# Inputs from the flow
+CHECK_FLOORPLAN_DB ?= $(FLOW_RESULTS)/2_floorplan.odb
+CHECK_FINAL_DB ?= $(FLOW_RESULTS)/6_final.odb
+CHECK_SDC ?= $(FLOW_RESULTS)/6_final.sdc
+CHECK_SPEF ?= $(FLOW_RESULTS)/6_final.spef
+CHECK_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+CHECK_ABSTRACT ?= $(FLOW_RESULTS)/hwamei_voq.lef
+
+# Kit views
+CHECK_LIB_NAMES = AO_%_nldm_211120.lib.gz INVBUF_%_nldm_220122.lib.gz \
+  OA_%_nldm_211120.lib.gz SEQ_%_nldm_220123.lib SIMPLE_%_nldm_211120.lib.gz
+check_libs = $(foreach vt,LVT RVT SLVT,$(foreach name,$(CHECK_LIB_NAMES),\
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(subst %,$(vt)_$(1),$(name))))
+CHECK_MACRO_LIBS ?= $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+  $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+CHECK_SLOW_LIBS ?= $(call check_libs,SS) $(CHECK_MACRO_LIBS)
+CHECK_FAST_LIBS ?= $(call check_libs,FF) $(CHECK_MACRO_LIBS)
+CHECK_CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CHECK_LEFS ?= $(CHECK_CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+  $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+CHECK_CELL_MODELS ?= $(PLATFORM_DIR)/verilog/stdcell
+CHECK_MACRO_MODELS ?= sim/fakeram_256x128.v sim/fakeregfile_128x64.v
+
+# Limits from the specification
+CHECK_CLOCKS ?= core_clk fab_clk
+CHECK_MACROS ?= 10
+CHECK_UTIL_TOLERANCE ?= 1
+CHECK_ASPECT_TOLERANCE ?= 0.01
+
+OWN_CHECKS = audit clock-report vt-share utilization scan-sim xprop xprop-netlist
+
+.PHONY: own-checks own-checks-selftest $(OWN_CHECKS) audit-abstract
+
+$(CHECKS_WORK):
+	mkdir -p $@
+
+# Product-rule audit of the routed database
+audit: | $(CHECKS_WORK)
+	set -o pipefail; AUDIT_DB=$(CHECK_FINAL_DB) AUDIT_LIBS="$(CHECK_SLOW_LIBS)" \
+	  AUDIT_CLOCKS="$(CHECK_CLOCKS)" \
+	  $(OPENROAD_RUN) scripts/audit_rules.tcl 2>&1 | tee $(CHECKS_WORK)/audit.log
+
+# Reserved M7 tracks in the LEF abstract
+audit-abstract: | $(CHECKS_WORK)
+	set -o pipefail; AUDIT_DB=$(CHECK_FINAL_DB) AUDIT_ABSTRACT=$(CHECK_ABSTRACT) \
+	  $(OPENROAD_RUN) scripts/audit_rules.tcl 2>&1 | tee $(CHECKS_WORK)/audit_abstract.log
+
+# Insertion delay and skew at the slow and fast corners
+clock-report: | $(CHECKS_WORK)
+	set -o pipefail; for corner in slow fast; do \
+	  if [ $$corner = slow ]; then libs="$(CHECK_SLOW_LIBS)"; else libs="$(CHECK_FAST_LIBS)"; fi; \
+	  CLOCK_CORNER=$$corner CLOCK_LIBS="$$libs" CLOCK_DB=$(CHECK_FINAL_DB) \
+	    CLOCK_SDC=$(CHECK_SDC) CLOCK_SPEF=$(CHECK_SPEF) CLOCK_RC_TCL=$(PLATFORM_DIR)/setRC.tcl \
+	    CLOCK_NAMES="$(CHECK_CLOCKS)" CLOCK_MACROS=$(CHECK_MACROS) \
+	    $(OPENROAD_RUN) scripts/clock_tree.tcl 2>&1 | tee $(CHECKS_WORK)/clock_$$corner.log || exit $$?; \
+	done
+
+# Threshold flavours of the routed design
+vt-share: | $(CHECKS_WORK)
+	set -o pipefail; VT_DB=$(CHECK_FINAL_DB) \
+	  $(OPENROAD_RUN) scripts/vt_share.tcl 2>&1 | tee $(CHECKS_WORK)/vt_share.log
+
+# Utilization held at the floorplan, reported after routing
+utilization: | $(CHECKS_WORK)
+	set -o pipefail; UTIL_DB=$(CHECK_FLOORPLAN_DB) UTIL_LIBS="$(CHECK_SLOW_LIBS)" \
+	  UTIL_TOLERANCE_PCT=$(CHECK_UTIL_TOLERANCE) UTIL_ASPECT_TOLERANCE=$(CHECK_ASPECT_TOLERANCE) \
+	  $(OPENROAD_RUN) scripts/utilization.tcl 2>&1 | tee $(CHECKS_WORK)/utilization_floorplan.log
+	set -o pipefail; UTIL_DB=$(CHECK_FINAL_DB) UTIL_LIBS="$(CHECK_SLOW_LIBS)" \
+	  $(OPENROAD_RUN) scripts/utilization.tcl 2>&1 | tee $(CHECKS_WORK)/utilization_final.log
+
+# Shift through every chain of the final netlist
+scan-sim: | $(CHECKS_WORK)
+	set -o pipefail; SCAN_NETLIST=$(CHECK_NETLIST) SCAN_LEFS="$(CHECK_LEFS)" \
+	  SCAN_LIBS="$(CHECK_SLOW_LIBS)" SCAN_MODELS=$(CHECK_CELL_MODELS) \
+	  SCAN_EXTRA="$(CHECK_MACRO_MODELS)" SCAN_WORK=$(CHECKS_WORK)/scan_shift \
+	  $(OPENROAD_RUN) scripts/scan_shift.tcl 2>&1 | tee $(CHECKS_WORK)/scan_shift.log
+
+# Four-state reset simulation of the RTL
+xprop: | $(CHECKS_WORK)
+	set -o pipefail; XPROP_CELLS=$(CHECK_CELL_MODELS) XPROP_MODELS="$(CHECK_MACRO_MODELS)" \
+	  XPROP_WORK=$(CHECKS_WORK)/xprop \
+	  tclsh scripts/xprop.tcl 2>&1 | tee $(CHECKS_WORK)/xprop.log
+
+# The same on the final netlist
+xprop-netlist: | $(CHECKS_WORK)
+	set -o pipefail; XPROP_FILES=$(CHECK_NETLIST) XPROP_CELLS=$(CHECK_CELL_MODELS) \
+	  XPROP_MODELS="$(CHECK_MACRO_MODELS)" XPROP_WORK=$(CHECKS_WORK)/xprop_netlist \
+	  tclsh scripts/xprop.tcl 2>&1 | tee $(CHECKS_WORK)/xprop_netlist.log
+
+# Run every check, and list the ones that failed
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  echo "own-checks: $$check"; \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own-checks: FAIL:$$failed"; exit 1; fi; \
+	echo "own-checks: PASS"
+
+# Selftest: each check must fail on its bad case, and fail to run without input
+SELFTEST_WORK = $(CHECKS_WORK)/selftest
+SELFTEST_DEF = tests/cases/bad_block.def
+SELFTEST_LEFS = $(CHECK_CELL_LEFS)
+SELFTEST_LIBS = $(call check_libs,SS)
+
+# Run one case and require its exit status and a line of its log
+define expect_exit
+	@echo "selftest: $(2)"; \
+	$(3) > $(SELFTEST_WORK)/$(2).log 2>&1; status=$$?; \
+	if [ $$status -ne $(1) ]; then \
+	  tail -20 $(SELFTEST_WORK)/$(2).log; \
+	  echo "selftest: $(2) exited with $$status, not $(1)"; exit 1; \
+	fi; \
+	if ! grep -Eq '$(4)' $(SELFTEST_WORK)/$(2).log; then \
+	  tail -20 $(SELFTEST_WORK)/$(2).log; \
+	  echo "selftest: $(2) printed no line matching '$(4)'"; exit 1; \
+	fi; \
+	grep -E '^[a-z_]+: (FAIL|cannot run)' $(SELFTEST_WORK)/$(2).log | sed 's/^/  /'
+endef
+
+own-checks-selftest:
+	mkdir -p $(SELFTEST_WORK)
+	$(call expect_exit,1,audit,AUDIT_DB=$(SELFTEST_DEF) AUDIT_LEFS="$(SELFTEST_LEFS)" AUDIT_LIBS="$(SELFTEST_LIBS)" AUDIT_CLOCKS=core_clk $(OPENROAD_RUN) scripts/audit_rules.tcl,FAIL: padding 6. clock_layers 1. m7_reservation 4)
+	$(call expect_exit,1,audit_abstract,AUDIT_DB=$(SELFTEST_DEF) AUDIT_LEFS="$(SELFTEST_LEFS)" AUDIT_ABSTRACT=tests/cases/bad_block_abstract.lef $(OPENROAD_RUN) scripts/audit_rules.tcl,FAIL: 2 shapes of the abstract)
+	$(call expect_exit,2,audit_missing,AUDIT_DB=$(SELFTEST_WORK)/missing.odb $(OPENROAD_RUN) scripts/audit_rules.tcl,cannot run)
+	$(call expect_exit,1,clock_tree,CLOCK_DB=$(SELFTEST_DEF) CLOCK_LEFS="$(SELFTEST_LEFS)" CLOCK_LIBS="$(SELFTEST_LIBS)" CLOCK_SDC=tests/cases/bad_block.sdc CLOCK_RC_TCL=$(PLATFORM_DIR)/setRC.tcl CLOCK_NAMES=core_clk $(OPENROAD_RUN) scripts/clock_tree.tcl,FAIL at slow: core_clk insertion .* skew)
+	$(call expect_exit,2,clock_tree_missing,CLOCK_DB=$(SELFTEST_DEF) CLOCK_LEFS="$(SELFTEST_LEFS)" CLOCK_LIBS="$(SELFTEST_LIBS)" CLOCK_NAMES=core_clk $(OPENROAD_RUN) scripts/clock_tree.tcl,cannot run: SDC)
+	$(call expect_exit,1,vt_share,VT_DB=$(SELFTEST_DEF) VT_LEFS="$(SELFTEST_LEFS)" $(OPENROAD_RUN) scripts/vt_share.tcl,FAIL: SLVT is 68)
+	$(call expect_exit,2,vt_share_missing,VT_DB=$(SELFTEST_WORK)/missing.odb $(OPENROAD_RUN) scripts/vt_share.tcl,cannot run)
+	$(call expect_exit,1,utilization,UTIL_DB=$(SELFTEST_DEF) UTIL_LEFS="$(SELFTEST_LEFS)" UTIL_LIBS="$(SELFTEST_LIBS)" UTIL_TOLERANCE_PCT=1 UTIL_ASPECT_TOLERANCE=0.01 $(OPENROAD_RUN) scripts/utilization.tcl,FAIL: utilization .* aspect ratio)
+	$(call expect_exit,2,utilization_missing,UTIL_DB=$(SELFTEST_DEF) UTIL_LEFS="$(SELFTEST_LEFS)" $(OPENROAD_RUN) scripts/utilization.tcl,cannot run: no Liberty)
+	$(call expect_exit,1,scan_shift,SCAN_TOP=scan_bad SCAN_NETLIST=tests/cases/scan_bad.v SCAN_CHAINS=2 SCAN_FAB_CHAINS=1 SCAN_ASYNC_PORTS=core_rst_n SCAN_HIGH="scan_en test_mode core_rst_n" SCAN_CHECK_BITS=16 SCAN_LEFS="$(SELFTEST_LEFS)" SCAN_LIBS="$(SELFTEST_LIBS)" SCAN_MODELS=$(CHECK_CELL_MODELS) SCAN_WORK=$(SELFTEST_WORK)/scan_shift $(OPENROAD_RUN) scripts/scan_shift.tcl,SCAN chain 1: 16 bits checked after 2 cycles. [1-9])
+	$(call expect_exit,1,scan_shift_chains,SCAN_TOP=scan_bad SCAN_NETLIST=tests/cases/scan_bad.v SCAN_CHAINS=2 SCAN_FAB_CHAINS=0 SCAN_ASYNC_PORTS=core_rst_n SCAN_LEFS="$(SELFTEST_LEFS)" SCAN_LIBS="$(SELFTEST_LIBS)" SCAN_MODELS=$(CHECK_CELL_MODELS) SCAN_WORK=$(SELFTEST_WORK)/scan_chains $(OPENROAD_RUN) scripts/scan_shift.tcl,chain 0 is clocked by core_clk. not fab_clk)
+	$(call expect_exit,2,scan_shift_missing,SCAN_NETLIST=$(SELFTEST_WORK)/missing.v $(OPENROAD_RUN) scripts/scan_shift.tcl,cannot run)
+	$(call expect_exit,1,xprop,XPROP_FILES=tests/cases/xprop_bad/hwamei_voq.sv XPROP_CELLS=$(CHECK_CELL_MODELS) XPROP_MODELS="$(CHECK_MACRO_MODELS)" XPROP_WORK=$(SELFTEST_WORK)/xprop tclsh scripts/xprop.tcl,XPROP desc_ready is unknown)
+	$(call expect_exit,2,xprop_missing,XPROP_DESIGN=$(SELFTEST_WORK)/missing.json tclsh scripts/xprop.tcl,cannot run)
+	@echo "selftest: PASS: every check failed where it must"
