@@ -1,0 +1,61 @@
+# Flow targets for the block
+
+FLOW_CONFIG ?= $(CURDIR)/flow/config.mk
+FLOW_WORK ?= $(CURDIR)/build/flow
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/hwamei_voq/base
+FLOW_LOGS = $(FLOW_WORK)/logs/asap7/hwamei_voq/base
+FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/hwamei_voq/base
+NUM_CORES ?= 8
+
+# DFFHQx4 has no scan twin. The platform sets DONT_USE_CELLS itself, so the
+# list is passed on the command line, where it wins.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) \
+	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_ARGS)
+
+.PHONY: synth floorplan place flow-ci check-floorplan check-floorplan-selftest place-report flow-clean
+
+synth:
+	$(ORFS) synth
+
+floorplan: synth
+	$(ORFS) floorplan
+
+place: synth
+	$(ORFS) place
+
+# CI runs the flow through global placement, then the floorplan check
+flow-ci: synth
+	$(ORFS) $(FLOW_RESULTS)/3_3_place_gp.odb
+	$(MAKE) --no-print-directory -f flow/flow.mk check-floorplan \
+		CHECK_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb CHECK_SDC=$(FLOW_RESULTS)/2_floorplan.sdc
+
+# The check prints its verdict last; ORFS's run target drops the exit code
+CHECK_ODB ?= $(FLOW_RESULTS)/3_place.odb
+CHECK_SDC ?= $(FLOW_RESULTS)/3_place.sdc
+CHECK_LOG ?= check_floorplan
+check-floorplan:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
+		RUN_LOG_NAME_STEM=$(CHECK_LOG) CHECK_ODB=$(CHECK_ODB) CHECK_SDC=$(CHECK_SDC) \
+		CHECK_FLOORPLAN_ODB=$(FLOW_RESULTS)/2_1_floorplan.odb
+	@tail -n 1 $(FLOW_LOGS)/$(CHECK_LOG).log | grep -qx "floorplan check: PASS"
+
+# The check must reject a placed design with a pin on the wrong edge
+SELFTEST_ODB = $(FLOW_WORK)/selftest/floorplan_wrong_edge.odb
+check-floorplan-selftest:
+	mkdir -p $(dir $(SELFTEST_ODB))
+	BAD_INPUT=$(CHECK_ODB) BAD_OUTPUT=$(SELFTEST_ODB) \
+		openroad -no_init -threads 1 -exit tests/cases/floorplan_wrong_edge.tcl
+	if $(MAKE) --no-print-directory -f flow/flow.mk check-floorplan CHECK_ODB=$(SELFTEST_ODB) \
+		CHECK_SDC=$(CHECK_SDC) CHECK_LOG=check_floorplan_selftest; then \
+		echo "floorplan check selftest: FAIL, the bad case passed"; exit 1; fi
+	grep -q "floorplan check: pin_sides FAIL" $(FLOW_LOGS)/check_floorplan_selftest.log
+	@echo "floorplan check selftest: PASS, the wrong edge was rejected"
+
+place-report: place
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_report.tcl RUN_LOG_NAME_STEM=place_report
+
+flow-clean:
+	rm -rf $(FLOW_WORK)
