@@ -40,7 +40,7 @@ module voq_dispatch #(
   logic                      disp_valid_r;
   logic                      disp_clk;
 
-  // First request at or after the masked positions, else the first request
+  // Pick the first request after the pointer, else the first request
   function automatic logic [7:0] first_after(input logic [7:0] request, input logic [7:0] after);
     logic [7:0] masked;
     logic [7:0] choice;
@@ -56,7 +56,7 @@ module voq_dispatch #(
     return grant;
   endfunction
 
-  // Positions after the granted one
+  // Mark the positions after the grant
   function automatic logic [7:0] after_grant(input logic [7:0] grant);
     logic [7:0] after;
     logic       seen;
@@ -77,7 +77,7 @@ module voq_dispatch #(
     end
   end
 
-  // Class pick per VC
+  // Pick a class in every VC in parallel
   for (genvar v = 0; v < 8; v++) begin : g_vc
     logic [NUM_TC-1:0] class_ready;
     logic [NUM_TC-1:0] class_after;
@@ -100,7 +100,7 @@ module voq_dispatch #(
     end
   end
 
-  // VC pick
+  // Pick the VC
   assign vc_grant = first_after(vc_request, vc_after);
 
   always_ff @(posedge clk) begin
@@ -111,7 +111,7 @@ module voq_dispatch #(
     end
   end
 
-  // Eligibility update per VOQ
+  // Update the eligibility per VOQ
   // The queue gives its count after this edge with the previous pick already
   // popped, so the pick only selects between two prepared flags.
   for (genvar q = 0; q < NUM_VOQ; q++) begin : g_voq
@@ -126,7 +126,9 @@ module voq_dispatch #(
     end
   end
 
-  // Credit counter per VC
+  // Count credits per VC
+  // A return at the limit is dropped only when no pick takes a credit at the
+  // same edge, because the counter takes both.
   for (genvar v = 0; v < 8; v++) begin : g_credit
     localparam logic [7:0] LIMIT = LINK_BUFFERS[8*v +: 8];
 
@@ -155,7 +157,7 @@ module voq_dispatch #(
       end
     end
 
-    // Hold the error until software clears it, a new overflow wins
+    // Set the sticky error, a new overflow wins over a clear
     always_ff @(posedge clk) begin
       if (rst) begin
         error <= 1'b0;
@@ -192,10 +194,10 @@ module voq_dispatch #(
     pick_voq <= pick_index;
   end
 
-  // Output register, loaded only with a packet
+  // Load the output register only with a packet that is sent
   voq_clock_gate #(.RESET_ON(0)) u_cg_disp (
     .clk         (clk),
-    .enable      (store_valid),
+    .enable      (store_valid & !rst),
     .rst         (rst),
     .test_enable (scan_en),
     .gclk        (disp_clk)
@@ -213,8 +215,9 @@ module voq_dispatch #(
     end
   end
 
-  // Hold the port low from the first cycle of reset
+  // Mask the valid with the reset, because the flop clears one edge after
+  // the reset rises
   assign disp_valid = disp_valid_r & !rst;
-  assign cnt_dispatched = disp_valid_r;
+  assign cnt_dispatched = disp_valid;
 
 endmodule

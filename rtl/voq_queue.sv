@@ -26,7 +26,6 @@ module voq_queue #(
 
   logic [NUM_VOQ-1:0]      enq_hit;
   logic [NUM_VOQ-1:0]      pop_hit;
-  logic [NUM_VOQ-1:0]      refresh_hit;
   logic [NUM_VOQ-1:0]      remain_ge1;
   logic [NUM_VOQ-1:0]      count_ge2;
   logic [NUM_VOQ-1:0][7:0] head_bus;
@@ -57,7 +56,8 @@ module voq_queue #(
   logic [1:0]              store_wr_en;
   logic [63:0]             store_rd_data [2][3];
 
-  // Take entries from a counter until all 256 have been handed out once
+  // Hand out entries from a counter until each of the 256 has been used once,
+  // so that the free FIFO words need no reset
   assign free_entry = fresh_count[8] ? free_bus[free_read] : fresh_count[7:0];
 
   // Per-VOQ state
@@ -67,40 +67,45 @@ module voq_queue #(
     logic [7:0] head;
     logic [7:0] second;
     logic [7:0] tail;
+    logic       enq_here;
+    logic       pop_here;
+    logic       refresh_here;
     logic       count_ge1;
+    logic       count_ge2_here;
     logic       count_ge3;
+    logic       remain_ge1_here;
     logic       remain_ge2;
     logic       remain_one;
     logic       voq_clk;
 
-    assign enq_hit[q] = enq_valid & (enq_voq == VOQ_W'(q));
-    assign pop_hit[q] = pick_valid & (pick_voq == VOQ_W'(q));
-    assign refresh_hit[q] = chase_valid & (chase_voq == VOQ_W'(q));
+    assign enq_here = enq_valid & (enq_voq == VOQ_W'(q));
+    assign pop_here = pick_valid & (pick_voq == VOQ_W'(q));
+    assign refresh_here = chase_valid & (chase_voq == VOQ_W'(q));
 
     // Compare the count before and after this edge's pop
     assign count_ge1 = (count != 9'd0);
-    assign count_ge2[q] = (count > 9'd1);
+    assign count_ge2_here = (count > 9'd1);
     assign count_ge3 = (count > 9'd2);
-    assign remain_ge1[q] = pop_hit[q] ? count_ge2[q] : count_ge1;
-    assign remain_ge2 = pop_hit[q] ? count_ge3 : count_ge2[q];
-    assign remain_one = remain_ge1[q] & !remain_ge2;
+    assign remain_ge1_here = pop_here ? count_ge2_here : count_ge1;
+    assign remain_ge2 = pop_here ? count_ge3 : count_ge2_here;
+    assign remain_one = remain_ge1_here & !remain_ge2;
 
-    // Count after this edge's pop and enqueue
+    // Apply this edge's pop and enqueue
     always_comb begin
       count_next = count;
-      if (enq_hit[q] && !pop_hit[q]) begin
+      if (enq_here && !pop_here) begin
         count_next = count + 9'd1;
-      end else if (pop_hit[q] && !enq_hit[q]) begin
+      end else if (pop_here && !enq_here) begin
         count_next = count - 9'd1;
       end
     end
 
-    assign count_ge1_next[q] = enq_hit[q] | remain_ge1[q];
-    assign count_ge2_next[q] = remain_ge2 | (enq_hit[q] & remain_ge1[q]);
+    assign count_ge1_next[q] = enq_here | remain_ge1_here;
+    assign count_ge2_next[q] = remain_ge2 | (enq_here & remain_ge1_here);
 
     voq_clock_gate #(.RESET_ON(1)) u_cg_voq (
       .clk         (clk),
-      .enable      (enq_hit[q] | pop_hit[q] | refresh_hit[q]),
+      .enable      (enq_here | pop_here | refresh_here),
       .rst         (rst),
       .test_enable (scan_en),
       .gclk        (voq_clk)
@@ -118,39 +123,43 @@ module voq_queue #(
     // A refresh aimed at this VOQ means that its second entry is one pick
     // behind, so the chase read supplies the new head instead.
     always_ff @(posedge voq_clk) begin
-      if (pop_hit[q] && remain_ge1[q]) begin
-        head <= refresh_hit[q] ? chase_next : second;
-      end else if (enq_hit[q] && !remain_ge1[q]) begin
+      if (pop_here && remain_ge1_here) begin
+        head <= refresh_here ? chase_next : second;
+      end else if (enq_here && !remain_ge1_here) begin
         head <= free_entry;
       end
     end
 
     // Keep the second entry current
     always_ff @(posedge voq_clk) begin
-      if (enq_hit[q] && remain_one) begin
+      if (enq_here && remain_one) begin
         second <= free_entry;
-      end else if (refresh_hit[q]) begin
+      end else if (refresh_here) begin
         second <= chase_next;
       end
     end
 
     // Append at the tail
     always_ff @(posedge voq_clk) begin
-      if (enq_hit[q]) begin
+      if (enq_here) begin
         tail <= free_entry;
       end
     end
 
+    assign enq_hit[q] = enq_here;
+    assign pop_hit[q] = pop_here;
+    assign remain_ge1[q] = remain_ge1_here;
+    assign count_ge2[q] = count_ge2_here;
     assign head_bus[q] = head;
     assign second_bus[q] = second;
     assign tail_bus[q] = tail;
   end
 
-  // Enqueue link to the old tail
+  // Link the enqueued entry to the old tail
   assign link_write = enq_valid & remain_ge1[enq_voq];
   assign link_entry = tail_bus[enq_voq];
 
-  // Next pointers, one gated word per entry
+  // Next pointers, one clock gate per entry
   for (genvar e = 0; e < 256; e++) begin : g_next
     logic [7:0] next_entry;
     logic       next_clk;
@@ -201,7 +210,7 @@ module voq_queue #(
 
   assign chase_next = next_bus[chase_entry];
 
-  // Free list allocation
+  // Allocate from the free list
   always_ff @(posedge clk) begin
     if (rst) begin
       fresh_count <= 9'd0;
@@ -215,7 +224,7 @@ module voq_queue #(
     end
   end
 
-  // Free list return at the store read
+  // Return the popped entry at the store read
   always_ff @(posedge clk) begin
     if (rst) begin
       free_write <= 8'd0;
@@ -243,7 +252,7 @@ module voq_queue #(
     assign free_bus[e] = free_word;
   end
 
-  // Store, entry bit 7 selects the row
+  // Write and read the store, entry bit 7 selects the row
   assign store_wr_en[0] = enq_valid & !free_entry[7];
   assign store_wr_en[1] = enq_valid & free_entry[7];
   assign store_rd_en[0] = pick_valid & !pop_entry[7];
@@ -309,7 +318,7 @@ module voq_queue #(
     .wr_data ({32'd0, enq_word[159:128]})
   );
 
-  // Read stage
+  // Register the read
   always_ff @(posedge clk) begin
     if (rst) begin
       store_valid <= 1'b0;
@@ -322,17 +331,12 @@ module voq_queue #(
     store_row <= pop_entry[7];
   end
 
-  always_comb begin
-    if (store_row) begin
-      store_data = {store_rd_data[1][2][31:0], store_rd_data[1][1], store_rd_data[1][0]};
-    end else begin
-      store_data = {store_rd_data[0][2][31:0], store_rd_data[0][1], store_rd_data[0][0]};
-    end
-  end
+  assign store_data = store_row ? {store_rd_data[1][2][31:0], store_rd_data[1][1], store_rd_data[1][0]}
+                                 : {store_rd_data[0][2][31:0], store_rd_data[0][1], store_rd_data[0][0]};
 
   assign entry_free = store_valid;
 
-  // Depth per VC
+  // Count the depth per VC
   for (genvar v = 0; v < 8; v++) begin : g_depth
     logic [8:0] depth;
     logic       depth_up;
