@@ -87,3 +87,22 @@ plusargs (``test=feedback``) and are defined in ``design.json``.
      - Medium
      - The abstract's M7 obstructions are written from the real shapes, and the audit checks the delivered LEF too.
      - Not built yet: comes with the hand-off views
+
+Known limitations
+-----------------
+
+These weaknesses were found while the units were written and are open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 50 44
+
+   * - Row
+     - Case
+     - Status
+   * - L1
+     - The flop that records an AHB address phase taken in the fabric reset's tail has no reset. With ``hready`` tied straight to ``hreadyout``, a random power-up state held ``hreadyout`` low in reset in 24 of 200 random starts of a unit run.
+     - Open. The interface requires the interconnect to drive ``hready`` high with no data phase pending to the slave. Gate-level runs from random starts show whether the top-level testbench meets it.
+   * - L2
+     - Descriptor traffic confined to the groups of one estimate bank keeps its read port busy, so acknowledgments for other groups of that bank fold only on matching lookups and can be dropped.
+     - Open, counted in ``CNT_ACK_DROP_FULL`` and ``CNT_ACK_DROP_AGE``.

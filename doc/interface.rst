@@ -157,8 +157,9 @@ Dispatch port
 ~~~~~~~~~~~~~
 
 ``disp_valid`` is high for one cycle per packet and ``disp_data`` carries it.
-Between packets ``disp_data`` holds the last packet sent. The link layer has no
-ready. Outputs are driven from flops. ``disp_valid`` is
+Between packets ``disp_data`` holds the last packet sent, across a core reset
+too. The link layer has no ready. ``disp_data`` is driven from flops and
+``disp_valid`` from a flop gated by the synchronized core reset. ``disp_valid`` is
 low while the core is in reset. Packets of one VOQ leave in the order they were
 accepted. Packets of different VOQs leave in the order of the two-level
 round-robin (see :doc:`spec`), so the order between VOQs is not a property of
@@ -194,7 +195,8 @@ queues. A folded acknowledgment updates the estimates as given in
 AHB-Lite port
 ~~~~~~~~~~~~~
 
-The slave decodes ``haddr[11:0]``. An address phase is taken at a ``fab_clk``
+The slave decodes ``haddr[11:0]``. The interconnect must drive ``hready`` high
+in cycles with no data phase to this slave (see :doc:`spec`). An address phase is taken at a ``fab_clk``
 edge with ``hsel``, ``htrans[1]`` and ``hready`` high. IDLE and BUSY transfers
 get a zero-wait OKAY. Each access is held in wait states (``hreadyout`` low)
 until the core has performed it, a few ``fab_clk`` cycles. ``hrdata`` is valid

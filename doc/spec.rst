@@ -163,6 +163,11 @@ Because every accepted descriptor holds a reservation, the store never
 overflows and the enqueue stage never stalls. The ingress enable resets to 0,
 so no descriptor is admitted until software has written the route sets.
 
+``desc_ready`` assumes a handshake whenever it is high, which keeps
+``desc_valid`` out of the ready logic. So each software access to the SRAMs
+costs one cycle of ``desc_ready`` low at the port, and ``desc_ready`` can be low
+while exactly one store entry is unreserved.
+
 The lookup stage takes the oldest descriptor of the skid buffer in every cycle
 that software does not use the SRAMs. A software access to a route set or an
 estimate word takes one lookup cycle, in which no descriptor advances.
@@ -191,8 +196,8 @@ For each slot ``i`` with route word ``r`` and estimate ``e``:
 ``W_EST``, ``W_DEPTH`` and ``W_HOP`` are the 4-bit fields of the ``WEIGHT``
 register. ``depth(v)`` is the number of descriptors held in VC ``v``'s VOQs
 (0 to 256), as registered when the selector samples it. The products are 12,
-13 and 7 bits wide and the cost is computed exactly in 15 bits, so no
-saturation is needed.
+13 and 7 bits wide. The largest cost is 7,770, so the cost is computed exactly
+in 13 bits and no saturation is needed.
 
 #. Invalid routes (bit 31 clear) are excluded.
 #. The best minimal route is the valid slot of 0 to 3 with the lowest cost,
@@ -224,16 +229,28 @@ At an enqueue edge the entry at the head of the free list is written with the
 dispatch word and appended to its VOQ. The descriptor is written to the store
 exactly once, with its route.
 
-At a pick edge the head entry of the picked VOQ leaves the list. The next
-pointer of the head gives the new head. When the VOQ holds one entry and an
-enqueue to the same VOQ happens at the same edge, the new entry becomes the
-head directly, because its link is being written at that edge (the bypass). A
-VOQ that was empty before an enqueue edge can be picked at the next edge.
+The dispatcher's pick edge (edge 8) updates the eligibility flags at once, and
+the list itself takes the pick one edge later, at the pop edge (edge 9). At the
+pop edge the head entry of the picked VOQ leaves its list, the store is read at
+that entry, and the entry is pushed onto the free list. When the VOQ holds one
+entry and an enqueue to the same VOQ happens at the pop edge, the new entry
+becomes the head directly, because its link is being written at that edge (the
+bypass). A VOQ that was empty before an enqueue edge can be picked at the next
+edge. ``vc_depth`` falls at the pop edge.
 
-At the edge after the pick the store is read at the picked entry and the entry
-is pushed onto the free list. The free list hands it out at the following edge
-at the earliest, so the store is never read and written at one address at one
-edge.
+Each VOQ keeps its second entry in a register, so that a pop takes the new
+head without reading the next pointers. After each pop a chase register holds
+the new head, and at the next edge that entry's next pointer (one shared
+256-way read from registered indices) refreshes the second entry. A pop of the
+same VOQ at that edge takes its head from the chase read instead. An enqueue
+that leaves the VOQ with exactly two entries writes the second entry, and takes
+priority over a refresh at the same edge.
+
+The free list hands an entry out at the edge after its push at the earliest,
+and the reservation rule keeps it longer, so the store is never read and
+written at one address at one edge. After reset the entries are handed out
+from a counter, 0 to 255, before the FIFO is used. The order is the same as a
+FIFO that starts full in ascending order, and the FIFO words need no reset.
 
 These rules were model-checked before the RTL was written, see `Model
 checking`_.
@@ -279,8 +296,11 @@ An acknowledgment is registered at the edge where ``ack_valid`` is high and
 ``CTRL.FEEDBACK_EN`` is set. It goes into the FIFO of its group's bank, four
 entries deep. The acknowledgment stream has no ready, so an acknowledgment is
 dropped and counted in ``CNT_ACK_DROP_FULL`` when its FIFO is full, and in
-``CNT_ACK_DROP_AGE`` when it has waited ``FOLD.MAX_AGE`` cycles in the FIFO
-without being issued.
+``CNT_ACK_DROP_AGE`` when it has not been issued within ``FOLD.MAX_AGE + 1``
+cycles of entering the FIFO. Fullness is judged after the same edge's issue and
+age drop, so a slot freed at that edge can be reused. Only the oldest entry is
+aged, so when software lowers ``MAX_AGE`` the entries past it are dropped one
+per cycle per bank.
 
 Each bank issues at most one fold per cycle. The fold reads the group's
 estimate word and writes back, for each slot ``i`` whose mask bit is set:
@@ -299,7 +319,10 @@ that read. Otherwise, when the lookup leaves the bank idle, the oldest pending
 acknowledgment issues a read of its own. Estimate words in flight are forwarded
 to a later fold, a lookup and a software read of the same group, so every fold
 sees every earlier fold of its group (review R3). Folds of one group are
-applied in arrival order. ``CNT_ACK_FOLDED`` counts folds.
+applied in arrival order. A lookup sees exactly the folds issued at edges
+before its read. A software estimate read that shares its read with the oldest
+pending fold of its group returns the word from before that fold.
+``CNT_ACK_FOLDED`` counts folds.
 
 With traffic to one group, every lookup read serves a fold of that group, so
 acknowledgments at one a cycle are folded without drops (review R1). Traffic
@@ -320,7 +343,9 @@ Software reads and writes route sets and estimate words through windows. It
 fills ``ROUTE_DATA0`` to ``ROUTE_DATA7`` (or ``EST_DATA_LO`` and
 ``EST_DATA_HI``) and writes the command register with the group and the
 operation. The core performs the access in the next lookup cycle, stalling the
-ingress for that cycle. A read loads the window. The AHB transfer that writes
+ingress for that cycle. A read loads the window. An estimate command uses the
+low 64 bits of the window, ``EST_DATA_LO`` and ``EST_DATA_HI``, and ignores the
+route window. The AHB transfer that writes
 a command register completes only after the access has been performed, so a
 descriptor accepted after that transfer completes sees the new contents.
 
@@ -421,7 +446,23 @@ set, a new access ends with ERROR and an access waiting for its acknowledgment
 is ended with ERROR. After a core reset the core side ignores the request until
 it has seen it low, so a request left high across the reset is never
 performed. The fabric side starts a request only when its synchronized
-acknowledgment is low.
+acknowledgment is low, one fabric cycle after it has loaded the payload.
+
+If the acknowledgment and the core's reset state are seen at the same fabric
+edge, the acknowledgment wins and the access ends OKAY. A fabric reset during a
+read ends it OKAY with the previous ``hrdata``, because ``hreadyout`` and
+``hresp`` come from flops and follow the synchronized reset one cycle late. An
+access in the first cycles after a core reset can still end with ERROR until
+the fabric side's synchronizer sees the reset end. At 850 and 400 MHz a
+register access takes about six wait states.
+
+An address phase taken while the fabric side is in reset is recorded in a flop
+that no reset clears, because it must survive the reset's tail. It holds
+``hreadyout`` low only while ``hready`` stays low. So the slave needs the
+interconnect to drive ``hready`` high in cycles with no data phase to it, as a
+multi-slave AHB-Lite interconnect does. With ``hready`` tied straight to
+``hreadyout``, a random power-up state can hold the slave in wait states
+forever. This limitation is listed in :doc:`design_review`.
 
 Scan and clock gating
 ---------------------
