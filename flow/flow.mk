@@ -54,8 +54,13 @@ check-floorplan-selftest:
 	grep -q "floorplan check: pin_sides FAIL" $(FLOW_LOGS)/check_floorplan_selftest.log
 	@echo "floorplan check selftest: PASS, the wrong edge was rejected"
 
+# Timing at the slow corner in functional mode, size, and the picture
+PYTHON_EXE ?= python3
 place-report: place
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_report.tcl RUN_LOG_NAME_STEM=place_report
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_report.tcl RUN_LOG_NAME_STEM=place_report \
+		REPORT_ODB=$(FLOW_RESULTS)/3_place.odb
+	@tail -n 1 $(FLOW_LOGS)/place_report.log | grep -q "^Placement report: written"
+	$(PYTHON_EXE) flow/place_image.py $(FLOW_REPORTS)/3_place_boxes.txt $(FLOW_REPORTS)/3_place.png
 
 flow-clean:
 	rm -rf $(FLOW_WORK)

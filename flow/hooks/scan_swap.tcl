@@ -47,3 +47,9 @@ foreach inst [$block getInsts] {
   incr flops
 }
 puts "Scan swap: [llength $plain] flops replaced, $flops scan flops on scan_en"
+
+# The destroyed flops took their exceptions with them, so the constraints
+# are read again, by name, onto the scan flops
+sta::clear_sta
+read_sdc $::env(RESULTS_DIR)/1_synth.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
