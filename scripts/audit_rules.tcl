@@ -339,7 +339,8 @@ set unplaced 0
 set padded_count 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[physical_only $master] && [$master getType] ne "CORE_WELLTAP"} {
+  # Fill and decap go into the gaps after routing, so they are no neighbours
+  if {[$master getType] eq "CORE_SPACER"} {
     continue
   }
   if {![$inst isPlaced]} {

@@ -89,6 +89,7 @@ if {$spef ne ""} {
 # Time the tree without derates, so that the figures are the corner's own
 set_propagated_clock [all_clocks]
 unset_timing_derate
+puts "clock_tree: propagated clocks, derates removed"
 
 # Sinks: register clock pins and macro clock pins
 set macro_pins [list]
@@ -107,15 +108,22 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+# Macro pins can be listed by all_registers too, so take each pin once
+set candidates [dict create]
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin is_register_clock]} {
+    dict set candidates [get_full_name $pin] [list register $pin]
+  }
+}
+foreach pin $macro_pins {
+  dict set candidates [get_full_name $pin] [list macro $pin]
+}
+sta::find_timing 1
+
 set arrivals [dict create]
 set unclocked 0
-foreach pin [concat [all_registers -clock_pins] $macro_pins] {
-  set kind register
-  if {[lsearch -exact $macro_pins $pin] >= 0} {
-    set kind macro
-  } elseif {![get_property $pin is_register_clock]} {
-    continue
-  }
+foreach {pin_name candidate} $candidates {
+  lassign $candidate kind pin
   set pin_clocks [get_property $pin clocks]
   if {[llength $pin_clocks] == 0} {
     incr unclocked
@@ -129,7 +137,7 @@ foreach pin [concat [all_registers -clock_pins] $macro_pins] {
   if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
     stop "no rising arrival at [get_full_name $pin]"
   }
-  dict lappend arrivals $name [list $kind $arrival]
+  dict lappend arrivals $name [list $kind $arrival [get_full_name [get_cells -of_objects $pin]]]
 }
 if {$unclocked > 0} {
   puts "clock_tree: note: $unclocked register clock pins carry no clock"
@@ -154,8 +162,12 @@ foreach name $clock_names {
   set all [list]
   set registers [list]
   set macros [list]
+  set macro_cells [dict create]
   foreach entry [dict get $arrivals $name] {
-    lassign $entry kind arrival
+    lassign $entry kind arrival owner
+    if {$kind eq "macro"} {
+      dict set macro_cells $owner 1
+    }
     set latency [expr {$arrival - $source_arrival}]
     lappend all $latency
     if {$kind eq "macro"} {
@@ -167,8 +179,8 @@ foreach name $clock_names {
   set minimum [tcl::mathfunc::min {*}$all]
   set maximum [tcl::mathfunc::max {*}$all]
   set skew [expr {$maximum - $minimum}]
-  puts [format "clock_tree: %s at %s: %d sinks, %d registers and %d macro pins" \
-    $name $corner [llength $all] [llength $registers] [llength $macros]]
+  puts [format "clock_tree: %s at %s: %d sinks, %d registers and %d pins of %d macros" \
+    $name $corner [llength $all] [llength $registers] [llength $macros] [dict size $macro_cells]]
   set insertion_note ""
   set skew_note ""
   if {$name in $limited} {
@@ -193,8 +205,8 @@ foreach name $clock_names {
   if {$skew > $max_skew} {
     lappend failures [format "%s skew %.1f ps above %s" $name $skew $max_skew]
   }
-  if {$expected_macros ne "" && [llength $macros] != $expected_macros} {
-    lappend failures "$name reaches [llength $macros] macro clock pins, not $expected_macros"
+  if {$expected_macros ne "" && [dict size $macro_cells] != $expected_macros} {
+    lappend failures "$name reaches [dict size $macro_cells] macros, not $expected_macros"
   }
 }
 

@@ -74,7 +74,16 @@ read_verilog $netlist
 link_design $top
 set block [ord::get_db_block]
 
+set kinds [dict create]
 proc cell_kind {master} {
+  set name [$master getName]
+  if {![dict exists $::kinds $name]} {
+    dict set ::kinds $name [classify $master]
+  }
+  return [dict get $::kinds $name]
+}
+
+proc classify {master} {
   set name [$master getName]
   if {[$master isBlock]} {
     return macro
@@ -84,6 +93,9 @@ proc cell_kind {master} {
   }
   if {[$master findMTerm SI] ne "NULL" && [$master findMTerm SE] ne "NULL"} {
     return scan
+  }
+  if {[$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL}} {
+    return physical
   }
   set cell [sta::find_liberty_cell $name]
   if {$cell eq "NULL" || $cell eq ""} {
@@ -198,7 +210,7 @@ proc next_element {net inversions} {
     lassign [lindex $queue 0] net parity
     set queue [lrange $queue 1 end]
     foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "OUTPUT"} {
+      if {[$bterm getIoType] eq "OUTPUT" && [string match {scan_out\[*} [$bterm getName]]} {
         lappend found [list port [$bterm getName] $parity]
       }
     }
@@ -367,6 +379,17 @@ foreach tag [dict keys $flavours] {
   lappend sources $output
 }
 close $shared
+# Empty modules for the physical-only cells in the netlist
+set stubs [file join $work physical_cells.v]
+set channel [open $stubs w]
+foreach name [dict keys $kinds] {
+  if {[dict get $kinds $name] eq "physical"} {
+    puts $channel "module $name;\nendmodule"
+  }
+}
+close $channel
+lappend sources $stubs
+
 foreach extra [env_or SCAN_EXTRA ""] {
   require_file $extra "model"
   lappend sources $extra
@@ -460,12 +483,12 @@ close $channel
 set image [file join $work scan_shift.vvp]
 puts "scan_shift: compiling [llength $sources] model files, the netlist and $bench"
 if {[catch {exec iverilog -g2012 -o $image -s scan_shift_tb $bench $netlist {*}$sources 2>@1} log]} {
-  puts $log
+  puts [join [lrange [split $log "\n"] end-30 end] "\n"]
   stop "iverilog failed"
 }
 puts "scan_shift: shifting [expr {$longest + $check_bits}] cycles at $period_ns ns"
 if {[catch {exec vvp -n $image 2>@1} log]} {
-  puts $log
+  puts [join [lrange [split $log "\n"] end-30 end] "\n"]
   stop "vvp failed"
 }
 set results [regexp -all -line -inline {^SCAN chain .*$} $log]

@@ -80,14 +80,14 @@ if {[dict size $kit_cells] > 0} {
   }
   set modules [dict create]
   set primitives ""
-  foreach path [glob -nocomplain $cell_models/asap7sc7p5t_*_RVT_*.v] {
+  foreach path [concat [glob -nocomplain $cell_models/asap7sc7p5t_*_RVT_*.v] [glob -nocomplain $cell_models/empty.v]] {
     set channel [open $path]
-    set text [read $channel]
+    set text "\n[read $channel]"
     close $channel
     foreach block [regexp -all -inline {\nprimitive .*?\nendprimitive} $text] {
       append primitives $block "\n"
     }
-    foreach {block name} [regexp -all -inline {\nmodule ([A-Za-z0-9]+?)_ASAP7_75t_R .*?\nendmodule} $text] {
+    foreach {block name} [regexp -all -inline {\nmodule ([A-Za-z0-9]+?)_ASAP7_75t_R\M.*?\nendmodule} $text] {
       dict set modules $name $block
     }
   }

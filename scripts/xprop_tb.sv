@@ -89,7 +89,13 @@ module xprop_tb;
   always @(posedge fab_clk) fab_cycles <= fab_cycles + 1;
 
   // Check each control output at the falling edge of its clock
+  int  per_output [5] = '{0, 0, 0, 0, 0};
+  string output_names [5] = '{"desc_ready", "disp_valid", "hreadyout", "hresp", "scan_out"};
+
   task automatic report(string name);
+    foreach (output_names[index]) begin
+      if (output_names[index] == name) per_output[index] = per_output[index] + 1;
+    end
     unknowns = unknowns + 1;
     if (unknowns <= 20) begin
       $display("XPROP %s is unknown at %0.3f ns", name, $realtime);
@@ -145,6 +151,9 @@ module xprop_tb;
     $display("XPROP resets released at %0.3f ns", $realtime);
 
     repeat (RUN_CYCLES) @(negedge core_clk);
+    foreach (output_names[index]) begin
+      $display("XPROP %s unknown in %0d samples", output_names[index], per_output[index]);
+    end
     if (unknowns == 0) begin
       $display("XPROP PASS");
     end else begin
