@@ -72,7 +72,7 @@ proc place_box {box origin orient} {
   }
 }
 
-# Walk every shape of a routed net, calling body with layer, kind and rect bound
+# Walk every shape of a routed net and pass each one to a callback
 proc wire_shapes {net callback} {
   set wire [$net getWire]
   if {$wire eq "NULL"} {
