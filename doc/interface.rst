@@ -15,8 +15,8 @@ Parameters
      - Default
      - Meaning
    * - ``NUM_TC``
-     - 8
-     - Traffic classes per VC, 4 to 8
+     - 4
+     - Traffic classes per VC, 4 to 8, set by the size (see :doc:`spec`)
    * - ``LINK_BUFFERS``
      - 32 for each VC
      - Link-layer buffer count per VC, 8 bits each, VC 0 in bits 7:0
@@ -328,7 +328,7 @@ not listed read as 0 and ignore writes. Values are reset by the core reset.
    * - 0x0E0
      - ``ID``
      - RO
-     - 0x564F5108 for ``NUM_TC`` = 8
+     - 0x564F5104 for ``NUM_TC`` = 4
      - 31:8 0x564F51, 7:0 ``NUM_TC``
 
 The command registers read back the last value written. A read command loads

@@ -3,7 +3,7 @@ Hwamei-VOQ specification
 
 Hwamei-VOQ is the ingress virtual-output-queue scheduler of the Dragonfly NIC.
 It takes one 128-bit descriptor a cycle from the transmit engine, chooses one of
-eight source routes for it, stores it in one of 64 virtual output queues (VOQs)
+eight source routes for it, stores it in one of ``8 * NUM_TC`` virtual output queues (VOQs)
 and sends one 160-bit packet a cycle to the link layer, only on a virtual channel
 (VC) that holds link credit. Acknowledgments from the network carry queue depths
 that are folded into per-route congestion estimates. Software configures the
@@ -40,7 +40,7 @@ Overview
    * - ``voq_select``
      - Computes the cost of each of the eight routes, picks the best valid one and forms the dispatch word.
    * - ``voq_queue``
-     - Keeps the 64 VOQs as linked lists in flops over the 256-entry store.
+     - Keeps the VOQs as linked lists in flops over the 256-entry store.
    * - ``voq_dispatch``
      - Two-level round-robin pick over VCs with credit, credit counters, store read and the output register.
    * - ``voq_feedback``
@@ -55,7 +55,7 @@ Sizing parameter
 
 ``NUM_TC`` sets the traffic classes per VC and so the number of VOQs,
 ``8 * NUM_TC``. The plan allows 4 to 8. The rate does not depend on it. The
-value is chosen from the first synthesis, see `Size`_.
+value is 4, chosen from the first synthesis, see `Size`_.
 
 The link layer's buffer count for each VC is the parameter ``LINK_BUFFERS``, a
 packed vector of eight 8-bit counts with VC 0 in bits 7:0. Its default is 32
@@ -637,7 +637,52 @@ What the models decided:
 Size
 ----
 
-To be filled from the first synthesis.
+The first full synthesis, at ``NUM_TC`` = 8, gave 51,005 cells and the placed
+block 56,651 instances (56,641 standard cells, taps included, and the ten
+macros). That is before the clock tree and hold repair, which add several
+thousand more. The queue manager is most of the difference between the
+settings. At ``NUM_TC`` = 4 the queue synthesizes to 18,776 cells in place of
+25,356, which brings the block to about 50,000 placed instances, the planned
+size. ``NUM_TC`` is therefore 4. The rate does not depend on it, and the
+fairness bound of the two-level round-robin shrinks with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Flops
+     - Cells (synthesis alone, SS LVT)
+   * - ``voq_queue``, ``NUM_TC`` = 8
+     - 6,321
+     - 25,356
+   * - ``voq_queue``, ``NUM_TC`` = 4
+     - 5,264
+     - 18,776
+   * - ``voq_select``
+     - 1,515
+     - 6,230
+   * - ``voq_feedback``
+     - 763
+     - 4,253
+   * - ``voq_csr``
+     - 642
+     - 2,798
+   * - ``voq_dispatch``
+     - 383
+     - 1,554
+   * - ``voq_lookup``
+     - 838
+     - 1,336
+   * - ``voq_ingress``
+     - 398
+     - 1,025
+   * - ``voq_ahb``
+     - 90
+     - 133
+
+The unit figures come from Yosys and ABC on each unit alone. The block figures
+come from the flow's synthesis and placement of the commit that followed them
+(``runs/``).
 
 Floorplan
 ---------

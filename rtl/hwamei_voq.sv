@@ -1,7 +1,7 @@
 // Hwamei-VOQ top
 
 module hwamei_voq #(
-  parameter int          NUM_TC       = 8,
+  parameter int          NUM_TC       = 4,
   parameter logic [63:0] LINK_BUFFERS = {8{8'd32}}
 ) (
   input  logic         core_clk,

@@ -1,7 +1,7 @@
 // Control and status registers
 
 module voq_csr #(
-  parameter int NUM_TC = 8
+  parameter int NUM_TC = 4
 ) (
   input  logic         clk,
   input  logic         rst,

@@ -1,7 +1,7 @@
 // Dispatcher, credits and output register
 
 module voq_dispatch #(
-  parameter int          NUM_TC = 8,
+  parameter int          NUM_TC = 4,
   parameter logic [63:0] LINK_BUFFERS = {8{8'd32}},
   localparam int NUM_VOQ = 8 * NUM_TC,
   localparam int VOQ_W = $clog2(NUM_VOQ)

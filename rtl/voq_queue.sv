@@ -1,7 +1,7 @@
 // VOQ linked lists and store
 
 module voq_queue #(
-  parameter int NUM_TC = 8,
+  parameter int NUM_TC = 4,
   localparam int NUM_VOQ = 8 * NUM_TC,
   localparam int VOQ_W = $clog2(NUM_VOQ)
 ) (

@@ -1,7 +1,7 @@
 // Route selection
 
 module voq_select #(
-  parameter int NUM_TC = 8
+  parameter int NUM_TC = 4
 ) (
   input  logic                          clk,
   input  logic                          rst,
