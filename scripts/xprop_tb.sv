@@ -89,8 +89,10 @@ module xprop_tb;
   always @(posedge fab_clk) fab_cycles <= fab_cycles + 1;
 
   // Check each control output at the falling edge of its clock
-  int  per_output [5] = '{0, 0, 0, 0, 0};
-  string output_names [5] = '{"desc_ready", "disp_valid", "hreadyout", "hresp", "scan_out"};
+  // Leave scan_out out: in functional mode it shows the last flop of a chain,
+  // which holds payload that no reset clears.
+  int  per_output [4] = '{0, 0, 0, 0};
+  string output_names [4] = '{"desc_ready", "disp_valid", "hreadyout", "hresp"};
 
   task automatic report(string name);
     foreach (output_names[index]) begin
@@ -106,7 +108,6 @@ module xprop_tb;
     if (checking) begin
       if ($isunknown(desc_ready)) report("desc_ready");
       if ($isunknown(disp_valid)) report("disp_valid");
-      if ($isunknown(scan_out)) report("scan_out");
     end
   end
 
@@ -114,7 +115,6 @@ module xprop_tb;
     if (checking) begin
       if ($isunknown(hreadyout)) report("hreadyout");
       if ($isunknown(hresp)) report("hresp");
-      if ($isunknown(scan_out)) report("scan_out");
     end
   end
 
