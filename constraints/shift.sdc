@@ -13,6 +13,14 @@ create_clock -name fab_clk -period $fab_period [get_ports fab_clk]
 set_clock_uncertainty -setup 75 [get_clocks fab_clk]
 set_clock_uncertainty -hold 8 [get_clocks fab_clk]
 
+# On-chip variation, 5% each way on cells and nets. The SRAMs have a
+# typical view only, so their cells are derated 10% each way.
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeregfile_128x64}]
+set_timing_derate -early -cell_delay 0.90 $sram_cells
+set_timing_derate -late -cell_delay 1.10 $sram_cells
+
 # Test inputs
 # Every scan flop shifts
 set_case_analysis 1 [get_ports scan_en]

@@ -14,6 +14,10 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/flow.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 1176
 export CORNER = WC
 
+# Adders stay with Yosys's parallel-prefix mapping. The kit's map makes
+# ripple chains of half adders, and a 32-bit counter then took 1390 ps.
+export ADDER_MAP_FILE =
+
 # LVT comes first, so flops and clock buffers are LVT
 export ASAP7_USE_VT = LVT RVT SLVT
 

@@ -26,11 +26,12 @@ floorplan: synth
 place: synth
 	$(ORFS) place
 
-# CI runs the flow through global placement, then the floorplan check
+# CI runs the flow through detailed placement, which includes the checks
+# after global placement, and then the floorplan check. Padding can only be
+# judged on a legal placement.
 flow-ci: synth
-	$(ORFS) $(FLOW_RESULTS)/3_3_place_gp.odb
-	$(MAKE) --no-print-directory -f flow/flow.mk check-floorplan \
-		CHECK_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb CHECK_SDC=$(FLOW_RESULTS)/2_floorplan.sdc
+	$(ORFS) place
+	$(MAKE) --no-print-directory -f flow/flow.mk check-floorplan
 
 # The check prints its verdict last; ORFS's run target drops the exit code
 CHECK_ODB ?= $(FLOW_RESULTS)/3_place.odb

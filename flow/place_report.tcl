@@ -66,7 +66,8 @@ puts [format "  SLVT %d of %d cells (%.1f%%)" $slvt $cells [expr {100.0 * $slvt 
 
 # Rectangles for the picture, coloured by unit
 set file [open $report_dir/3_place_boxes.txt w]
-puts $file [format "outline %.3f %.3f %.3f %.3f" 0 0 [expr {double([$die dx]) / $dbu}] 0.4]
+puts $file [format "outline %.3f %.3f %.3f %.3f" 0 0 [expr {double([$die dx]) / $dbu}] \
+  [expr {double([$die dy]) / $dbu}]]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
@@ -81,6 +82,7 @@ foreach inst [$block getInsts] {
     [expr {double([$box yMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
 }
 foreach port [$block getBTerms] {
+  if {[$port getSigType] in {POWER GROUND}} continue
   foreach pin [$port getBPins] {
     set box [$pin getBBox]
     puts $file [format "pin %.3f %.3f %.3f %.3f" [expr {double([$box xMin]) / $dbu - 0.3}] \
