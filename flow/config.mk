@@ -50,12 +50,12 @@ export POST_PDN_TCL = $(HOOKS_DIR)/post_pdn.tcl
 
 # Placement
 export PLACE_DENSITY = 0.56
-export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
+# The global placer ignores padding by master and takes one value for every
+# cell, so every cell gets the site each side that the padded masters need
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(HOOKS_DIR)/padding.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(HOOKS_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(HOOKS_DIR)/pins.tcl
-export PRE_GLOBAL_PLACE_TCL = $(HOOKS_DIR)/padding.tcl
 export POST_GLOBAL_PLACE_TCL = $(HOOKS_DIR)/place_checks.tcl
 export POST_RESIZE_TCL = $(HOOKS_DIR)/connect.tcl
 export PRE_DETAIL_PLACE_TCL = $(HOOKS_DIR)/padding.tcl
@@ -66,17 +66,21 @@ export PRE_GLOBAL_ROUTE_TCL = $(HOOKS_DIR)/padding.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
-# Stages rerun when their hooks or the SDC change
+# Stages rerun when their hooks, the settings or the SDC change
 STAGE_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(or $(FLOW_VARIANT),base)
+$(STAGE_RESULTS)/1_1_yosys_canonicalize.rtlil: $(PROJECT_DIR)/flow/config.mk
 $(STAGE_RESULTS)/1_synth.odb: $(wildcard $(PROJECT_DIR)/constraints/*.sdc)
 $(STAGE_RESULTS)/2_1_floorplan.odb: $(sort $(DESIGN_CONFIG) $(PROJECT_DIR)/flow/config.mk) $(HOOKS_DIR)/outline.tcl \
   $(HOOKS_DIR)/scan_swap.tcl $(HOOKS_DIR)/scan_cells.tcl
 $(STAGE_RESULTS)/2_2_floorplan_macro.odb: $(HOOKS_DIR)/macros.tcl
 $(STAGE_RESULTS)/2_4_floorplan_pdn.odb: $(HOOKS_DIR)/pdn.tcl $(HOOKS_DIR)/post_pdn.tcl \
   $(HOOKS_DIR)/m7_reserve.tcl $(HOOKS_DIR)/supplies.tcl
-$(STAGE_RESULTS)/3_1_place_gp_skip_io.odb: $(HOOKS_DIR)/padding.tcl $(HOOKS_DIR)/scan_stitch.tcl
+$(STAGE_RESULTS)/3_1_place_gp_skip_io.odb: $(HOOKS_DIR)/scan_stitch.tcl
 $(STAGE_RESULTS)/3_2_place_iop.odb: $(HOOKS_DIR)/pins.tcl
-$(STAGE_RESULTS)/3_3_place_gp.odb: $(HOOKS_DIR)/padding.tcl $(HOOKS_DIR)/place_checks.tcl \
+$(STAGE_RESULTS)/3_3_place_gp.odb: $(HOOKS_DIR)/place_checks.tcl \
   $(HOOKS_DIR)/connect.tcl $(HOOKS_DIR)/supplies.tcl
 $(STAGE_RESULTS)/3_4_place_resized.odb: $(HOOKS_DIR)/connect.tcl
 $(STAGE_RESULTS)/3_5_place_dp.odb: $(HOOKS_DIR)/padding.tcl
+
+# Clock tree, routing and final stages
+include $(PROJECT_DIR)/flow/backend.mk

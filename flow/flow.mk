@@ -15,7 +15,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_ARGS)
 
-.PHONY: synth floorplan place flow-ci check-floorplan check-floorplan-selftest place-report flow-clean
+.PHONY: synth floorplan place flow-ci check-floorplan check-floorplan-selftest place-report
 
 synth:
 	$(ORFS) synth
@@ -27,13 +27,14 @@ place: synth
 	$(ORFS) place
 
 # CI runs the flow through detailed placement, which includes the checks
-# after global placement, and then the floorplan check. Padding can only be
-# judged on a legal placement.
+# after global placement, and then the floorplan check and its bad case.
+# Padding can only be judged on a legal placement.
 flow-ci: synth
 	$(ORFS) place
 	$(MAKE) --no-print-directory -f flow/flow.mk check-floorplan
+	$(MAKE) --no-print-directory -f flow/flow.mk check-floorplan-selftest
 
-# The check prints its verdict last; ORFS's run target drops the exit code
+# The check's last line is its verdict, so a crash part way fails too
 CHECK_ODB ?= $(FLOW_RESULTS)/3_place.odb
 CHECK_SDC ?= $(FLOW_RESULTS)/3_place.sdc
 CHECK_LOG ?= check_floorplan
@@ -63,5 +64,4 @@ place-report: place
 	@tail -n 1 $(FLOW_LOGS)/place_report.log | grep -q "^Placement report: written"
 	$(PYTHON_EXE) flow/place_image.py $(FLOW_REPORTS)/3_place_boxes.txt $(FLOW_REPORTS)/3_place.png
 
-flow-clean:
-	rm -rf $(FLOW_WORK)
+include flow/backend_targets.mk
