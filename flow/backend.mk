@@ -1,0 +1,35 @@
+# Hwamei-VOQ back-end settings
+
+# Clock tree. The trunk takes BUFx12 and larger in LVT, and levels are
+# balanced across the clock gates, which carry most of the registers.
+export CTS_ARGS = -sink_clustering_enable -balance_levels -repair_clock_nets \
+  -root_buf BUFx24_ASAP7_75t_L \
+  -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+export PRE_CTS_TCL = $(HOOKS_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(HOOKS_DIR)/cts_post.tcl
+export MACRO_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
+export MACRO_CLOCK_LEAD = 30
+export MACRO_CLOCK_REACH = 30
+# Keep the database between the tree and its repair, for trials of the hooks
+export CTS_SNAPSHOTS = 1
+
+# Repair after the tree runs in POST_CTS_TCL, once the constraints are read
+# again against it. The stage has no SDC_FILE by then.
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC_FILE = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 10
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(HOOKS_DIR)/route_pre.tcl
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(HOOKS_DIR)/final_pre.tcl
+export POST_FINAL_REPORT_TCL = $(HOOKS_DIR)/final_post.tcl
+export SKIP_REPORT_METRICS = 1
+
+# Stages rerun when their hooks or the constraints change
+$(STAGE_RESULTS)/4_1_cts.odb: $(HOOKS_DIR)/cts_pre.tcl $(HOOKS_DIR)/cts_post.tcl \
+  $(HOOKS_DIR)/padding.tcl $(wildcard $(PROJECT_DIR)/constraints/*.sdc)
+$(STAGE_RESULTS)/5_1_grt.odb: $(HOOKS_DIR)/padding.tcl
+$(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/$(or $(FLOW_VARIANT),base)/6_report.log: \
+  $(HOOKS_DIR)/final_pre.tcl $(HOOKS_DIR)/final_post.tcl
