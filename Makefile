@@ -31,7 +31,7 @@ bench:
 function:
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --only $(CI_FUNCTION_CHECKS) --out $(OUT)/function
 
-CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 # Judge the placed database's constraints and taps
 EARLY_ODB ?= $(FLOW_RESULTS)/3_place.odb
