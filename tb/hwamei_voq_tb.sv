@@ -999,7 +999,7 @@ module hwamei_voq_tb;
     $display("[select] filling VC 6 and VC 7");
     link_hold = 8'hC0;
     for (int i = 0; i < 32 + 20; i++) desc_queue.push_back(make_desc(6, $urandom_range(gen_tc_max)));
-    for (int i = 0; i < 32 + 150; i++) desc_queue.push_back(make_desc(7, $urandom_range(gen_tc_max)));
+    for (int i = 0; i < 32 + 120; i++) desc_queue.push_back(make_desc(7, $urandom_range(gen_tc_max)));
     while (desc_queue.size() > 0 || desc_have) wait_core(1);
     wait_core(40);
     read_credits_and_depths();
@@ -1024,6 +1024,26 @@ module hwamei_voq_tb;
         write_route_set(32 + (2 * w + k) % 10, words);
       end
       write_estimates(32 + w, random_estimates());
+      check_errors();
+    end
+
+    // Try small terms, where a cost one off changes the choice
+    for (int k = 0; k < 10; k++) begin
+      bit [63:0] estimates;
+      for (int i = 0; i < 8; i++) words[i] = make_route($urandom_range(9) > 0, $urandom_range(3), $urandom_range(5), $urandom);
+      for (int i = 0; i < 8; i++) estimates[8*i +: 8] = $urandom_range(7);
+      write_route_set(40 + k, words);
+      write_estimates(40 + k, estimates);
+    end
+    weights = '{'h101, 'h111, 'h011, 'h102, 'h201};
+    foreach (weights[w]) begin
+      for (int bias = 0; bias < 3; bias++) begin
+        set_config(weights[w], bias);
+        for (int k = 0; k < 10; k++) begin
+          desc_queue.push_back(make_desc(40 + k, $urandom_range(gen_tc_max)));
+          wait_core(12);
+        end
+      end
       check_errors();
     end
 
@@ -1211,6 +1231,37 @@ module hwamei_voq_tb;
     wait_core(model.fold_latency() + 20);
     read_estimates(90);
     read_estimates(90);
+    check_errors();
+
+    // Queue folds of two groups behind lookups of a third, all in bank 1
+    $display("[feedback] waiting folds served oldest first");
+    single_vc_group(19, 2);
+    single_vc_group(21, 2);
+    single_vc_group(22, 2);
+    write_estimates(19, random_estimates());
+    write_estimates(21, random_estimates());
+    write_estimates(22, random_estimates());
+    for (int round = 0; round < 6; round++) begin
+      int first;
+      int second;
+      first = (round % 2) ? 21 : 19;
+      second = (round % 2) ? 19 : 21;
+      for (int i = 0; i < 10; i++) desc_queue.push_back(make_desc(22, 0));
+      for (int i = 0; i < 3; i++) desc_queue.push_back(make_desc(first, 0));
+      for (int i = 0; i < 3; i++) desc_queue.push_back(make_desc(second, 0));
+      for (int i = 0; i < 6; i++) begin
+        ack_queue.push_back(make_ack(first));
+        ack_queue_valid.push_back(i >= 2);
+      end
+      if (round >= 2) begin
+        ack_queue[4][7:0] = second;
+        ack_queue[$][7:0] = second;
+      end
+      wait_core(60);
+    end
+    check_quiet();
+    read_estimates(19);
+    read_estimates(21);
     check_errors();
 
     // Fold into bank 1 while bank 0 is busy
@@ -1806,6 +1857,33 @@ module hwamei_voq_tb;
       ahb_touch(REG_TC_MAP);
       check_errors();
     end
+    // Reset with acknowledgments waiting in a bank 0 FIFO, their gates closed
+    $display("[reset_both] reset with acknowledgments waiting");
+    enable_and_probe(44, 32'h3);
+    ahb_write(REG_FOLD, 32'hFF02);
+    model.acks_may_drop = 0;
+    write_estimates(48, random_estimates());
+    gen_groups = '{40, 43, 45, 46};
+    gen_valid_pct = 100;
+    gen_on = 1;
+    wait_core(20);
+    for (int i = 0; i < 4; i++) begin
+      ack_queue.push_back(make_ack(48));
+      ack_queue_valid.push_back(1);
+    end
+    wait_core(30);
+    core_rst_length = 32;
+    fab_rst_length = 16;
+    core_rst_target = 1;
+    fab_rst_target = 1;
+    wait_core(4);
+    gen_on = 0;
+    while (core_rst_n !== 1'b1 || fab_rst_n !== 1'b1) wait_core(1);
+    desc_have = 0;
+    wait_core(100);
+    read_counters();
+    read_estimates(48);
+
     enable_and_probe(44, 32'h3);
     gen_groups = groups;
     gen_on = 1;
