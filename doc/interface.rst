@@ -389,6 +389,32 @@ While the core is in reset ``desc_ready`` and ``disp_valid`` are low.
 is held as given above. ``scan_out`` is low in the RTL. No control output is
 unknown once both synchronized resets have been asserted for two cycles.
 
+Edges at the ports
+------------------
+
+These are the edges that the RTL gives, counted in ``core_clk`` edges (or
+``fab_clk`` edges on the AHB side) from the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Edge
+   * - ``desc_ready`` low after ``core_rst_n`` falls
+     - From the second core edge (the synchronizer's output gates it)
+   * - ``disp_valid`` low after ``core_rst_n`` falls
+     - From the second core edge. A packet launched at that edge may still load ``disp_data``, which then changes once while ``disp_valid`` is low.
+   * - ``DEPTHn`` and the selector's ``depth(v)``
+     - Rise at the enqueue edge and fall at the pop edge, one edge after the pick
+   * - A fold written into the estimate bank
+     - Within ``MAX_AGE + 16`` edges of the acknowledgment's arrival, or dropped and counted
+   * - AHB accesses around a core reset
+     - ERROR only from 2 core plus 4 fabric edges after the pin falls until it rises; either response until 3 core plus 5 fabric edges after it rises
+   * - A credit returned in the first cycle after a core reset
+     - Counted, or ignored, or flagged in ``CREDIT_ERR``: the link layer returns none then
+   * - ``hrdata`` across ERROR reads and fabric resets
+     - Held
+
 Reset lengths
 -------------
 
