@@ -1,0 +1,108 @@
+Integration notes
+=================
+
+These notes are for you when you place ``hwamei_voq`` on the NIC. The block is
+one flat hard macro with its own clock trees. Two copies are used, one for
+each network port.
+
+Views
+-----
+
+``make views`` writes the hand-off views into ``build/views/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Use
+   * - ``hwamei_voq.gds``
+     - Layout, with the kit's cells as instances
+   * - ``hwamei_voq.lef``
+     - Abstract for placement and routing at the chip
+   * - ``hwamei_voq_<corner>.lib``
+     - Timing model, one file per corner, each written in a session of its own
+   * - ``hwamei_voq.v``
+     - Final netlist
+   * - ``hwamei_voq_<corner>.spef``
+     - Parasitics per corner
+   * - ``hwamei_voq.sdc``
+     - The functional constraints the block was signed off with
+
+Every timing figure on an SRAM pin rests on the typical-only macro views,
+derated by 10%, and is an estimate.
+
+Pins and layers
+---------------
+
+Descriptor pins are on the west edge, dispatch and credit pins on the east
+edge, acknowledgment pins on the north edge, and AHB, clock, reset and scan
+pins on the south edge. Signal pins and wires of the block use M2 to M7.
+Supply pins are on M9, and M8 and M9 carry the block's power straps.
+
+Every third M7 track over the block, counted from the M7 track origin, is kept
+free for your routing. The LEF abstract shows the M7 obstructions as the
+block's real shapes, so those tracks stay open in the abstract too.
+
+Clocks and resets
+-----------------
+
+``core_clk`` (850 MHz) and ``fab_clk`` (400 MHz) are asynchronous. The core
+clock's insertion delay inside the block is at most 350 ps and its skew at most
+80 ps; the measured figures are in the README. Balance the transmit engine and
+the link layer to that insertion delay.
+
+Both resets are active low and may be asserted and released at any time, one
+without the other. Hold ``core_rst_n`` low for at least 32 ``core_clk`` cycles
+and ``fab_rst_n`` for at least 16 ``fab_clk`` cycles, with both clocks running.
+Reset the link layer with the same ``core_rst_n``. The link layer must return
+no credit while it is in reset, and must not leave reset later than the block.
+
+Interfaces
+----------
+
+Budgets at the ports count from the mean clock arrival at the block's
+registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Budget outside the block
+   * - ``desc_*``
+     - 500 ps in and out
+   * - ``disp_*``
+     - 590 ps out
+   * - ``crd_return``
+     - 530 ps in
+   * - ``ack_*``
+     - 420 ps in
+   * - AHB-Lite
+     - 1.1 ns in and out
+   * - Scan, and every port in shift
+     - 40% of the period
+
+The outside driver is taken as ``BUFx4_ASAP7_75t_L`` and the load as 10 fF.
+
+The AHB interconnect must drive ``hready`` high in cycles with no data phase to
+this slave, as a multi-slave AHB-Lite interconnect does. Do not tie ``hready``
+straight to ``hreadyout`` (see :doc:`design_review`, row L1).
+
+``LINK_BUFFERS`` must equal the link layer's buffer count for each VC. Software
+must write every route set and estimate word it uses before it sets
+``CTRL.INGRESS_EN``, because SRAM contents are unknown after power-up.
+
+Test
+----
+
+Sixteen scan chains run from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14
+are on ``core_clk`` and chain 15 on ``fab_clk``. Each chain inverts an odd or
+even number of times, as listed by the scan shift check. Hold ``test_mode``
+high in shift and capture, so the resets bypass their synchronizers, and
+``scan_en`` high to shift.
+
+Power
+-----
+
+The IR-drop limit of 3% per rail is the block's share. It takes 1.5 mW per
+``fakeram_256x128`` and 0.9 mW per ``fakeregfile_128x64``, and is measured with
+feed points on the block's M9 supply pins.
