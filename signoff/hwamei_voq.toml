@@ -35,3 +35,41 @@ reason = "scan flops are swapped and stitched by the flow after synthesis; the R
 
 [power]
 workload = "test=workload"
+
+# Resets are asynchronous at the pins and pass two-flop synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_rst_sync_core.u_sync.stage1"]
+modes = ["func"]
+reason = "core_rst_n is an asynchronous pin; its synchronizer drives the core's synchronous reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["fab_rst_n"]
+to = ["u_rst_sync_fab.u_sync.stage1"]
+modes = ["func"]
+reason = "fab_rst_n is an asynchronous pin; its synchronizer drives the fabric side's synchronous reset"
+
+# The core's reset state, seen by the fabric half of the bridge
+[[crossing]]
+scheme = "reset"
+from = ["u_rst_sync_core.u_sync.q"]
+reason = "the synchronized core reset enters the fabric domain through u_ahb.u_sync_core_rst, so the fabric side ends accesses with ERROR while the core is in reset"
+
+# Bridge handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.br_req", "u_csr.br_ack"]
+reason = "four-phase request and acknowledge of the AHB bridge, each through a two-flop synchronizer"
+
+# Bridge payloads, held stable while the other side samples them
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.br_addr", "u_ahb.br_wdata", "u_ahb.br_write"]
+reason = "the request payload is loaded before br_req rises and held until the acknowledgment falls; the core takes it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.br_rdata", "u_csr.br_err"]
+reason = "the reply payload is loaded before br_ack rises and held while it is high; the fabric side takes it on the synchronized acknowledgment"
