@@ -87,6 +87,26 @@ plusargs (``test=feedback``) and are defined in ``design.json``.
      - Medium
      - The abstract's M7 obstructions are written from the real shapes, and the audit checks the delivered LEF too.
      - Not built yet: comes with the hand-off views
+   * - M1
+     - Store model: an enqueue to a VOQ at the edge its only entry is popped takes the new head from a next pointer that is not yet written.
+     - High
+     - The enqueue decides between head and link from the count after the same edge's pop (the bypass).
+     - ``make model`` (fault switch ``NO_BYPASS``); ``test=workload`` and ``test=fairness`` hit the bypass
+   * - M2
+     - Store model: an entry returned to the free list at its pick edge is written again at its own read edge when acceptance follows the free list.
+     - High
+     - Acceptance follows reservations, released no earlier than the entry's return.
+     - ``make model`` (fault switch ``FREE_AT_PICK``); ``test=select`` accepts 256 descriptors with credit held after many drops
+   * - M3
+     - Store model with the second-entry register: a repeated pop of one VOQ at the edge of the chase read sends the stale second entry twice.
+     - High
+     - A pop of the same VOQ at that edge takes its head from the chase read.
+     - ``make model`` (fault switch ``CHASE_IGNORED``); ``test=workload`` with one backlogged VOQ
+   * - M4
+     - Credit model: counters that reset to zero lose the credits a link announces when it leaves reset two edges early, and the VC hangs.
+     - High
+     - Counters reset to ``LINK_BUFFERS`` (review R5).
+     - ``make model`` (``CREDIT_RESET_ZERO``); ``test=reset_core``
 
 Known limitations
 -----------------
@@ -102,7 +122,7 @@ These weaknesses were found while the units were written and are open.
      - Status
    * - L1
      - The flop that records an AHB address phase taken in the fabric reset's tail has no reset. With ``hready`` tied straight to ``hreadyout``, a random power-up state held ``hreadyout`` low in reset in 24 of 200 random starts of a unit run.
-     - Open. The interface requires the interconnect to drive ``hready`` high with no data phase pending to the slave. Gate-level runs from random starts show whether the top-level testbench meets it.
+     - Open. The interface requires the interconnect to drive ``hready`` high with no data phase pending to the slave. The top-level testbench's bus does, and all its runs pass on the synthesized netlist from three random starts and from all ones.
    * - L2
      - Descriptor traffic confined to the groups of one estimate bank keeps its read port busy, so acknowledgments for other groups of that bank fold only on matching lookups and can be dropped.
      - Open, counted in ``CNT_ACK_DROP_FULL`` and ``CNT_ACK_DROP_AGE``.
