@@ -6,7 +6,7 @@ SIGNOFF      := signoff
 SIGNOFF_JOBS ?= 8
 OUT          := build/signoff
 
-.PHONY: all bench function early ci ci-selftest signoff clean help
+.PHONY: all bench function early ci ci-function ci-flow ci-selftest signoff clean help
 
 all: views
 
@@ -42,17 +42,28 @@ early:
 ci-selftest:
 	$(MAKE) --no-print-directory own-checks-selftest
 
-# Run the CI sequence
-ci:
+# Run the CI sequence. The function checks and the flow run side by side.
+CI_JOBS ?= 6
+ci-function:
 	@echo "ci: sign-off function checks"
-	$(MAKE) --no-print-directory function
+	$(MAKE) --no-print-directory function SIGNOFF_JOBS=$(CI_JOBS)
+
+ci-flow:
 	@echo "ci: flow through placement"
 	$(MAKE) --no-print-directory flow-ci
+
+ci:
+	$(MAKE) --no-print-directory -j 2 --output-sync=recurse ci-function ci-flow
 	@echo "ci: early sign-off on the placed database"
-	$(MAKE) --no-print-directory early
+	$(MAKE) --no-print-directory early SIGNOFF_JOBS=$(CI_JOBS)
 	@echo "ci: own checks on their bad cases"
 	$(MAKE) --no-print-directory ci-selftest
 	@echo "ci: done"
+
+# Rebuild every result from the checkout, then the whole sign-off and the own checks
+signoff: views
+	$(MAKE) --no-print-directory own-checks
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS)
 
 clean:
 	rm -rf build/flow build/signoff build/model
