@@ -200,6 +200,14 @@ module hwamei_voq_tb;
     return data;
   endfunction
 
+  function automatic bit [47:0] fixed_ack(int group, bit [7:0] mask, bit [3:0] sample);
+    bit [47:0] data;
+    data[7:0] = group[7:0];
+    data[15:8] = mask;
+    for (int i = 0; i < 8; i++) data[16 + 4*i +: 4] = sample;
+    return data;
+  endfunction
+
   // Reset the link layer, which shares core_rst_n
   function automatic void link_reset();
     for (int v = 0; v < 8; v++) begin
@@ -1264,6 +1272,37 @@ module hwamei_voq_tb;
     read_estimates(21);
     check_errors();
 
+    // Free the lowest FIFO slot under an older fold of 21, then refill it
+    // with a younger fold of 21. SHIFT 0 makes the later fold win, so the
+    // read-back shows the order in which the two were applied.
+    $display("[feedback] younger fold in a lower FIFO slot than an older one of its group");
+    ahb_write(REG_FOLD, 32'h4000);
+    write_estimates(19, random_estimates());
+    write_estimates(21, random_estimates());
+    for (int i = 0; i < 12; i++) desc_queue.push_back(make_desc(22, 0));
+    desc_queue.push_back(make_desc(19, 0));
+    for (int i = 0; i < 9; i++) desc_queue.push_back(make_desc(22, 0));
+    desc_queue.push_back(make_desc(21, 0));
+    for (int i = 0; i < 4; i++) desc_queue.push_back(make_desc(22, 0));
+    ack_queue.push_back(make_ack(0));
+    ack_queue_valid.push_back(0);
+    ack_queue.push_back(fixed_ack(19, 8'hFF, 4'h5));
+    ack_queue_valid.push_back(1);
+    ack_queue.push_back(fixed_ack(19, 8'h0F, 4'h9));
+    ack_queue_valid.push_back(1);
+    ack_queue.push_back(fixed_ack(21, 8'hFF, 4'h3));
+    ack_queue_valid.push_back(1);
+    while (desc_queue.size() > 13) wait_core(1);
+    wait_core(4);
+    ack_queue.push_back(fixed_ack(21, 8'h3C, 4'hC));
+    ack_queue_valid.push_back(1);
+    wait_core(60);
+    check_quiet();
+    read_estimates(19);
+    read_estimates(21);
+    ahb_write(REG_FOLD, 32'h1002);
+    check_errors();
+
     // Fold into bank 1 while bank 0 is busy
     $display("[feedback] bank 0 busy, acknowledgments to bank 1");
     single_vc_group(3, 6);
@@ -1305,6 +1344,28 @@ module hwamei_voq_tb;
       model.fail($sformatf("expected drops both at a full FIFO and for age, saw %0d and %0d", full - full_before, aged - aged_before));
     if (folded + full + aged != model.acks_total)
       model.fail($sformatf("folded %0d + full %0d + age %0d is not the %0d acknowledgments taken", folded, full, aged, model.acks_total));
+
+    // Swap the banks: lookups on bank 1, acknowledgments to bank 1 groups that no lookup matches
+    $display("[feedback] bank 1 busy, acknowledgments to bank 1");
+    folded_before = folded;
+    full_before = full;
+    aged_before = aged;
+    gen_groups = '{19, 22};
+    wait_core(30);
+    ack_groups = '{1, 7};
+    ack_on = 1;
+    wait_core(300);
+    ack_on = 0;
+    wait_core(model.fold_latency() + 40);
+    read_ack_counters(folded, full, aged);
+    if (folded != folded_before)
+      model.fail($sformatf("%0d acknowledgments folded although no lookup left bank 1 idle", folded - folded_before));
+    if (full == full_before || aged == aged_before)
+      model.fail($sformatf("bank 1: expected drops both at a full FIFO and for age, saw %0d and %0d", full - full_before, aged - aged_before));
+    if (folded + full + aged != model.acks_total)
+      model.fail($sformatf("folded %0d + full %0d + age %0d is not the %0d acknowledgments taken", folded, full, aged, model.acks_total));
+    gen_groups = '{3, 5};
+    wait_core(30);
 
     // Set MAX_AGE to 0
     $display("[feedback] MAX_AGE 0");
@@ -1701,6 +1762,32 @@ module hwamei_voq_tb;
       check_errors();
     end
     gen_alternate = 0;
+    check_quiet();
+
+    // Reset the core with test_mode high, so the pin bypasses the synchronizer
+    $display("[reset_core] core reset at minimum length with test_mode high");
+    ahb_write(REG_BIAS, 32'h55);
+    ahb_write(REG_FOLD, 32'h2307);
+    test_mode = 1;
+    wait_core(4);
+    core_rst_length = 32;
+    core_rst_target = 1;
+    wait_core(4);
+    while (core_rst_n !== 1'b1) wait_core(1);
+    wait_core(6);
+    test_mode = 0;
+    wait_core(40);
+
+    // Read the reset values, then run traffic again
+    ahb_touch(REG_CTRL);
+    ahb_touch(REG_BIAS);
+    ahb_touch(REG_FOLD);
+    read_counters();
+    read_credits_and_depths();
+    enable_and_probe(3, 32'h3);
+    gen_groups = all_groups;
+    gen_on = 1;
+    wait_core(200);
     check_quiet();
   endtask
 
