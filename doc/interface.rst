@@ -414,6 +414,8 @@ These are the edges that the RTL gives, counted in ``core_clk`` edges (or
      - Counted, or ignored, or flagged in ``CREDIT_ERR``: the link layer returns none then
    * - ``hrdata`` across ERROR reads and fabric resets
      - Held
+   * - Either reset with ``test_mode`` high
+     - Takes effect at the first edge after the pin changes, because the pin bypasses the synchronizer
 
 Reset lengths
 -------------
