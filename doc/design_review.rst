@@ -123,9 +123,9 @@ These weaknesses were found while the units were written and are open.
    * - L1
      - The flop that records an AHB address phase taken in the fabric reset's tail has no reset. With ``hready`` tied straight to ``hreadyout``, a random power-up state held ``hreadyout`` low in reset in 24 of 200 random starts of a unit run.
      - Open. The interface requires the interconnect to drive ``hready`` high with no data phase pending to the slave. The top-level testbench's bus does, and all its runs pass on the synthesized netlist from three random starts and from all ones.
-   * - L3
-     - Mutants that the testbench cannot catch: a clock inverted at the clock gate of one next-pointer word loads it half a cycle early with the value it would take anyway, which only static timing shows; bits 17 and 21 of two 32-bit counters are not reached by short runs.
-     - Open, listed. The mutant check passes with 28 of 30 and 19 of 20 caught.
    * - L2
      - Descriptor traffic confined to the groups of one estimate bank keeps its read port busy, so acknowledgments for other groups of that bank fold only on matching lookups and can be dropped.
      - Open, counted in ``CNT_ACK_DROP_FULL`` and ``CNT_ACK_DROP_AGE``.
+   * - L3
+     - Mutants that the testbench cannot catch: a clock inverted at the clock gate of one next-pointer word loads it half a cycle early with the value it would take anyway, which only static timing shows; bits 17 and 21 of two 32-bit counters are not reached by short runs.
+     - Open, listed. The mutant check passes with 28 of 30 and 19 of 20 caught.

@@ -84,6 +84,3 @@ $(STAGE_RESULTS)/3_5_place_dp.odb: $(HOOKS_DIR)/padding.tcl
 
 # Clock tree, routing and final stages
 include $(PROJECT_DIR)/flow/backend.mk
-
-# Clock tree, routing and final stages
-include $(PROJECT_DIR)/flow/backend.mk

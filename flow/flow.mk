@@ -65,5 +65,3 @@ place-report: place
 	$(PYTHON_EXE) flow/place_image.py $(FLOW_REPORTS)/3_place_boxes.txt $(FLOW_REPORTS)/3_place.png
 
 include flow/backend_targets.mk
-
-include flow/backend_targets.mk
