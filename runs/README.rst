@@ -56,12 +56,39 @@ file named in the last column.
      - not run
      - 6,980
      - ``placement_adders.rst``
-   * - First clock tree and route (``base``)
-     - Detailed routing, stopped at 70% by DRT-0255 on ``core_clk``
-     - see ``route_first.rst``
-     - see ``route_first.rst``
-     - see ``route_first.rst``
+   * - Clock tree trials, ``BUFx24`` and ``BUFx12f``/``BUFx16f`` trunks
+     - Clock tree and repair
+     - +0.3 after repair
+     - 0
+     - +10.0 on the SRAM inputs
+     - not run
+     - not run
+     - hold buffers 4.9% of the cell area
+     - ``clock_tree.rst``
+   * - First route (``base``)
+     - Detailed routing, stopped at 70% of the first pass by DRT-0255 on ``core_clk``
+     - not reported
+     - not reported
+     - not reported
      - 0
      - 7,765 at 60% of the first pass
-     - see ``route_first.rst``
-     - ``route_first.rst``
+     - not reported
+     - none yet; the pin shapes across the die edge were moved inside it
+   * - Second route (``base``)
+     - Detailed routing, first pass done with 19,786 violations, optimization under way when this table was written
+     - not reported
+     - not reported
+     - not reported
+     - 0
+     - 19,786 after the first pass
+     - not reported
+     - none yet
+   * - Clock tree variant ``tree2``
+     - Global routing, stopped by GRT-0116 with 219 overflows (172 on M6)
+     - not reported
+     - not reported
+     - not reported
+     - 219
+     - not run
+     - not reported
+     - none yet

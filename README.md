@@ -26,9 +26,9 @@ SRAM paths rest on the typical-only macro views and are estimates.
 | --- | --- | --- | --- |
 | Core clock at SS, 0.63 V, 100 C, `func` | 1176 ps, WNS >= 0 | +66.4 ps at placement, ideal clocks; routed: not yet | `placement_adders` |
 | Fabric clock | 2500 ps | +1059.6 ps at placement | `placement_adders` |
-| Hold at FF | >= 0 | not measured after the tree | open |
-| Core clock insertion delay | <= 350 ps | 382 ps at SS in a clock-tree trial (miss) | flow trial, not yet routed |
-| Core clock skew | <= 80 ps | 68 ps at SS in the same trial | flow trial, not yet routed |
+| Hold at FF | >= 0 | +10.0 ps on the SRAM inputs after repair, placement parasitics; routed: not yet | `runs/clock_tree.rst` |
+| Core clock insertion delay | <= 350 ps | 313.5 to 381.7 ps register arrival at SS after the tree, placement parasitics (miss) | `runs/clock_tree.rst`, not yet routed |
+| Core clock skew | <= 80 ps | 68.2 ps at SS, 38.3 ps at FF, same run | `runs/clock_tree.rst`, not yet routed |
 | SLVT share | <= 28% | 5.6% at placement | `placement_adders` |
 | Utilization, 3:2 outline | 52% | 52.6% on the floorplan; die 190.35 x 126.90 um | `placement_adders` |
 | Sustained accept rate | >= 99.9% | 100% (`bench_accept_pct`) | `signoff` bench, `test=workload` |
