@@ -76,9 +76,9 @@ file named in the last column.
      - none yet; the pin shapes across the die edge were moved inside it
    * - Second route (``base``)
      - Detailed routing, first pass done with 19,786 violations, optimization under way when this table was written
-     - not reported
-     - not reported
-     - not reported
+     - +0.1 after repair at global route
+     - 0
+     - +10.0 at global route
      - 0
      - 19,786 after the first pass
      - not reported
