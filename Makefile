@@ -48,9 +48,10 @@ ci-function:
 	@echo "ci: sign-off function checks"
 	$(MAKE) --no-print-directory function SIGNOFF_JOBS=$(CI_JOBS)
 
+# The flow's own steps must not run in parallel, so the job server stops here
 ci-flow:
 	@echo "ci: flow through placement"
-	$(MAKE) --no-print-directory flow-ci
+	$(MAKE) --no-print-directory -j 1 flow-ci
 
 ci:
 	$(MAKE) --no-print-directory -j 2 --output-sync=recurse ci-function ci-flow
