@@ -1,0 +1,173 @@
+Clock tree: scan enable bound, SRAM clock pins and the trunk buffers
+=====================================================================
+
+The clock tree stage starts from the placed block of the placement record
+(``placement_adders.rst``). The SRAM clock pins are taken off ``core_clk``
+before the tree is built (``flow/hooks/cts_pre.tcl``), and hung on leaf
+buffers of their own afterwards (``flow/hooks/cts_post.tcl``). The hook then
+reads ``constraints/flow.sdc`` again against the built tree, repairs setup
+and hold at both corners and legalizes with the padding applied.
+
+Scan enable bound
+-----------------
+
+In the first run, repair after the tree reported every flop as failing
+setup, all on the scan enable pins:
+
+.. code-block:: text
+
+   [INFO RSZ-0094] Found 9874 endpoints with setup violations.
+          0* | ... | -224.955 | -2786.6 | -923555.6 |   9874 | u_csr.gen_route\[6\].word\[20\]$_SDFF_PP0_/SE
+
+The flow constraints bound ``scan_en`` to one core period
+(``set_max_delay -ignore_clock_latency``). Its input delay counts from the
+mean clock arrival, and once the tree exists that arrival (377 ps at the
+slow corner) is added at the start of the path, while the end ignores clock
+latency. The bound had lost 377 ps, which had nothing to do with the shift
+paths, whose budget in the shift mode is 4 ns. The run was stopped. The hook
+now widens the bound by the mean arrival after reading the constraints, so
+that the budget from the pin is the one it had before the tree:
+
+.. code-block:: text
+
+   Clock tree: scan_en bounded to 1552.9 ps
+   [INFO RSZ-0094] Found 189 endpoints with setup violations.
+       final | ... |    0.343 | ... |        0.0 |      0 | ...
+
+The cleaner place for this is the flow constraints themselves. Until they
+carry it, the hook does.
+
+SRAM clock pins
+---------------
+
+Each of the 18 SRAM clock pins (``clk`` of the two route-set macros,
+``rclk`` and ``wclk`` of the eight register files) gets a ``BUFx4`` beside
+it. The hook first hangs the buffer on the input net of the nearest leaf
+buffer, then moves it to the tree net within 30 um whose arrival brings the
+pin closest to 30 ps ahead of the register mean at the slow corner. Left to
+the tree builder, the pins went onto their own macro tree. With the nearest
+leaf buffer alone, in the first attempt, they arrived between 118 ps late
+and 72 ps early.
+
+.. list-table:: SRAM clock pins against the register mean, placement parasitics
+   :header-rows: 1
+
+   * - Tree
+     - Register mean, slow
+     - SRAM pins ahead, slow
+     - SRAM pins ahead, fast
+     - Worst hold on SRAM inputs at fast, before repair
+     - New cells in front of SRAM inputs
+   * - ``BUFx24``
+     - 376.9 ps
+     - 26.0 to 49.4 ps
+     - 17.8 to 36.4 ps
+     - -20.4 ps
+     - 132
+   * - ``BUFx12f`` and ``BUFx16f``
+     - 342.4 ps
+     - 15.1 to 42.7 ps
+     - 7.1 to 29.0 ps
+     - -23.3 ps
+     - 144
+
+After repair the worst hold on the 1,428 SRAM inputs is 10.0 ps at the fast
+corner, the margin asked of repair.
+
+Trunk buffers
+-------------
+
+The first tree used ``BUFx24`` for every level. Its slow-corner path to the
+latest register runs through thirteen buffers, most of them driving two to
+five loads, at 25 to 45 ps each. The tree builder keeps the clock gates
+(595 of them, with 9,400 of the 9,742 registers behind them) on one tree
+and the 352 ungated registers on another, and balances the two with delay
+buffers:
+
+.. code-block:: text
+
+   [INFO CTS-0011]  Clock net "core_clk" for macros has 592 sinks.
+   [INFO CTS-0011]  Clock net "core_clk_regs" for registers has 352 sinks.
+   [INFO CTS-0036]  inserted 64 delay buffers
+
+Trees were then built from the same placement with other settings, each
+judged right after the tree with placement parasitics and derates. The
+figures are register clock arrivals, port driver included (about 40 ps).
+
+.. list-table:: Tree trials, register clock arrival at the slow and fast corners
+   :header-rows: 1
+
+   * - Settings
+     - Slow, min to max
+     - Slow spread
+     - Fast, min to max
+     - Fast spread
+   * - ``BUFx24`` root, ``BUFx12``, ``BUFx16f``, ``BUFx24``
+     - 327.5 to 414.6 ps
+     - 87.1 ps
+     - 206.7 to 264.0 ps
+     - 57.3 ps
+   * - as above, clusters of 40 within 100 um
+     - 348.4 to 429.7 ps
+     - 81.2 ps
+     - 217.0 to 268.0 ps
+     - 51.0 ps
+   * - as above, clusters of 12 within 30 um
+     - 332.0 to 426.7 ps
+     - 94.8 ps
+     - 214.5 to 263.7 ps
+     - 49.1 ps
+   * - as above, ``-no_insertion_delay``
+     - 208.9 to 384.1 ps
+     - 175.2 ps
+     - 132.0 to 250.3 ps
+     - 118.3 ps
+   * - ``BUFx16f`` root, ``BUFx12f``, ``BUFx16f``
+     - 304.7 to 383.5 ps
+     - 78.7 ps
+     - 185.7 to 236.0 ps
+     - 50.4 ps
+   * - ``BUFx16f`` root, ``BUFx12f``
+     - 309.1 to 379.2 ps
+     - 70.1 ps
+     - 186.7 to 234.2 ps
+     - 47.6 ps
+   * - ``BUFx16f`` root, ``BUFx12f``, ``BUFx16f``, clusters of 30 within 60 um
+     - 317.3 to 402.0 ps
+     - 84.7 ps
+     - 192.3 to 243.3 ps
+     - 51.0 ps
+   * - ``BUFx12f`` root, ``BUFx12f``, ``BUFx16f`` (chosen)
+     - 313.5 to 381.7 ps
+     - 68.2 ps
+     - 188.8 to 227.0 ps
+     - 38.3 ps
+
+The smaller buffers are faster at these loads, and cluster size made things
+worse either way. Leaving out the latency balancing shortens the gated
+branches but doubles the spread. The chosen settings give the smallest
+spread at both corners, which also matters for hold, and stay within the
+rule of ``BUFx12`` or larger in LVT for the trunk.
+
+Hold buffers
+------------
+
+Hold repair after the tree is large in both runs, 10,096 buffers with the
+``BUFx24`` tree and 8,760 with the chosen one (4.9% of the cell area), and
+another 1,390 at global routing in the first run. Nearly all are on the
+scan inputs (``SI``) of flops whose chain neighbour sits on another branch
+of the tree. The flow constraints leave ``scan_en`` free on purpose, so
+that the shift paths get this repair. Only 132 to 144 of the buffers are in
+front of SRAM inputs. The repair margin is 10 ps on top of the 8 ps hold
+uncertainty.
+
+Not checked here
+----------------
+
+The figures above rest on placement parasitics. The clock wires were
+estimated as M5 during the tree and repair. The project's clock check
+(``scripts/clock_tree.tcl``) on the first tree, with the platform's
+pessimistic clock wire estimate, gave 354.9 to 456.2 ps of insertion delay
+and 101.4 ps of skew at the slow corner. The routed figures are in the
+routing record. Timing on the SRAM pins rests on their typical-only views
+and is an estimate.
