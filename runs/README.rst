@@ -80,7 +80,7 @@ file named in the last column.
      - 0
      - +10.0 at global route
      - 0
-     - 19,786 after the first pass
+     - 19,786 after the first pass, 2,380 after the first optimization iteration
      - not reported
      - none yet
    * - Clock tree variant ``tree2``
