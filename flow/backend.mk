@@ -31,7 +31,7 @@ export POST_FINAL_REPORT_TCL = $(HOOKS_DIR)/final_post.tcl
 export SKIP_REPORT_METRICS = 1
 
 # Stages rerun when their hooks or the constraints change
-$(STAGE_RESULTS)/4_1_cts.odb: $(HOOKS_DIR)/cts_pre.tcl $(HOOKS_DIR)/cts_post.tcl \
+$(STAGE_RESULTS)/4_1_cts.odb: $(HOOKS_DIR)/cts_pre.tcl $(HOOKS_DIR)/cts_post.tcl $(HOOKS_DIR)/scan_reorder.tcl \
   $(HOOKS_DIR)/padding.tcl $(wildcard $(PROJECT_DIR)/constraints/*.sdc)
 $(STAGE_RESULTS)/5_1_grt.odb: $(HOOKS_DIR)/padding.tcl $(HOOKS_DIR)/pins_inside.tcl
 $(STAGE_RESULTS)/5_2_route.odb: $(HOOKS_DIR)/pins_inside.tcl

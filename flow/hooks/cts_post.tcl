@@ -175,7 +175,9 @@ proc macro_hold {pins} {
 puts [format "Hold at fast on %d SRAM inputs before repair: worst %.1f ps" \
   [llength $macro_pins] [macro_hold $macro_pins]]
 
-# Repair setup and hold at both corners
+# Order the chains by clock net, then repair setup and hold at both corners
+source $::env(HOOKS_DIR)/scan_reorder.tcl
+estimate_parasitics -placement
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
