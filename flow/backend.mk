@@ -3,10 +3,13 @@
 # Clock tree. The trunk takes BUFx12f and BUFx16f in LVT. Against a tree of
 # BUFx24, these cut the slow-corner register arrival from 415 to 382 ps and
 # its spread from 87 to 68 ps, because most stages drive only two to five
-# loads.
+# loads. The tree is built to the clock gates and the ungated flops only.
+# Each gate drives at most CLOCK_GATE_SPLIT_SIZE flops with no buffer.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -root_buf BUFx12f_ASAP7_75t_L \
-  -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+  -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+  -clk_nets {core_clk fab_clk}
+export CLOCK_GATE_SPLIT_SIZE = 12
 export PRE_CTS_TCL = $(HOOKS_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(HOOKS_DIR)/cts_post.tcl
 export MACRO_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
@@ -32,6 +35,7 @@ export SKIP_REPORT_METRICS = 1
 
 # Stages rerun when their hooks or the constraints change
 $(STAGE_RESULTS)/4_1_cts.odb: $(HOOKS_DIR)/cts_pre.tcl $(HOOKS_DIR)/cts_post.tcl $(HOOKS_DIR)/scan_reorder.tcl \
+  $(HOOKS_DIR)/clock_gate_split.tcl \
   $(HOOKS_DIR)/padding.tcl $(wildcard $(PROJECT_DIR)/constraints/*.sdc)
 $(STAGE_RESULTS)/5_1_grt.odb: $(HOOKS_DIR)/padding.tcl $(HOOKS_DIR)/pins_inside.tcl
 $(STAGE_RESULTS)/5_2_route.odb: $(HOOKS_DIR)/pins_inside.tcl

@@ -25,3 +25,6 @@ puts "Clock tree: [llength $::macro_clock_pins] SRAM clock pins held back from t
 if {[llength $::macro_clock_pins] == 0} {
   utl::error FLW 930 "No SRAM clock pin found on a clock net"
 }
+
+# Split and size the clock gates
+source $::env(HOOKS_DIR)/clock_gate_split.tcl
