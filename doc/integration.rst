@@ -96,7 +96,9 @@ Test
 
 Sixteen scan chains run from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14
 are on ``core_clk`` and chain 15 on ``fab_clk``. Each chain inverts an odd or
-even number of times, as listed by the scan shift check. Hold ``test_mode``
+even number of times, as listed by the scan shift check. The order of the
+flops in each chain is set after the clock tree, so take it from the final
+netlist (``hwamei_voq.v``) when you generate patterns. Hold ``test_mode``
 high in shift and capture, so the resets bypass their synchronizers, and
 ``scan_en`` high to shift.
 

@@ -468,16 +468,34 @@ Scan and clock gating
 ---------------------
 
 Every flop is a scan flop (``SDFHx*``, whose QN-only output inverts the
-chain). The flow swaps and stitches them by location with its own odb script:
-15 chains on ``core_clk`` and one on ``fab_clk``, none longer than 800 flops,
-none ending on a synchronizer's first stage. Chains do not mix clocks, so no
-lockup latch is needed. The RTL declares ``scan_in[15:0]`` and
-``scan_out[15:0]``, with the outputs tied low until the flow stitches them.
+chain). The flow swaps them at the floorplan and stitches them with its own
+odb scripts: 15 chains on ``core_clk`` and one on ``fab_clk``, none longer
+than 800 flops, none ending on a synchronizer's first stage. Chains do not
+mix clocks, so no lockup latch is needed. The RTL declares ``scan_in[15:0]``
+and ``scan_out[15:0]``, with the outputs tied low until the flow stitches
+them.
+
+The chains are first stitched by location after global placement, so that
+the scan ports can be placed at their ends. Once the clock tree is built,
+each clock domain is stitched again: the flops of one leaf net (one clock
+gate, or one leaf buffer of the ungated flops) are consecutive, so only one
+hop per leaf net crosses between branches of the tree and needs hold
+buffers. Each chain keeps its ports, and the order of the flops in a chain is
+only known from the routed netlist.
 
 Clock gates are ``ICGx*_ASAP7_75t_L`` cells behind the wrapper
 ``voq_clock_gate``, with ``scan_en`` on the test enable. In ``func``
 ``scan_en`` and ``test_mode`` are 0 by case analysis. In ``shift``
 ``scan_en`` is 1 and both clocks run at 100 MHz.
+
+Before the clock tree, the flow copies each clock gate once for each cluster
+of up to 12 of its flops, places the copy at its cluster and sizes it to
+drive the cluster directly (``ICGx2`` up to 6 flops, ``ICGx3`` up to 10,
+``ICGx4`` above). The copies share the gate's clock, enable and test enable.
+The tree is built to the gates and the ungated flops, so every register is
+one gate or one leaf buffer below the tree. Without this, the largest gates
+(up to 673 flops) needed three levels of buffers below them and the tree
+builder delayed every other branch to match.
 
 Memories
 --------
@@ -743,8 +761,9 @@ is fixed, and typed into ``flow/config.mk``, at RTL freeze.
 
 In ``shift`` the resets bypass their synchronizers (``test_mode`` is 1 by case
 analysis). Scan chains are cut into equal-count vertical stripes, run up the
-west half and down the east half, and start and end at the south edge. Chain
-15 holds the 90 flops of ``fab_clk``.
+west half and down the east half, and start and end at the south edge. After
+the clock tree the stripes are cut again from whole leaf nets. Chain 15
+holds the 90 flops of ``fab_clk``.
 
 Product rules
 -------------

@@ -149,17 +149,109 @@ branches but doubles the spread. The chosen settings give the smallest
 spread at both corners, which also matters for hold, and stay within the
 rule of ``BUFx12`` or larger in LVT for the trunk.
 
-Hold buffers
-------------
+Hold buffers and scan order
+---------------------------
 
-Hold repair after the tree is large in both runs, 10,096 buffers with the
-``BUFx24`` tree and 8,760 with the chosen one (4.9% of the cell area), and
-another 1,390 at global routing in the first run. Nearly all are on the
-scan inputs (``SI``) of flops whose chain neighbour sits on another branch
-of the tree. The flow constraints leave ``scan_en`` free on purpose, so
-that the shift paths get this repair. Only 132 to 144 of the buffers are in
-front of SRAM inputs. The repair margin is 10 ps on top of the 8 ps hold
-uncertainty.
+Hold repair after the tree was large in the first runs, 10,096 buffers with
+the ``BUFx24`` tree and 8,760 with ``BUFx12f``/``BUFx16f`` (4.9% of the cell
+area), and another 1,390 at global routing. Nearly all were on the scan
+inputs (``SI``) of flops whose chain neighbour sat on another branch of the
+tree. The chains are stitched by location after global placement, before
+the tree exists, and neighbours by location often hang on different clock
+gates.
+
+``flow/hooks/scan_reorder.tcl`` now stitches each clock domain again after
+the tree, before repair. The flops of one leaf net are consecutive, the leaf
+nets are cut into stripes of equal flop count from west to east, and each
+chain keeps its ports. A first version that only reordered each chain's own
+flops left 257 to 307 leaf nets per chain and 3,441 hold buffers. Taking the
+whole domain leaves 54 to 147 leaf nets per chain:
+
+.. code-block:: text
+
+   Scan chain 0: 649 flops on 54 leaf nets, 1907 um of chain before, 3030 um after
+   Scan chain 11: 650 flops on 142 leaf nets, 1747 um of chain before, 6635 um after
+   Scan chains stitched by leaf net: 9287 scan inputs moved, 0 unloaded buffers removed
+   [INFO RSZ-0046] Found 1767 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 2537 hold buffers.
+
+The chains are about twice as long in wire, 3.0 to 6.6 mm each.
+
+Clock gates
+-----------
+
+With that tree, the latest registers sit behind the largest clock gates.
+Eleven gates drive 140 to 673 flops each through three levels of buffers,
+512 gates drive five to eight flops through two, and the tree builder delays
+every other branch with 110 delay buffers to match the deepest. The path to
+a register behind a small gate ran through ten buffers, three of them delay
+buffers, the gate and two more buffers.
+
+Settings of the tree builder did not move this. Macro clustering of 16 and
+32 gates, ``-distance_between_buffers``, ``-balance_levels`` and sink
+clustering left the latest arrival within 10 ps or made the skew worse.
+Letting the small gates drive their flops directly, with the large ones
+still buffered, also left it: the large gates set the arrival.
+
+``flow/hooks/clock_gate_split.tcl`` now copies each gate once for each
+cluster of up to 12 of its flops (``CLOCK_GATE_SPLIT_SIZE``), places the copy
+at its cluster and sizes it to drive the cluster with no buffer: ``ICGx2``
+up to six flops, ``ICGx3`` up to ten, ``ICGx4`` above. The copies share the
+clock, enable and test enable of their gate, and the enables are buffered
+again. The tree is then built to the gates and the 352 ungated registers
+only (``-clk_nets``). The run added 387 copies, 982 gates in all.
+
+.. list-table:: Register clock arrival from the port, placement parasitics with clock wires as M5, no derates
+   :header-rows: 1
+
+   * - Tree
+     - Slow, min to max
+     - Slow spread
+     - Fast, min to max
+     - Fast spread
+   * - Tree through the gates' own subtrees
+     - 270.5 to 346.5 ps
+     - 76.1 ps
+     - 164.1 to 211.0 ps
+     - 46.9 ps
+   * - Gates split to 48 flops, subtrees kept
+     - 264.7 to 363.9 ps
+     - 99.2 ps
+     - not measured
+     - not measured
+   * - Gates split to 12 flops and sized, no subtrees (chosen)
+     - 218.4 to 293.1 ps
+     - 74.7 ps
+     - 134.6 to 193.7 ps
+     - 59.1 ps
+   * - Gates split to 16 flops and sized, no subtrees
+     - 224.7 to 312.1 ps
+     - 87.4 ps
+     - not measured
+     - not measured
+   * - Gates split to 8 flops and sized, no subtrees
+     - 236.7 to 334.0 ps
+     - 97.3 ps
+     - not measured
+     - not measured
+
+In the flow run the register mean at the slow corner fell from 342.4 to
+253.9 ps, and hold repair from 2,537 to 1,291 buffers:
+
+.. code-block:: text
+
+   Clock gates: 387 copies added, sizes ICGx4_ASAP7_75t_L 252 ICGx3_ASAP7_75t_L 678 ICGx2_ASAP7_75t_L 52
+   Clock tree at slow: register mean 253.9 ps, SRAM clock pins -12.3 to 41.6 ps ahead
+   Scan chains stitched by leaf net: 9226 scan inputs moved, 0 unloaded buffers removed
+   [INFO RSZ-0046] Found 812 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 1291 hold buffers.
+
+The SRAM clock pins now reach from 12.3 ps behind to 41.6 ps ahead of the
+register mean, wider than the 30 ps aimed at, because the tree nets within
+30 um of some pins are all one gate delay early or late. This widens the
+skew over all sinks. The split is a netlist change inside the flow, and
+sign-off's equivalence check proves clock gates as enables and accepts
+cloned gates.
 
 Not checked here
 ----------------
