@@ -23,6 +23,9 @@ export CTS_SNAPSHOTS = 1
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
+# Detailed routing cost the first routed run 16.7 ps of setup against global
+# routing, so repair keeps 20 ps in hand
+export SETUP_SLACK_MARGIN = 20
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(HOOKS_DIR)/route_pre.tcl

@@ -33,17 +33,19 @@ module voq_select #(
   logic [2:0]        tc_class;
   logic [2:0]        tc_field;
 
+  // Stage registers are packed arrays. Synthesis maps an unpacked array
+  // written as a whole to a memory, merges its words and renames them.
   logic              term_valid;
-  logic [11:0]       term_est   [8];
-  logic [11:0]       term_depth [8];
-  logic [6:0]        term_hop   [8];
+  logic [7:0][11:0]  term_est;
+  logic [7:0][11:0]  term_depth;
+  logic [7:0][6:0]   term_hop;
   logic [127:0]      term_desc;
   logic [255:0]      term_route;
   logic [2:0]        term_class;
   logic              term_gclk;
 
   logic              cost_valid;
-  logic [COST_W-1:0] cost       [8];
+  logic [7:0][COST_W-1:0] cost;
   logic [127:0]      cost_desc;
   logic [255:0]      cost_route;
   logic [2:0]        cost_class;

@@ -246,6 +246,14 @@ In the flow run the register mean at the slow corner fell from 342.4 to
    [INFO RSZ-0046] Found 812 endpoints with hold violations.
    [INFO RSZ-0032] Inserted 1291 hold buffers.
 
+Even clusters were tried too, by cutting each gate's flops at the median of
+the longer side until each part held at most 12 (then 16) flops, with
+``ICGx1`` to ``ICGx5`` chosen by load. They gave 1,161 (then 943) gates, and
+the tree to them came out later and wider: 216.0 to 314.5 ps with 98.5 ps of
+skew at 12, and 216.7 to 316.6 ps with 99.9 ps at 16, both with the SRAM
+pins, against 216.2 to 291.0 ps with 74.8 ps for the clusters above (the
+project's clock check, clock wires as M5). The k-means clusters were kept.
+
 The SRAM clock pins now reach from 12.3 ps behind to 41.6 ps ahead of the
 register mean, wider than the 30 ps aimed at, because the tree nets within
 30 um of some pins are all one gate delay early or late. This widens the

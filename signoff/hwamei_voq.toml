@@ -36,6 +36,13 @@ reason = "scan flops are swapped and stitched by the flow after synthesis; the R
 [power]
 workload = "test=workload"
 
+# AHB transfer type: only htrans[1] (NONSEQ or SEQ against IDLE or BUSY) is
+# decoded, because every access is taken as a single transfer
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "NONSEQ and SEQ are handled alike and IDLE and BUSY alike, so htrans[0] is not read"
+
 # Resets are asynchronous at the pins and pass two-flop synchronizers
 [[crossing]]
 scheme = "reset"

@@ -54,6 +54,23 @@ proc cluster_sinks {points count} {
   return [list $centres $members]
 }
 
+# Cut a cluster in two at the median of its longer side until each part
+# holds at most the given count
+proc bisect_sinks {points limit} {
+  if {[llength $points] <= $limit} {
+    return [list $points]
+  }
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $points]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [bisect_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [bisect_sinks [lrange $sorted $half end] $limit]]
+}
+
 set gates {}
 foreach inst [$block getInsts] {
   set cell [sta::find_liberty_cell [[$inst getMaster] getName]]
@@ -73,14 +90,26 @@ foreach gate $gates {
   set count [expr {([llength $points] + $split_size - 1) / $split_size}]
   if {$count < 2} continue
 
-  # Keep the first cluster on the gate, give each other one a copy
+  # Cut clusters that came out well over the size, then keep the first
+  # cluster on the gate and give each other one a copy
   lassign [cluster_sinks $points $count] centres members
-  set index 0
-  foreach centre $centres group $members {
-    if {[llength $group] == 0} {
-      incr index
-      continue
+  set groups {}
+  foreach group $members {
+    if {[llength $group] > $split_size + 4} {
+      lappend groups {*}[bisect_sinks $group $split_size]
+    } elseif {[llength $group] > 0} {
+      lappend groups $group
     }
+  }
+  set index 0
+  foreach group $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach point $group {
+      incr sum_x [lindex $point 1]
+      incr sum_y [lindex $point 2]
+    }
+    set centre [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
     if {$index == 0} {
       set inst $gate
     } else {
@@ -103,7 +132,7 @@ foreach gate $gates {
     $inst setPlacementStatus PLACED
     incr index
   }
-  puts "Clock gate [$gate getName]: [llength $points] flops in $count clusters"
+  puts "Clock gate [$gate getName]: [llength $points] flops in [llength $groups] clusters"
 }
 
 # Size each gate for its flops
@@ -117,12 +146,14 @@ foreach inst [$block getInsts] {
       incr loads
     }
   }
-  if {$loads <= 6} {
+  if {$loads <= 3} {
     set master ICGx2_ASAP7_75t_L
-  } elseif {$loads <= 10} {
+  } elseif {$loads <= 6} {
     set master ICGx3_ASAP7_75t_L
-  } else {
+  } elseif {$loads <= 9} {
     set master ICGx4_ASAP7_75t_L
+  } else {
+    set master ICGx5_ASAP7_75t_L
   }
   $inst swapMaster [[ord::get_db] findMaster $master]
   dict incr sizes $master

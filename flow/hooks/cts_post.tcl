@@ -44,6 +44,7 @@ proc pin_location {iterm} {
 
 # Clock arrival at a pin at one corner, midway between early and late, in ps
 proc clock_arrival {pin_name corner} {
+  sta::find_timing 0
   set pin [sta::find_pin $pin_name]
   set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
   set value [dict get [lindex [dict values $times] 0] $corner]
@@ -144,6 +145,31 @@ foreach entry $placed_buffers {
   }
 }
 estimate_parasitics -placement
+
+# Size each SRAM buffer for the lead that is left: a smaller buffer
+# delays its pin, a larger one brings it forward
+set register_mean [mean_clock_arrival core_clk slow]
+set resized 0
+foreach entry $placed_buffers {
+  lassign $entry buffer leaf pin_name root_name
+  set best_master [$buffer getMaster]
+  set best_error [expr {abs($register_mean - [clock_arrival $pin_name slow] - $target_lead)}]
+  if {$best_error < 5} continue
+  foreach size {2 3 4 6f 8} {
+    set master [[ord::get_db] findMaster BUFx${size}_ASAP7_75t_L]
+    $buffer swapMaster $master
+    set error [expr {abs($register_mean - [clock_arrival $pin_name slow] - $target_lead)}]
+    if {$error < $best_error} {
+      set best_master $master
+      set best_error $error
+    }
+  }
+  $buffer swapMaster $best_master
+  if {[$best_master getName] ne $::env(MACRO_CLOCK_BUFFER)} {
+    incr resized
+  }
+}
+puts "Clock tree: $resized SRAM clock buffers resized"
 
 # Report the tree at both corners
 foreach corner {slow fast} {

@@ -17,7 +17,8 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 # between reserved ones (tracks 3k+1 and 3k+2 from the origin), and the
 # pitch is a whole number of three-track groups, so no strap or via lands on
 # a reserved track. pdngen puts the first strap's centre at the offset from
-# the core edge.
+# the core edge. The straps run to the die edge, because a strap cut at the
+# top M8 strap leaves its last V7 cut without the deck's end enclosure.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set m7 [[ord::get_db_tech] findLayer M7]
@@ -33,7 +34,8 @@ set m7_offset [expr {double($m7_origin + $first * $m7_pitch - $core_left) / $dbu
 set m7_width [expr {double([$m7 getWidth]) / $dbu}]
 add_pdn_stripe -grid core -layer M7 -width $m7_width \
   -spacing [expr {double($m7_pitch) / $dbu - $m7_width}] \
-  -pitch [expr {28 * 3 * double($m7_pitch) / $dbu}] -offset $m7_offset -snap_to_grid
+  -pitch [expr {28 * 3 * double($m7_pitch) / $dbu}] -offset $m7_offset -snap_to_grid \
+  -extend_to_boundary
 
 # M8 and M9 carry power only
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 2.0
