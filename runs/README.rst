@@ -82,7 +82,7 @@ file named in the last column.
      - 0
      - 19,786 after the first pass, 2,380 after the first optimization iteration
      - not reported
-     - none yet
+     - none; the run was stopped when its session ended
    * - Clock tree variant ``tree2``
      - Global routing, stopped by GRT-0116 with 219 overflows (172 on M6)
      - not reported
@@ -92,3 +92,30 @@ file named in the last column.
      - not run
      - not reported
      - none yet
+   * - Scan chains stitched again by leaf net after the tree
+     - Clock tree and repair
+     - +0.4 after repair
+     - 0
+     - +5.3 after legalization; 2,537 hold buffers
+     - not run
+     - not run
+     - not reported
+     - ``clock_tree.rst``
+   * - Clock gates split to 12 flops, tree to the gates
+     - Clock tree and repair
+     - +8.2 after repair
+     - 0
+     - +9.4 after legalization; 1,291 hold buffers
+     - not run
+     - not run
+     - not reported
+     - ``clock_tree.rst``
+   * - First routed run (``base``, commit ``c67b24b``)
+     - Final report and GDS, then ``signoff run``
+     - -15.8
+     - -167.4
+     - +2.6
+     - 0
+     - 0 router violations; 5 deck markers (V7.M7.EN.1)
+     - 7,501 (standard cells and taps)
+     - ``first_route.rst``
