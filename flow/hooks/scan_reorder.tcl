@@ -48,25 +48,38 @@ proc scan_reorder::loads {net} {
   return $found
 }
 
-# The load on a flop's output net that leads to the port, itself or a buffer
-proc scan_reorder::first_hop {net port} {
-  foreach bterm [$net getBTerms] {
-    if {$bterm eq $port} {
-      return $bterm
-    }
-  }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal] || ![is_buffer [$iterm getInst]]} continue
-    foreach output [[$iterm getInst] getITerms] {
-      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-      foreach load [loads [$output getNet]] {
-        if {[lindex $load 1] eq $port} {
-          return $iterm
-        }
+# The end of the path to a scan output port that serves the port alone:
+# the port itself, or the input of the first buffer of a chain of buffers
+# that drives nothing else. Moving it to another flop leaves every other
+# load of the old last flop where it was.
+proc scan_reorder::tail_hop {port} {
+  set term $port
+  set net [$port getNet]
+  while 1 {
+    set others 0
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {$iterm ne $term} {
+        incr others
       }
     }
+    foreach bterm [$net getBTerms] {
+      if {$bterm ne $term} {
+        incr others
+      }
+    }
+    if {$others > 0 || $driver eq "" || ![is_buffer [$driver getInst]]} {
+      return $term
+    }
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set term $iterm
+      }
+    }
+    set net [$term getNet]
   }
-  utl::error FLW 942 "No path from [$net getName] to [$port getName]"
 }
 
 proc scan_reorder::length {chain} {
@@ -182,7 +195,8 @@ for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index
     lappend flops $inst
     set net [[$inst findITerm QN] getNet]
   }
-  lappend traced [list $index $head_net [scan_reorder::first_hop $net $term] $net $flops]
+  set tail [scan_reorder::tail_hop $term]
+  lappend traced [list $index $head_net $tail [$tail getNet] $flops]
 }
 
 # Order each clock domain's flops again, chains in the same west-to-east
