@@ -93,14 +93,14 @@ proc layer_section {path layer} {
   set inside_obs 0
   set inside_layer 0
   while {[gets $file line] >= 0} {
-    if {[regexp {^\s*OBS\b} $line]} {
+    if {[regexp {^\s*OBS\y} $line]} {
       set inside_obs 1
       continue
     }
     if {!$inside_obs} continue
     if {[regexp {^\s*LAYER\s+(\S+)} $line -> name]} {
       set inside_layer [expr {$name eq $layer}]
-    } elseif {[regexp {^\s*END\b} $line]} {
+    } elseif {[regexp {^\s*END\y} $line]} {
       break
     }
     if {$inside_layer} {
@@ -121,7 +121,7 @@ set inside_obs 0
 set skipping 0
 set replaced 0
 while {[gets $input line] >= 0} {
-  if {[regexp {^\s*OBS\b} $line]} {
+  if {[regexp {^\s*OBS\y} $line]} {
     set inside_obs 1
   } elseif {$inside_obs && [regexp {^\s*LAYER\s+(\S+)} $line -> name]} {
     set skipping [expr {$name eq "M7"}]
@@ -130,7 +130,7 @@ while {[gets $input line] >= 0} {
       set replaced 1
       continue
     }
-  } elseif {$inside_obs && [regexp {^\s*END\b} $line]} {
+  } elseif {$inside_obs && [regexp {^\s*END\y} $line]} {
     set inside_obs 0
     set skipping 0
   }
