@@ -45,3 +45,8 @@ eco: final
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco
 	@tail -n 1 $(ECO_LOGS)/eco.log | grep -q "^ECO: wrote"
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
+# Picture of the routed block
+.PHONY: route-image
+route-image: final
+	$(PYTHON_EXE) flow/route_image.py $(FLOW_RESULTS)/6_final.gds $(FLOW_REPORTS)/6_final.png
