@@ -14,39 +14,42 @@ final: synth
 gds: synth
 	$(ORFS) gds
 
-# Hand-off views: GDS, LEF abstract, Liberty per corner, netlist, SPEF and
-# SDC. Each Liberty view is written in a session with its corner alone.
-VIEWS_DIR ?= $(CURDIR)/build/views
-VIEW_ARGS = RUN_SCRIPT=$(CURDIR)/scripts/views.tcl VIEWS_DIR=$(VIEWS_DIR) \
-	VIEW_ODB=$(FLOW_RESULTS)/6_final.odb VIEW_SPEF=$(FLOW_RESULTS)/6_final.spef \
-	VIEW_SDC=$(CURDIR)/constraints/func.sdc
-
-views: final
-	mkdir -p $(VIEWS_DIR)
-	for corner in slow fast; do \
-	  $(ORFS) run $(VIEW_ARGS) VIEW_KIND=timing VIEW_CORNER=$$corner RUN_LOG_NAME_STEM=views_$$corner; \
-	  tail -n 1 $(FLOW_LOGS)/views_$$corner.log | grep -q "^Views: wrote" || exit 1; \
-	done
-	$(ORFS) run $(VIEW_ARGS) VIEW_KIND=layout RUN_LOG_NAME_STEM=views_layout
-	@tail -n 1 $(FLOW_LOGS)/views_layout.log | grep -q "^Views: wrote"
-	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/hwamei_voq.gds
-	cp $(FLOW_RESULTS)/6_final.v $(VIEWS_DIR)/hwamei_voq.v
-	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS_DIR)/hwamei_voq.spef
-	$(MAKE) --no-print-directory audit-abstract CHECK_ABSTRACT=$(VIEWS_DIR)/hwamei_voq.lef
-
-# Timing ECO on the routed database, as a flow variant of its own. The
-# ECO's final report and GDS are written from its result.
+# ECO on the routed database, as a flow variant of its own: timing repair,
+# and the nets of any marker that detailed routing left. The ECO's final
+# report and GDS are written from its result, which is the hand-off.
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/hwamei_voq/eco
 ECO_LOGS = $(FLOW_WORK)/logs/asap7/hwamei_voq/eco
 .PHONY: eco
 eco: final
 	mkdir -p $(ECO_RESULTS)
 	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc $(FLOW_RESULTS)/6_final.spef $(ECO_RESULTS)/
-	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco \
+		ECO_DRC_REPORT=$(FLOW_REPORTS)/5_route_drc.rpt
 	@tail -n 1 $(ECO_LOGS)/eco.log | grep -q "^ECO: wrote"
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
+# Hand-off views: GDS, LEF abstract, Liberty per corner, netlist, SPEF and
+# SDC. Each Liberty view is written in a session with its corner alone.
+VIEWS_DIR ?= $(CURDIR)/build/views
+VIEW_ARGS = RUN_SCRIPT=$(CURDIR)/scripts/views.tcl VIEWS_DIR=$(VIEWS_DIR) \
+	VIEW_ODB=$(ECO_RESULTS)/6_final.odb VIEW_SPEF=$(ECO_RESULTS)/6_final.spef \
+	VIEW_SDC=$(CURDIR)/constraints/func.sdc
+
+views: eco
+	mkdir -p $(VIEWS_DIR)
+	for corner in slow fast; do \
+	  $(ORFS) FLOW_VARIANT=eco run $(VIEW_ARGS) VIEW_KIND=timing VIEW_CORNER=$$corner RUN_LOG_NAME_STEM=views_$$corner; \
+	  tail -n 1 $(ECO_LOGS)/views_$$corner.log | grep -q "^Views: wrote" || exit 1; \
+	done
+	$(ORFS) FLOW_VARIANT=eco run $(VIEW_ARGS) VIEW_KIND=layout RUN_LOG_NAME_STEM=views_layout
+	@tail -n 1 $(ECO_LOGS)/views_layout.log | grep -q "^Views: wrote"
+	cp $(ECO_RESULTS)/6_final.gds $(VIEWS_DIR)/hwamei_voq.gds
+	cp $(ECO_RESULTS)/6_final.v $(VIEWS_DIR)/hwamei_voq.v
+	cp $(ECO_RESULTS)/6_final.spef $(VIEWS_DIR)/hwamei_voq.spef
+	$(MAKE) --no-print-directory audit-abstract CHECK_FINAL_DB=$(ECO_RESULTS)/6_final.odb \
+		CHECK_ABSTRACT=$(VIEWS_DIR)/hwamei_voq.lef
+
 # Picture of the routed block
 .PHONY: route-image
-route-image: final
-	$(PYTHON_EXE) flow/route_image.py $(FLOW_RESULTS)/6_final.gds $(FLOW_REPORTS)/6_final.png
+route-image: eco
+	$(PYTHON_EXE) flow/route_image.py $(ECO_RESULTS)/6_final.gds $(FLOW_REPORTS)/6_final.png

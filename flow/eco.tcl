@@ -54,6 +54,28 @@ foreach inst [$block getInsts] {
     dict set nets [$net getName] $net
   }
 }
+# Route again the nets of every marker that the router left
+set markers 0
+if {[info exists ::env(ECO_DRC_REPORT)] && [file readable $::env(ECO_DRC_REPORT)]} {
+  set report [open $::env(ECO_DRC_REPORT)]
+  while {[gets $report line] >= 0} {
+    if {![regexp {^\s*srcs:} $line]} continue
+    incr markers
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
+      if {$net eq "NULL"} {
+        utl::error FLW 950 "ECO: net $name of a router marker is not in the block"
+      }
+      dict set nets [$net getName] $net
+    }
+  }
+  close $report
+}
+puts "ECO: $markers router markers left by detailed routing"
+
 dict for {name net} $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {

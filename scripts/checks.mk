@@ -8,11 +8,13 @@ OPENROAD_RUN = openroad -no_init -threads $(CHECK_THREADS) -exit
 
 # Inputs from the flow
 CHECK_FLOORPLAN_DB ?= $(FLOW_RESULTS)/2_floorplan.odb
-CHECK_FINAL_DB ?= $(FLOW_RESULTS)/6_final.odb
-CHECK_SDC ?= $(FLOW_RESULTS)/6_final.sdc
-CHECK_SPEF ?= $(FLOW_RESULTS)/6_final.spef
-CHECK_NETLIST ?= $(FLOW_RESULTS)/6_final.v
-CHECK_ABSTRACT ?= $(FLOW_RESULTS)/hwamei_voq.lef
+# The hand-off is the ECO's result
+CHECK_RESULTS ?= build/flow/results/asap7/hwamei_voq/eco
+CHECK_FINAL_DB ?= $(CHECK_RESULTS)/6_final.odb
+CHECK_SDC ?= $(CHECK_RESULTS)/6_final.sdc
+CHECK_SPEF ?= $(CHECK_RESULTS)/6_final.spef
+CHECK_NETLIST ?= $(CHECK_RESULTS)/6_final.v
+CHECK_ABSTRACT ?= build/views/hwamei_voq.lef
 
 # Kit views
 CHECK_LIB_NAMES = AO_%_nldm_211120.lib.gz INVBUF_%_nldm_220122.lib.gz \
