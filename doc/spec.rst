@@ -734,9 +734,9 @@ Macros sit flush with the core edge or at least 14 um from it, so that no
 short row loses its taps, and are placed in R0 or MY only.
 
 The outline is the die. Its size is computed by ``flow/hooks/outline.tcl`` from
-the synthesized netlist, with every flop counted at the area of its scan flop.
-For the netlist at ``NUM_TC`` = 4 (placement run ``placement_adders`` in
-``runs/``):
+the synthesized netlist, with every flop counted at the area of its scan flop,
+and rounded up to whole rows and M4 tracks. For the netlist of the RTL
+proposed for freeze (``NUM_TC`` = 4, second routed run in ``runs/``):
 
 .. list-table::
    :header-rows: 1
@@ -744,20 +744,21 @@ For the netlist at ``NUM_TC`` = 4 (placement run ``placement_adders`` in
    * - Quantity
      - Value
    * - Standard cells after synthesis, scan flops counted
-     - 45,903 cells, 6,980 um2
+     - 45,589 cells, 6,918.5 um2
    * - Macros
-     - 10, 5,056 um2
+     - 10, 5,056.1 um2
    * - Core area at 52%
-     - (6,980 + 5,056) / 0.52, about 23,150 um2
+     - (6,918.5 + 5,056.1) / 0.52, about 23,030 um2
    * - Die, 3:2
-     - 190.35 by 126.90 um
+     - 190.35 by 126.90 um, 24,155 um2
    * - Core
      - 186.03 by 122.58 um, 2.16 um inside the die (whole rows and M4 tracks)
    * - Utilization measured on the floorplan
-     - 52.6%
+     - 52.5%
 
-These figures rest on the netlist before the clock tree and repair. The outline
-is fixed, and typed into ``flow/config.mk``, at RTL freeze.
+These figures rest on the netlist before the clock tree and repair. The
+netlist before the last RTL change (45,903 cells, 6,980 um2) gave the same
+die. The outline is fixed, and typed into ``flow/config.mk``, at RTL freeze.
 
 In ``shift`` the resets bypass their synchronizers (``test_mode`` is 1 by case
 analysis). Scan chains are cut into equal-count vertical stripes, run up the

@@ -84,7 +84,31 @@ dict for {name net} $nets {
 }
 puts "ECO: $changed new or resized cells, [dict size $nets] nets to route again"
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+
+# The router can stop on a pin of an untouched net that lost its access
+# points beside the new cells (DRT-1231). Those nets are routed again too.
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1} message]
+  set text [utl::teeStringEnd]
+  if {!$failed} break
+  set pins [lsort -unique [lmap {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {set pin}]]
+  if {$attempt >= 4 || [llength $pins] == 0} {
+    error $message
+  }
+  foreach pin $pins {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      utl::error FLW 951 "ECO: no instance for pin $pin"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "ECO: [$net getName] routed again for pin $pin"
+  }
+}
 
 # Fill the rows again and connect the new cells' supplies
 filler_placement $::env(FILL_CELLS)
