@@ -27,6 +27,9 @@ export HOLD_SLACK_MARGIN = 10
 # routing, so repair keeps 20 ps in hand
 export SETUP_SLACK_MARGIN = 20
 
+# Clock slew at the flops that the ECO holds the clock gates to at SS
+export ECO_CLOCK_SLEW = 70
+
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(HOOKS_DIR)/route_pre.tcl
 export PRE_DETAIL_ROUTE_TCL = $(HOOKS_DIR)/pins_inside.tcl

@@ -26,6 +26,35 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Make each clock gate larger until the clock slew at its flops is at
+# most ECO_CLOCK_SLEW ps at the slow corner. The limit at TT is 60 ps, and
+# these gates' slews at SS were 1.24 times those at TT.
+set slew_limit $::env(ECO_CLOCK_SLEW)
+proc gate_slew {gate} {
+  sta::find_timing 0
+  set worst 0
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+sta::find_timing 1
+set ladder {ICGx2 ICGx3 ICGx4 ICGx5 ICGx6p67DC ICGx8DC}
+set upsized 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(ICGx[0-9A-Za-z]+)_ASAP7_75t_L$} [[$inst getMaster] getName] -> size]} continue
+  if {[gate_slew $inst] <= $slew_limit} continue
+  foreach larger [lrange $ladder [expr {[lsearch $ladder $size] + 1}] end] {
+    $inst swapMaster [[ord::get_db] findMaster ${larger}_ASAP7_75t_L]
+    if {[gate_slew $inst] <= $slew_limit} break
+  }
+  $inst setPlacementStatus PLACED
+  incr upsized
+}
+puts "ECO: $upsized clock gates made larger for clock slew"
+
 # Repair setup and hold at both corners
 source $::env(HOOKS_DIR)/route_pre.tcl
 global_route -start_incremental
