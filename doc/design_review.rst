@@ -86,7 +86,7 @@ plusargs (``test=feedback``) and are defined in ``design.json``.
      - The stock abstract writes one M7 obstruction over the whole outline, so the chip cannot use the reserved M7 tracks.
      - Medium
      - The abstract's M7 obstructions are written from the real shapes, and the audit checks the delivered LEF too.
-     - Not built yet: comes with the hand-off views
+     - ``make views`` runs the audit on the delivered LEF: its M7 shapes leave every reserved track free (second routed run)
    * - M1
      - Store model: an enqueue to a VOQ at the edge its only entry is popped takes the new head from a next pointer that is not yet written.
      - High

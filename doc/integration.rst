@@ -47,9 +47,11 @@ Clocks and resets
 -----------------
 
 ``core_clk`` (850 MHz) and ``fab_clk`` (400 MHz) are asynchronous. The core
-clock's insertion delay inside the block is at most 350 ps and its skew at most
-80 ps; the measured figures are in the README. Balance the transmit engine and
-the link layer to that insertion delay.
+clock's insertion delay inside the block is at most 350 ps, and its skew is
+specified at 80 ps. The routed block measures 211.9 to 298.1 ps at SS, so its
+skew of 86.2 ps misses that figure; the README keeps the current figures.
+Balance the transmit engine and the link layer to the register mean, 253 ps
+from the clock pin at SS and 155 ps at FF.
 
 Both resets are active low and may be asserted and released at any time, one
 without the other. Hold ``core_rst_n`` low for at least 32 ``core_clk`` cycles

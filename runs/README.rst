@@ -119,3 +119,21 @@ file named in the last column.
      - 0 router violations; 5 deck markers (V7.M7.EN.1)
      - 7,501 (standard cells and taps)
      - ``first_route.rst``
+   * - Second routed run (``base``, commit ``3689473``)
+     - Final report and GDS
+     - +20.8
+     - 0
+     - +3.5
+     - 0
+     - 1 router marker (Lef58EolKeepOut on M4)
+     - 7,543 (standard cells and taps)
+     - ``second_route.rst``
+   * - ECO on the second run, hold repair and the marker's nets (``eco``, commit ``7033088``)
+     - ECO, final report, GDS, views and ``signoff run``
+     - +20.8
+     - 0
+     - +9.2 (sign-off)
+     - 0
+     - 0 router violations; 0 deck markers outside the stock rules
+     - 7,405 (sign-off's ``cell_area_um2``)
+     - ``second_route.rst``

@@ -88,9 +88,35 @@ ECO
 
 The ECO stage (``make eco``, ``flow/eco.tcl``) reads each corner's SPEF,
 repairs hold to the 10 ps margin, and routes again the nets of the router's
-marker:
+marker. Its first attempt stopped ten minutes into detailed routing:
 
 .. code-block:: text
 
    ECO: 1 router markers left by detailed routing
    ECO: 73 new or resized cells, 148 nets to route again
+   [ERROR DRT-1231] Pin u_feedback.g_bank\[1\].u_fold_bank.g_slot\[3\].entry\[16\]$_DFF_P_/SE does not have access point
+
+That pin is on a branch of ``scan_en`` that the ECO had not touched, beside
+a new hold buffer. The ECO now catches DRT-1231, routes the nets of the
+named pins again as well, and runs the router again. The second attempt
+converged to no violation. Sign-off then read this result:
+
+.. code-block:: text
+
+   Final: slow  setup worst     20.8 ps  total       0.0 ps  failing endpoints 0
+   Final: fast  hold  worst      9.8 ps  total       0.0 ps  failing endpoints 0
+   fail slew/func/TT: 68.883 ps (at most 60), u_queue.g_next[135].next_entry[3]$_DFF_P_/CLK; 17 of 9832 pins over
+   figures: ... setup_slack_ns=0.020774 hold_slack_ns=0.009199 ... power_mw=66.91
+
+Every other check passed, the deck with no marker outside the 16 rules that
+stock blocks break too (on the 52 of 260 windows that it ran), equivalence
+with the synthesized netlist, and the comparison with the RTL, where every
+register now matched and three compare points (``u_select.term_class[2]``
+and its copies down the pipeline) rest on 20,000 random cycles.
+
+The clock pins over 60 ps at TT sit behind ``ICGx4`` gates of the free list
+and next pointers whose flops are spread along a row. The ECO now makes each
+clock gate larger until the slew at its flops is at most 70 ps at SS
+(``ECO_CLOCK_SLEW``), since these gates' slews at SS were 1.24 times those
+at TT. On this database that changed 13 gates, to ``ICGx5`` and
+``ICGx6p67DC``, and brought their worst slew at SS to 60.7 to 66.4 ps.

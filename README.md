@@ -9,44 +9,62 @@ depths into the estimates, and software reaches the registers over AHB-Lite.
 The block is one flat level, `hwamei_voq`, on ASAP7 with
 OpenROAD-flow-scripts at 850 MHz (SS, 0.63 V, 100 C).
 
-![Placed hwamei_voq, cells coloured by unit, macros in grey](runs/placement_adders.png)
+![Routed hwamei_voq, signal layers M2 to M7](runs/route.png)
 
-**Status: not signed off.** The RTL, testbench, models, constraints and the
-flow through placement are done and pass their checks. The clock tree and
-routing are under way: no routed database exists yet, so every layout, timing
-and deck check of `signoff` is open in `signoff/pending`. The picture is the
-placed block.
+**Status: not signed off.** The block is routed to GDS with hand-off views,
+and `signoff run` passes every check but those listed in `signoff/pending`.
+The open items are the clock-layer rule of the product audit (trunk shapes
+off M5 and M6), the core clock skew at SS (86.4 ps against 80 ps), and the
+figures listed there.
 
 ## Targets and results
 
-Measured figures name the run that made them (`runs/README.rst`). Figures on
-SRAM paths rest on the typical-only macro views and are estimates.
+Measured figures come from the second routed run and its ECO
+(`runs/second_route.rst`), with extracted parasitics, unless noted. Figures
+on SRAM paths rest on the typical-only macro views and are estimates.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
-| Core clock at SS, 0.63 V, 100 C, `func` | 1176 ps, WNS >= 0 | +66.4 ps at placement, ideal clocks; routed: not yet | `placement_adders` |
-| Fabric clock | 2500 ps | +1059.6 ps at placement | `placement_adders` |
-| Hold at FF | >= 0 | +10.0 ps on the SRAM inputs after repair, placement parasitics; routed: not yet | `runs/clock_tree.rst` |
-| Core clock insertion delay | <= 350 ps | 313.5 to 381.7 ps register arrival at SS after the tree, placement parasitics (miss) | `runs/clock_tree.rst`, not yet routed |
-| Core clock skew | <= 80 ps | 68.2 ps at SS, 38.3 ps at FF, same run | `runs/clock_tree.rst`, not yet routed |
-| SLVT share | <= 28% | 5.6% at placement | `placement_adders` |
-| Utilization, 3:2 outline | 52% | 52.6% on the floorplan; die 190.35 x 126.90 um | `placement_adders` |
-| Sustained accept rate | >= 99.9% | 100% (`bench_accept_pct`) | `signoff` bench, `test=workload` |
-| Sustained dispatch rate | >= 99.9% | 100% (`bench_dispatch_pct`) | `signoff` bench, `test=workload` |
-| Idle latency | <= 14 cycles | 10 (`bench_idle_latency_cycles`) | `signoff` bench, `test=idle` |
+| Core clock setup at SS, `func`, 5% derates | WNS >= 0 | +20.8 ps | `signoff` slack |
+| Hold at FF | WNS >= 0 | +9.2 ps | `signoff` slack |
+| Fabric clock, scan shift | 2500 ps, 10 ns | met | `signoff` slack |
+| Core clock insertion delay | <= 350 ps | 211.9 to 298.3 ps at SS, 124.8 to 196.2 ps at FF | `make clock-report` |
+| Core clock skew, every sink | <= 80 ps | 86.4 ps at SS (miss), 71.4 ps at FF | `make clock-report` |
+| SLVT share of the standard cells | <= 28% | 6.6% | `make vt-share` |
+| Utilization, 3:2 outline | 52% | 52.5% on the floorplan, 54.7% after routing | `make utilization` |
+| Product-rule audit | 0 violations | padding 0, M7 reservation 0, clock layers 756 trunk shapes (miss) | `make audit` |
+| Static IR drop | <= 3% per rail | 2.14% (15.0 mV) | `signoff` ir |
+| DRC, LVS | clean | 0 deck markers outside the 16 rules that stock blocks break (52 of 260 windows); LVS by traced connectivity, since the kit has no LVS deck | `signoff` drc, lvs |
+| Sustained accept and dispatch rate | >= 99.9% | 100% and 100% | `signoff` bench, `test=workload` |
+| Idle latency | <= 14 cycles | 10 | `signoff` bench, `test=idle` |
 | Coverage | >= 90% lines and branches | 99.7% and 99.1% | `signoff` coverage |
 | Mutants | 85% of 30, 70% of 20 control | 28 of 30, 19 of 20 | `signoff` mutants |
-| Product-rule audit | 0 violations | padding 0 on the placed database; clock layers and M7 not yet judged | `make audit` on the placed database |
-| Static IR drop | <= 3% per rail | not yet run | open |
-| DRC, LVS | clean | not yet run | open |
 
 The block is one flat level, so there is no hierarchy to time flat.
 
-Own checks that stand beside `signoff` (in `scripts/`, each with a bad case
-that must fail, run by `make own-checks-selftest`): the product-rule audit,
-clock insertion and skew, the SLVT share, utilization, a scan shift
-simulation through every chain, a four-state reset simulation, and the
-floorplan and scan check of the placed design (`make check-floorplan`).
+## RTL freeze
+
+The RTL of commit `35829d4` is proposed for freeze. Its outline is a die of
+190.35 by 126.90 um (24,155 um2), derived in `doc/spec.rst` (Floorplan) from
+6,918.5 um2 of standard cells, scan flops counted, and 5,056.1 um2 of macros
+at 52% utilization and 3:2.
+
+## Checks
+
+`signoff run signoff/hwamei_voq.toml`, the machine's `signoff` command, is the
+project's sign-off, and only its `SIGNOFF PASS` is signed off. The project's
+own scripts in `scripts/` stand beside it, each with a bad case that must
+fail (`make own-checks-selftest`):
+
+| Script | Target |
+| --- | --- |
+| `audit_rules.tcl` | Product rules on the routed database (padding, clock layers, M7 reservation, clock wire length by layer), and the M7 tracks of the LEF abstract |
+| `clock_tree.tcl` | Clock insertion delay and skew over every sink at SS and FF |
+| `vt_share.tcl` | SLVT share of the standard cells |
+| `utilization.tcl` | Utilization and aspect ratio at the floorplan, utilization after routing |
+| `scan_shift.tcl` | A shift through every scan chain of the final netlist |
+| `xprop.tcl` | A four-state Icarus simulation: no control output unknown after reset |
+| `check_floorplan.tcl` | Floorplan and scan targets of the placed design, in CI |
 
 ## Documents
 
@@ -62,23 +80,25 @@ floorplan and scan check of the placed design (`make check-floorplan`).
 
 The project needs the installed OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`)
 with the asap7 platform, Yosys with `read_slang`, Verilator 5, Icarus
-Verilog, KLayout, rumur (for `make model` only) and the machine's `signoff`
-command, which is the project's sign-off. Only `SIGNOFF PASS` from
-`signoff run signoff/hwamei_voq.toml` is signed off.
+Verilog, KLayout with its Python module (`$PYTHON_EXE`), rumur (for
+`make model` only) and the machine's `signoff` command.
 
 ## Use
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command: sign-off's lock, design, bench and mutants checks, the flow through global placement, `signoff run --early` on the placed database and the floorplan check |
+| `make ci` | The test command: sign-off's lock, design, bench, coverage and mutants checks, the flow through placement, `signoff run --early` on the placed database, the floorplan check and the own checks' bad cases |
 | `make bench` | The testbench on the RTL, through `signoff` |
-| `make place` | Synthesis, floorplan and placement (results in `build/flow/`) |
+| `make place`, `make route`, `make final` | The flow to each stage (results in `build/flow/`) |
+| `make eco` | The ECO on the routed database: hold and setup repair, and the nets of any router marker |
+| `make views` | The hand-off views in `build/views/`: GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF and SDC |
+| `make signoff` | The whole flow from a clean checkout, the views, the own checks and `signoff run` |
 | `make model` | The Murphi models (outside CI) |
-| `make signoff` | The whole flow from a clean checkout, the hand-off views, `signoff run` and the project's own checks |
 
 CI (`.ci/run`) calls `make ci`. The function checks run beside the flow
 through detailed placement. A run from a fresh clone with an empty `HOME` took
-17 minutes on this machine.
+about 20 minutes on this machine with a routing run beside it. `make signoff`
+takes about two hours on 8 threads.
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the
 committed files by `make`.
