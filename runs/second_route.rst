@@ -120,3 +120,95 @@ clock gate larger until the slew at its flops is at most 70 ps at SS
 (``ECO_CLOCK_SLEW``), since these gates' slews at SS were 1.24 times those
 at TT. On this database that changed 13 gates, to ``ICGx5`` and
 ``ICGx6p67DC``, and brought their worst slew at SS to 60.7 to 66.4 ps.
+
+The ECO was run again from the routed database with that step. The router
+stopped on the same ``scan_en`` pin, went on after routing its net again and
+converged to no violation:
+
+.. code-block:: text
+
+   ECO: 13 clock gates made larger for clock slew
+   ECO: 87 new or resized cells, 196 nets to route again
+   ECO: net6286 routed again for pin u_feedback.g_bank\[1\].u_fold_bank.g_slot\[3\].entry\[16\]$_DFF_P_/SE
+   [INFO DRT-0199]   Number of violations = 0.
+   Final: slow  setup worst     20.8 ps  total       0.0 ps  failing endpoints 0
+   Final: fast  hold  worst      9.8 ps  total       0.0 ps  failing endpoints 0
+
+Hand-off and own checks
+-----------------------
+
+``make views`` wrote the Liberty views at SS and FF, each in a session of
+its own, and the LEF abstract, whose 112 M7 shapes leave every reserved
+track free (review case S5). The project's own checks on the ECO's result:
+
+.. code-block:: text
+
+   audit: FAIL: padding 0, clock_layers 752, m7_reservation 0
+   clock_tree: core_clk at slow: insertion delay min 211.9 mean 252.9 max 298.1 ps, skew 86.2 ps (limit 80)
+   clock_tree: core_clk at fast: insertion delay min 124.7 mean 154.8 max 196.1 ps, skew 71.3 ps
+   vt_share: PASS: SLVT is 6.60% of the standard cells (limit 28%)
+   utilization: 54.65% (target 52%)
+   scan_shift: PASS: 16 chains shift, longest 650 flops
+   xprop: PASS: no control output is unknown after the minimum resets
+
+Clock wire length by layer (um), from the audit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Class
+     - M2
+     - M3
+     - M4
+     - M5
+     - M6
+     - M7
+     - Total
+   * - ``core_clk``
+     - trunk
+     - 200.1
+     - 392.3
+     - 387.4
+     - 2761.6
+     - 2786.1
+     - 1.2
+     - 6528.8
+   * - ``core_clk``
+     - leaf
+     - 8642.2
+     - 13410.2
+     - 6205.5
+     - 424.8
+     - 3231.4
+     - 0.0
+     - 31914.2
+   * - ``fab_clk``
+     - trunk
+     - 3.3
+     - 2.3
+     - 1.9
+     - 102.6
+     - 26.2
+     - 0.0
+     - 136.3
+   * - ``fab_clk``
+     - leaf
+     - 44.2
+     - 54.9
+     - 1.8
+     - 0.0
+     - 0.0
+     - 0.0
+     - 101.0
+
+The make target of the clock check first stopped after the failing slow
+corner and left the fast one out. It now runs both corners and fails with
+the worse status, and the fast figures above come from it.
+
+Not checked here
+----------------
+
+Timing on the SRAM pins and the SRAM power rest on their typical-only views,
+so those figures are estimates. The deck ran on 52 of the die's 260 windows.
+The fix for the skew at SS and for the trunk shapes off M5 and M6 is open.

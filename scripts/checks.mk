@@ -57,14 +57,16 @@ audit-abstract: | $(CHECKS_WORK)
 	  $(OPENROAD_RUN) scripts/audit_rules.tcl 2>&1 | tee $(CHECKS_WORK)/audit_abstract.log
 
 # Insertion delay and skew at the slow and fast corners
+# Both corners run, and the worst status is the result
 clock-report: | $(CHECKS_WORK)
-	set -o pipefail; for corner in slow fast; do \
+	set -o pipefail; result=0; for corner in slow fast; do \
 	  if [ $$corner = slow ]; then libs="$(CHECK_SLOW_LIBS)"; else libs="$(CHECK_FAST_LIBS)"; fi; \
 	  CLOCK_CORNER=$$corner CLOCK_LIBS="$$libs" CLOCK_DB=$(CHECK_FINAL_DB) \
 	    CLOCK_SDC=$(CHECK_SDC) CLOCK_SPEF=$(CHECK_SPEF) CLOCK_RC_TCL=$(PLATFORM_DIR)/setRC.tcl \
 	    CLOCK_NAMES="$(CHECK_CLOCKS)" CLOCK_MACROS=$(CHECK_MACROS) \
-	    $(OPENROAD_RUN) scripts/clock_tree.tcl 2>&1 | tee $(CHECKS_WORK)/clock_$$corner.log || exit $$?; \
-	done
+	    $(OPENROAD_RUN) scripts/clock_tree.tcl 2>&1 | tee $(CHECKS_WORK)/clock_$$corner.log; \
+	  status=$$?; if [ $$status -gt $$result ]; then result=$$status; fi; \
+	done; exit $$result
 
 # Threshold flavours of the routed design
 vt-share: | $(CHECKS_WORK)
