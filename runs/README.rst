@@ -137,3 +137,12 @@ file named in the last column.
      - 0 router violations; 0 deck markers outside the stock rules
      - 7,405 (sign-off's ``cell_area_um2``)
      - ``second_route.rst``
+   * - ECO again with larger clock gates for clock slew (``eco``, commit ``eca7c4e``)
+     - ECO, final report, GDS, views and ``signoff run --record``
+     - +20.8
+     - 0
+     - +9.8 (sign-off)
+     - 0
+     - 0 router violations; 0 deck markers outside the stock rules
+     - 7,407 (sign-off's ``cell_area_um2``)
+     - ``second_route.rst``

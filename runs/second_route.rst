@@ -206,6 +206,23 @@ The make target of the clock check first stopped after the failing slow
 corner and left the fast one out. It now runs both corners and fails with
 the worse status, and the fast figures above come from it.
 
+Sign-off of the hand-off
+------------------------
+
+``signoff run --record`` on the ECO's result passed every check but one:
+
+.. code-block:: text
+
+   fail slew/func/TT: 92.337 ps (at most 60), u_queue.g_next[155].next_entry[2]$_DFF_P_/CLK; 8 of 9832 pins over
+
+The gates that the ECO made larger still miss. ``u_queue.g_next[155]`` is an
+``ICGx6p67DC`` at (150.6, 103.4) um, and its eight flops lie between x 150.4
+and 185.9 um and y 108.5 and 123.4 um. Gates with no more than 12 flops are
+not split, and the hook leaves them where placement put them, near their
+enable logic. The fix is in the clock tree hook: place every gate at its
+flops' centre and split a gate whose flops spread wide. It needs a new run
+from the clock tree, which this session did not start.
+
 Not checked here
 ----------------
 

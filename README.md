@@ -12,10 +12,11 @@ OpenROAD-flow-scripts at 850 MHz (SS, 0.63 V, 100 C).
 ![Routed hwamei_voq, signal layers M2 to M7](runs/route.png)
 
 **Status: not signed off.** The block is routed to GDS with hand-off views,
-and `signoff run` passes (SIGNOFF_VERDICT). Two of the project's own checks
-fail, and stand in `signoff/pending` with their figures: the clock-layer rule
-of the product audit (trunk shapes off M5 and M6) and the core clock skew at
-SS (86.2 ps against 80 ps).
+and `signoff run` passes every check but one: the clock-pin slew at TT on 8
+of 9,832 flop clock pins (92.3 ps against 60 ps). Two of the project's own
+checks fail: the clock-layer rule of the product audit (trunk shapes off M5
+and M6) and the core clock skew at SS (86.2 ps against 80 ps). All three
+stand in `signoff/pending` with their figures and causes.
 
 ## Targets and results
 
@@ -26,14 +27,16 @@ on SRAM paths rest on the typical-only macro views and are estimates.
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
 | Core clock setup at SS, `func`, 5% derates | WNS >= 0 | +20.8 ps | `signoff` slack |
-| Hold at FF | WNS >= 0 | +9.2 ps | `signoff` slack |
+| Hold at FF | WNS >= 0 | +9.8 ps | `signoff` slack |
 | Fabric clock, scan shift | 2500 ps, 10 ns | met | `signoff` slack |
 | Core clock insertion delay | <= 350 ps | 211.9 to 298.1 ps at SS, 124.7 to 196.1 ps at FF | `make clock-report` |
 | Core clock skew, every sink | <= 80 ps | 86.2 ps at SS (miss), 71.3 ps at FF | `make clock-report` |
+| Clock pin slew at TT | <= 60 ps | 92.3 ps on 8 of 9,832 pins (miss) | `signoff` clocks |
 | SLVT share of the standard cells | <= 28% | 6.6% | `make vt-share` |
 | Utilization, 3:2 outline | 52% | 52.5% on the floorplan, 54.7% after routing | `make utilization` |
 | Product-rule audit | 0 violations | padding 0, M7 reservation 0, clock layers 752 trunk shapes (miss) | `make audit` |
-| Static IR drop | <= 3% per rail | 2.14% (15.0 mV) | `signoff` ir |
+| Static IR drop | <= 3% per rail | 2.14% (15.0 mV), an estimate on the SRAM power given for them | `signoff` ir |
+| Power, `test=workload` at TT | none | 66.9 mW, 1.36 mW of it leakage, an estimate for the same reason | `signoff` power |
 | DRC, LVS | clean | 0 deck markers outside the 16 rules that stock blocks break (52 of 260 windows); LVS by traced connectivity, since the kit has no LVS deck | `signoff` drc, lvs |
 | Sustained accept and dispatch rate | >= 99.9% | 100% and 100% | `signoff` bench, `test=workload` |
 | Idle latency | <= 14 cycles | 10 | `signoff` bench, `test=idle` |
