@@ -12,7 +12,8 @@ OpenROAD-flow-scripts at 850 MHz (SS, 0.63 V, 100 C).
 ![Routed hwamei_voq, signal layers M2 to M7](runs/route.png)
 
 **Status: not signed off.** The block is routed to GDS with hand-off views,
-and `signoff run` passes every check but one: the clock-pin slew at TT on 8
+and `signoff run` ends `SIGNOFF OPEN`: every check passes but one, the
+clock-pin slew at TT on 8
 of 9,832 flop clock pins (92.3 ps against 60 ps). Two of the project's own
 checks fail: the clock-layer rule of the product audit (trunk shapes off M5
 and M6) and the core clock skew at SS (86.2 ps against 80 ps). All three
