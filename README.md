@@ -13,11 +13,11 @@ OpenROAD-flow-scripts at 850 MHz (SS, 0.63 V, 100 C).
 
 **Status: not signed off.** The block is routed to GDS with hand-off views,
 and `signoff run` ends `SIGNOFF OPEN`: every check passes but one, the
-clock-pin slew at TT on 8
-of 9,832 flop clock pins (92.3 ps against 60 ps). Two of the project's own
-checks fail: the clock-layer rule of the product audit (trunk shapes off M5
-and M6) and the core clock skew at SS (86.2 ps against 80 ps). All three
-stand in `signoff/pending` with their figures and causes.
+clock-pin slew at TT on 8 of 9,832 flop clock pins (92.3 ps against 60 ps).
+Two of the project's own checks fail: the clock-layer rule of the product
+audit (trunk shapes off M5 and M6) and the core clock skew at SS (86.2 ps
+against 80 ps). All three stand in `signoff/pending` with their figures and
+causes.
 
 ## Targets and results
 
