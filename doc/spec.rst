@@ -495,7 +495,8 @@ of its flops and is sized to drive them directly (``ICGx2`` up to 3 flops,
 ``ICGx3`` up to 6, ``ICGx4`` up to 9, ``ICGx5`` up to 12, ``ICGx6p67DC``
 above). The copies share the gate's clock, enable and test enable. The tree
 is built to the gates and the ungated flops, so every register is one gate
-or one leaf buffer below the tree. Without this, the largest gates (up to
+or one leaf buffer below the tree. The tree builder adds no dummy loads: each
+was one more pin on a trunk net, which the router reached through M2 to M4. Without this, the largest gates (up to
 673 flops) needed three levels of buffers below them and the tree builder
 delayed every other branch to match.
 
@@ -743,6 +744,12 @@ macros, which gives a core of about 190 by 127 um.
 
 Macros sit flush with the core edge or at least 14 um from it, so that no
 short row loses its taps, and are placed in R0 or MY only.
+
+Before routing, every signal pin shape lies inside the die and is centred on
+a track of its layer across the layer's direction. The detailed router
+reaches a pin only along a track through its centre; ``core_clk``, placed on
+a multiple of the M5 pitch and so 12 nm off the M5 tracks, was left open in
+the third routed run (``runs/third_route.rst``).
 
 The outline is the die. Its size is computed by ``flow/hooks/outline.tcl`` from
 the synthesized netlist, with every flop counted at the area of its scan flop,

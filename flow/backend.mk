@@ -5,7 +5,11 @@
 # its spread from 87 to 68 ps, because most stages drive only two to five
 # loads. The tree is built to the clock gates and the ungated flops only.
 # Each gate drives at most CLOCK_GATE_SPLIT_SIZE flops with no buffer.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+# The tree builder's dummy loads (296 INVx1 cells on trunk nets in the third
+# run) are left out: each one added a pin to a trunk net, and the router
+# reached those pins through M2 to M4, 193 of the 942 shapes that broke the
+# clock-layer rule.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
   -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
   -clk_nets {core_clk fab_clk}
@@ -42,6 +46,10 @@ export SETUP_SLACK_MARGIN = 20
 
 # Clock slew at the flops that the ECO holds the clock gates to at SS
 export ECO_CLOCK_SLEW = 70
+# Slew margin of the ECO's design repair (percent of the Liberty limit). The
+# limit is sign-off's; the margin covers the difference between the flow's
+# extraction and sign-off's.
+export ECO_SLEW_MARGIN = 5
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(HOOKS_DIR)/route_pre.tcl

@@ -55,10 +55,16 @@ foreach inst [$block getInsts] {
 }
 puts "ECO: $upsized clock gates made larger for clock slew"
 
-# Repair setup and hold at both corners
+# Repair slew, capacitance and fanout on the routed parasitics. The third
+# run's clock gate copies loaded one scan_en branch (73 pins) to 0.3255 ns of
+# slew at SS against the 0.32 ns limit, which the estimates before routing
+# did not show.
 source $::env(HOOKS_DIR)/route_pre.tcl
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
+
+# Repair setup and hold at both corners
 repair_timing_helper
 
 # Legalize the new and resized cells, then release the rest

@@ -541,6 +541,28 @@ foreach net_name [lrange $layer_nets 0 [expr {$show_limit - 1}]] {
   }
   puts "  $net_name: [join [lmap {layer count} $summary {format "%s x%d" $layer $count}] {, }]"
 }
+# Where the router leaves the layers: each shape by the nearest pin of its net
+set near_pin [dict create]
+foreach hit $layer_hits {
+  lassign $hit net_name layer length where
+  set net [$block findNet $net_name]
+  set best_gap ""
+  set best "port"
+  foreach iterm [$net getITerms] {
+    set gap [rect_gap $where [box_list [$iterm getBBox]]]
+    if {$best_gap eq "" || $gap < $best_gap} {
+      set best_gap $gap
+      set best "[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  dict incr near_pin $best
+}
+if {[dict size $near_pin] > 0} {
+  puts "audit: clock-layer shapes by the nearest pin of their net:"
+  foreach {pin count} [lsort -stride 2 -index 1 -integer -decreasing $near_pin] {
+    puts [format "  %-32s %d" $pin $count]
+  }
+}
 dict set violations clock_layers [llength $layer_hits]
 
 # Clock wire length table

@@ -16,7 +16,12 @@
 # The decision is by distance. In this session the timer kept the old
 # parasitics of nets whose cells had moved, so slews read after an edit
 # were not to be trusted. The tree check after the stage measures them.
-# Uses cluster_sinks from clock_gate_split.tcl.
+# The SRAM clock buffers that cts_post.tcl has hung on the tree are moved
+# to other tree nets after this step, so they count as no load here. In the
+# fourth run they did, and a driver kept only for them was left with no load
+# and no wire.
+# Uses cluster_sinks from clock_gate_split.tcl, and placed_buffers from the
+# scope of cts_post.tcl.
 
 source $::env(HOOKS_DIR)/clock_nets.tcl
 
@@ -49,6 +54,11 @@ proc pin_xy {iterm} {
   return [[$iterm getInst] getLocation]
 }
 
+set held [dict create]
+foreach entry $placed_buffers {
+  dict set held [[lindex $entry 0] getName] 1
+}
+
 set copies 0
 set moved 0
 set split 0
@@ -64,6 +74,7 @@ foreach net [clock_trunk_nets $::env(CLOCK_PORTS)] {
         set eligible 0
       }
     } elseif {[$iterm getIoType] eq "INPUT"} {
+      if {[dict exists $held [[$iterm getInst] getName]]} continue
       if {![is_buffer_cell [$iterm getInst]]} {
         set eligible 0
       }

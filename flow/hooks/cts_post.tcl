@@ -151,6 +151,39 @@ foreach entry $placed_buffers {
     $input connect $best_net
   }
 }
+
+# A tree buffer left with no load once the SRAM buffers have moved is
+# removed, and so on up the tree
+set removed 0
+set queue {}
+foreach port $::env(CLOCK_PORTS) {
+  lappend queue {*}[lindex [clock_tree [[$block findBTerm $port] getNet]] 0]
+}
+while {[llength $queue] > 0} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  if {[llength [$net getBTerms]] > 0} continue
+  set loads 0
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      incr loads
+    } elseif {[$iterm getIoType] eq "OUTPUT"} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$loads > 0 || $driver eq ""} continue
+  set cell [sta::find_liberty_cell [[$driver getMaster] getName]]
+  if {$cell eq "NULL" || $cell eq "" || ![$cell is_buffer]} continue
+  set input_net [[$driver findITerm A] getNet]
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  incr removed
+  if {$input_net ne "NULL"} {
+    lappend queue $input_net
+  }
+}
+puts "Clock tree: $removed tree buffers with no load removed"
 estimate_parasitics -placement
 
 # Size each SRAM buffer for the lead that is left: a smaller buffer
