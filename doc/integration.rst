@@ -48,10 +48,11 @@ Clocks and resets
 
 ``core_clk`` (850 MHz) and ``fab_clk`` (400 MHz) are asynchronous. The core
 clock's insertion delay inside the block is at most 350 ps, and its skew is
-specified at 80 ps. The routed block measures 211.9 to 298.1 ps at SS, so its
-skew of 86.2 ps misses that figure; the README keeps the current figures.
-Balance the transmit engine and the link layer to the register mean, 253 ps
-from the clock pin at SS and 155 ps at FF.
+specified at 80 ps. The fifth routed run measures 216.3 to 288.5 ps at SS
+(skew 72.1 ps) and 125.8 to 180.1 ps at FF (skew 54.3 ps), with the
+project's clock check on its extracted parasitics (``runs/fourth_route.rst``).
+Balance the transmit engine and the link layer to the register mean, 255.6
+ps from the clock pin at SS and 157.0 ps at FF.
 
 Both resets are active low and may be asserted and released at any time, one
 without the other. Hold ``core_rst_n`` low for at least 32 ``core_clk`` cycles

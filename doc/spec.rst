@@ -507,7 +507,7 @@ each, and each ``core_clk`` gate whose output arrival at SS lies more than
 (``ICGx2`` to ``ICGx6p67DC``). The SRAM clock pins are then hung on leaf
 buffers of their own and placed about 30 ps ahead of the register mean, with
 a ``BUFx2`` in series where the nearest tree nets are all too early. The
-reasons and figures are in ``runs/third_route.rst``.
+reasons and figures are in ``runs/third_route.rst`` and ``runs/fourth_route.rst``.
 
 Memories
 --------

@@ -155,3 +155,21 @@ file named in the last column.
      - 0 router violations; 0 deck markers outside the stock rules; ``core_clk`` open at its port (sign-off routing and LVS)
      - 7,619 (sign-off's ``cell_area_um2``)
      - ``third_route.rst``
+   * - Fourth run: ``core_clk`` pin on an M5 track, no dummy loads in the tree, ECO slew repair (the hooks of commit ``d972556`` without its trunk-split fix)
+     - Tree, routing and final report; stopped in the ECO (a tree buffer left with no load)
+     - +21.5
+     - 0
+     - +4.5
+     - 0
+     - 0 router violations
+     - not measured
+     - ``fourth_route.rst``
+   * - Fifth run: as the fourth, with the trunk split fixed, commit ``d972556``
+     - Tree, routing, ECO, final report, GDS, views and ``signoff run --record``
+     - +29.5
+     - 0
+     - +9.2 (sign-off)
+     - 0
+     - 0 router violations; 0 deck markers outside the stock rules; ``SIGNOFF PASS``
+     - 7,562 (sign-off's ``cell_area_um2``)
+     - ``fourth_route.rst``

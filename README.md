@@ -11,38 +11,37 @@ OpenROAD-flow-scripts at 850 MHz (SS, 0.63 V, 100 C).
 
 ![Routed hwamei_voq, signal layers M2 to M7](runs/route.png)
 
-**Status: not signed off.** The block is routed to GDS with hand-off views,
-and `signoff run` ends `SIGNOFF FAIL`: the root clock net `core_clk` is open
-between its port and the root buffer in the ECO's result (routing, LVS and
-parasitics fail on it), and 8 clock-gate test-enable pins miss the slew
-limit at SS (electrical). Clock skew and the clock-pin slew at TT now pass.
-One of the project's own checks fails: the clock-layer rule of the product
-audit (trunk shapes off M5 and M6). All stand in `signoff/pending` with their
-figures and causes.
+**Status: `signoff run` ends `SIGNOFF PASS`** on the ECO result of the fifth
+routed run, in both modes and at every corner (`runs/fourth_route.rst`). One
+of the project's own checks still fails: the clock-layer rule of the product
+audit, with 859 trunk shapes off M5 and M6 where the detailed router reaches
+clock buffer and clock-gate pins through M2 to M4. The rule is a product
+requirement, so the block does not yet meet every target; the miss stands in
+`signoff/pending` with its figures and the trials made on it.
 
 ## Targets and results
 
-Measured figures come from the third routed run and its ECO
-(`runs/third_route.rst`), with extracted parasitics, unless noted. Figures
+Measured figures come from the fifth routed run and its ECO
+(`runs/fourth_route.rst`), with extracted parasitics, unless noted. Figures
 on SRAM paths rest on the typical-only macro views and are estimates.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
-| Core clock setup at SS, `func`, 5% derates | WNS >= 0 | +21.4 ps | `signoff` slack |
-| Hold at FF | WNS >= 0 | +5.4 ps | `signoff` slack |
+| Core clock setup at SS, `func`, 5% derates | WNS >= 0 | +29.5 ps | `signoff` slack |
+| Hold at FF | WNS >= 0 | +9.2 ps | `signoff` slack |
 | Fabric clock, scan shift | 2500 ps, 10 ns | met | `signoff` slack |
-| Core clock insertion delay | <= 350 ps | 190.0 to 255.1 ps at SS, 109.5 to 163.5 ps at FF | `make clock-report` |
-| Core clock skew, every sink | <= 80 ps | 65.1 ps at SS, 54.0 ps at FF | `make clock-report` |
+| Core clock insertion delay | <= 350 ps | 216.3 to 288.5 ps at SS, 125.8 to 180.1 ps at FF | `make clock-report` |
+| Core clock skew, every sink | <= 80 ps | 72.1 ps at SS, 54.3 ps at FF | `make clock-report` |
 | Clock pin slew at TT | <= 60 ps | met | `signoff` clocks |
-| SLVT share of the standard cells | <= 28% | 6.7% | `make vt-share` |
-| Utilization, 3:2 outline | 52% | 52.5% on the floorplan, 55.6% after routing | `make utilization` |
-| Product-rule audit | 0 violations | padding 0, M7 reservation 0, clock layers 942 trunk shapes (miss) | `make audit` |
-| Static IR drop | <= 3% per rail | 2.20% (15.4 mV), an estimate on the SRAM power given for them | `signoff` ir |
-| Power, `test=workload` at TT | none | 68.7 mW, 1.37 mW of it leakage, an estimate for the same reason | `signoff` power |
-| DRC, LVS | clean | LVS: `core_clk` open (miss); DRC: 0 deck markers outside the 16 rules that stock blocks break (52 of 260 windows); LVS by traced connectivity, since the kit has no LVS deck | `signoff` drc, lvs |
+| SLVT share of the standard cells | <= 28% | 6.6% | `make vt-share` |
+| Utilization, 3:2 outline | 52% | 52.6% on the floorplan, 55.3% after routing | `make utilization` |
+| Product-rule audit | 0 violations | padding 0, M7 reservation 0, clock layers 859 trunk shapes (miss) | `make audit` |
+| Static IR drop | <= 3% per rail | 2.05% (14.4 mV), an estimate on the SRAM power given for them | `signoff` ir |
+| Power, `test=workload` at TT | none | 67.9 mW, 1.37 mW of it leakage, an estimate for the same reason | `signoff` power |
+| DRC, LVS | clean | LVS clean; DRC: 0 deck markers outside the 16 rules that stock blocks break (52 of 260 windows); LVS by traced connectivity, since the kit has no LVS deck | `signoff` drc, lvs |
 | Sustained accept and dispatch rate | >= 99.9% | 100% and 100% | `signoff` bench, `test=workload` |
 | Idle latency | <= 14 cycles | 10 | `signoff` bench, `test=idle` |
-| Coverage | >= 90% lines and branches | 99.7% and 99.1% | `signoff` coverage |
+| Coverage | >= 90% lines and branches | 99.7% and 99.6% | `signoff` coverage |
 | Mutants | 85% of 30, 70% of 20 control | 28 of 30, 19 of 20 | `signoff` mutants |
 
 The block is one flat level, so there is no hierarchy to time flat.
