@@ -245,6 +245,13 @@ other nets' wires in place:
    Failed to find a path between pin u_feedback.g_bank\[1\].u_fold_bank.g_slot\[0\].u_cg_slot.u_icg_split4/CLK and source aps
    [ERROR DRT-0255] Maze Route cannot find path of net clknet_leaf_47_core_clk in worker of routeBox ( 47880 111720 ) ( 51870 115710 ).
 
-The trial was stopped there. The rule stays open in ``signoff/pending``.
-What was not tried: routing the trunk alone with that layer setting before
-the other nets, and keeping its wires through the signal routing.
+The trial was stopped there. A second trial routed the trunk alone with
+the same layer setting, on the fifth run's globally routed database with
+every other net held as a special net without guides: the router's first
+pass ended with 184 connections it could not route (``DRT-0255``, the first
+on ``clknet_leaf_0_core_clk`` at the west edge), and its pin access found no
+valid via access point (``#instTermValidViaApCnt = 0``). So this router
+does not reach the trunk's M1 pins by plain via stacks from M5 here. The
+rule stays open in ``signoff/pending``. What was not tried: placing the
+trunk's cells so that their pins lie under free M5 tracks, and a trunk
+routed by a script of the project's own.
