@@ -802,7 +802,29 @@ M7 reservation
    The LEF abstract keeps those tracks free too (review case S5).
 
 A script audits the routed database and reports the violations of each rule,
-zero being required, and the clock wire length by layer.
+zero being required, and the clock wire length by layer. It takes a wire of
+a trunk net off M5 and M6 as part of a via stack when the wire is at most
+0.5 um long and lies within 0.5 um of a pin of its net.
+
+The trunk is routed before the other nets, in a session of its own between
+the global and detailed routing stages (``flow/trunk.tcl`` and
+``flow/hooks/trunk_route.tcl``). Every other signal net is left out
+of that pass, and M2 to M4 are blocked except for a window at each trunk
+pin and strips on M2 and M3 along the clock gates' M2 pin shapes. A window
+is a square of 0.48 um (up to 0.53 um high where the pin has M2 shapes) that
+holds the pin with a margin of one M2 pitch, or a part of its M2 shapes,
+moved sideways by whole M5 pitches to where most M5 tracks are clear of the
+power straps and of the window's sides. M7 is blocked for the pass. The
+detailed router routes the trunk alone, iterations 0 to 4. A trunk net that
+a marker still names loses its wire and is routed with the other nets, and
+the audit counts what that costs. The other trunk nets are held as special
+wires while the other nets are routed, and get their routed wires back
+after detailed routing. The ECO holds them in the same way. The clock gates, whose clock
+pins end the trunk, are therefore sized for their flops' clock slew after
+global routing (64 ps at SS on the global-routing parasitics), and the ECO
+only lists gates over its 70 ps limit. Before this pass the router reached
+the trunk's pins through M2 to M4 and left 859 trunk shapes off M5 and M6
+(``runs/fourth_route.rst``).
 
 Timing budgets
 --------------

@@ -46,6 +46,9 @@ export SETUP_SLACK_MARGIN = 20
 
 # Clock slew at the flops that the ECO holds the clock gates to at SS
 export ECO_CLOCK_SLEW = 70
+# The same limit after global routing, where the clock gates are sized before
+# the trunk is routed to their clock pins, with 6 ps kept for the estimate
+export CLOCK_GATE_SLEW = 64
 # Slew margin of the ECO's design repair (percent of the Liberty limit). The
 # limit is sign-off's; the margin covers the difference between the flow's
 # extraction and sign-off's.
@@ -53,7 +56,20 @@ export ECO_SLEW_MARGIN = 5
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(HOOKS_DIR)/route_pre.tcl
-export PRE_DETAIL_ROUTE_TCL = $(HOOKS_DIR)/pins_inside.tcl
+export POST_GLOBAL_ROUTE_TCL = $(HOOKS_DIR)/route_post.tcl
+export PRE_DETAIL_ROUTE_TCL = $(HOOKS_DIR)/route_detail_pre.tcl
+export POST_DETAIL_ROUTE_TCL = $(HOOKS_DIR)/route_detail_post.tcl
+# Side of the square at each trunk pin in which the trunk may use M2 to M4
+# (um), and the largest side, for pins with shapes above M1. The audit takes
+# a wire off M5 and M6 as part of a via stack when it is at most 0.5 um long
+# and within 0.5 um of a pin of its net; a wire in a window of 0.53 um keeps
+# its spacing to the blockages and is at most 0.494 um long.
+export TRUNK_WINDOW_UM = 0.48
+export TRUNK_WINDOW_MAX_UM = 0.53
+# Detailed-router iterations of the trunk pass (0 to 4). From iteration 5 on
+# the router works on large tiles, and with the blockages of this pass its
+# memory grew past the machine's 47 GB.
+export TRUNK_ROUTE_ITERATIONS = 4
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(HOOKS_DIR)/final_pre.tcl
@@ -65,7 +81,10 @@ $(STAGE_RESULTS)/4_1_cts.odb: $(HOOKS_DIR)/cts_pre.tcl $(HOOKS_DIR)/cts_post.tcl
   $(HOOKS_DIR)/clock_gate_split.tcl $(HOOKS_DIR)/clock_trunk_split.tcl $(HOOKS_DIR)/clock_nets.tcl \
   $(HOOKS_DIR)/clock_gate_balance.tcl \
   $(HOOKS_DIR)/padding.tcl $(wildcard $(PROJECT_DIR)/constraints/*.sdc)
-$(STAGE_RESULTS)/5_1_grt.odb: $(HOOKS_DIR)/padding.tcl $(HOOKS_DIR)/pins_inside.tcl
-$(STAGE_RESULTS)/5_2_route.odb: $(HOOKS_DIR)/pins_inside.tcl
+$(STAGE_RESULTS)/5_1_grt.odb: $(HOOKS_DIR)/padding.tcl $(HOOKS_DIR)/pins_inside.tcl \
+  $(HOOKS_DIR)/route_post.tcl $(HOOKS_DIR)/gate_slew.tcl $(HOOKS_DIR)/trunk_route.tcl \
+  $(HOOKS_DIR)/clock_nets.tcl $(PROJECT_DIR)/flow/trunk.tcl
+$(STAGE_RESULTS)/5_2_route.odb: $(HOOKS_DIR)/pins_inside.tcl $(HOOKS_DIR)/route_detail_pre.tcl \
+  $(HOOKS_DIR)/route_detail_post.tcl $(HOOKS_DIR)/trunk_route.tcl
 $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/$(or $(FLOW_VARIANT),base)/6_report.log: \
   $(HOOKS_DIR)/final_pre.tcl $(HOOKS_DIR)/final_post.tcl

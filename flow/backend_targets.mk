@@ -5,11 +5,25 @@
 cts: synth
 	$(ORFS) cts
 
-route: synth
+route: trunk-pass
 	$(ORFS) route
 
-final: synth
+final: trunk-pass
 	$(ORFS) finish
+
+# The clock trunk pass (flow/trunk.tcl) runs in a session of its own on the
+# globally routed database and writes it back with the trunk held. A stamp
+# newer than the database says that the pass has run on it; a change to the
+# pass's scripts reruns global routing (flow/backend.mk), and so the pass.
+TRUNK_STAMP = $(FLOW_RESULTS)/5_1_grt.trunk
+.PHONY: trunk-pass
+trunk-pass: synth
+	$(ORFS) $(FLOW_RESULTS)/5_1_grt.odb
+	if [ ! -f $(TRUNK_STAMP) ] || [ $(FLOW_RESULTS)/5_1_grt.odb -nt $(TRUNK_STAMP) ]; then \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/trunk.tcl RUN_LOG_NAME_STEM=5_1_trunk && \
+	  tail -n 1 $(FLOW_LOGS)/5_1_trunk.log | grep -q "^Trunk: wrote" && touch $(TRUNK_STAMP); \
+	fi
+	test -f $(TRUNK_STAMP) && test ! $(FLOW_RESULTS)/5_1_grt.odb -nt $(TRUNK_STAMP)
 
 gds: synth
 	$(ORFS) gds

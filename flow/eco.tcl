@@ -26,34 +26,30 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Make each clock gate larger until the clock slew at its flops is at
-# most ECO_CLOCK_SLEW ps at the slow corner. The limit at TT is 60 ps, and
-# these gates' slews at SS were 1.24 times those at TT.
-set slew_limit $::env(ECO_CLOCK_SLEW)
-proc gate_slew {gate} {
-  sta::find_timing 0
-  set worst 0
-  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    set worst [expr {max($worst, [get_property $pin slew_max])}]
-  }
-  return $worst
+# Clock gates were sized for the clock slew at their flops after global
+# routing (route_post.tcl). Their clock pins end the trunk, which is routed
+# and held, so a gate can't change here: the ones over ECO_CLOCK_SLEW ps at
+# the slow corner on the extracted parasitics are listed.
+source $::env(HOOKS_DIR)/gate_slew.tcl
+set over [gate_over $::env(ECO_CLOCK_SLEW)]
+foreach entry $over {
+  puts [format "ECO: clock gate %s: clock slew %.1f ps over %s ps" {*}$entry $::env(ECO_CLOCK_SLEW)]
 }
-sta::find_timing 1
-set ladder {ICGx2 ICGx3 ICGx4 ICGx5 ICGx6p67DC ICGx8DC}
-set upsized 0
-foreach inst [$block getInsts] {
-  if {![regexp {^(ICGx[0-9A-Za-z]+)_ASAP7_75t_L$} [[$inst getMaster] getName] -> size]} continue
-  if {[gate_slew $inst] <= $slew_limit} continue
-  foreach larger [lrange $ladder [expr {[lsearch $ladder $size] + 1}] end] {
-    $inst swapMaster [[ord::get_db] findMaster ${larger}_ASAP7_75t_L]
-    if {[gate_slew $inst] <= $slew_limit} break
+puts "ECO: [llength $over] clock gates over the clock slew limit"
+
+# Hold the clock trunk: its nets become special wires, which the router
+# leaves alone, and its cells don't change
+source $::env(HOOKS_DIR)/trunk_route.tcl
+set trunk [clock_trunk_nets $::env(CLOCK_PORTS)]
+set trunk_cells [dict create]
+foreach net $trunk {
+  foreach iterm [$net getITerms] {
+    dict set trunk_cells [[$iterm getInst] getName] 1
   }
-  $inst setPlacementStatus PLACED
-  incr upsized
 }
-puts "ECO: $upsized clock gates made larger for clock slew"
+set_dont_touch [get_cells [dict keys $trunk_cells]]
+set_dont_touch [get_nets [lmap net $trunk {$net getName}]]
+trunk_hold $trunk
 
 # Repair slew, capacitance and fanout on the routed parasitics. The third
 # run's clock gate copies loaded one scan_en branch (73 pins) to 0.3255 ns of
@@ -144,6 +140,9 @@ for {set attempt 1} {1} {incr attempt} {
     puts "ECO: [$net getName] routed again for pin $pin"
   }
 }
+
+# Give the trunk its routed wires back
+trunk_release
 
 # Fill the rows again and connect the new cells' supplies
 filler_placement $::env(FILL_CELLS)

@@ -1,0 +1,3 @@
+# Before detailed routing
+
+source $::env(HOOKS_DIR)/pins_inside.tcl
