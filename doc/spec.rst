@@ -818,8 +818,13 @@ power straps and of the window's sides. M7 is blocked for the pass. The
 detailed router routes the trunk alone, iterations 0 to 4. A trunk net that
 a marker still names loses its wire and is routed with the other nets, and
 the audit counts what that costs. The other trunk nets are held as special
-wires while the other nets are routed, and get their routed wires back
-after detailed routing. The ECO holds them in the same way. The clock gates, whose clock
+wires in the database that the pass writes. Held that way through the main
+routing, they made the router crash as it wrote the access points back, so
+detailed routing gives them their routed wires back as regular wires before
+it starts, with the global routing guides read again; the router may still
+rip a trunk net up to mend a marker, and the audit shows what it kept. The
+ECO leaves the trunk's
+wires regular, with its cells and nets ``dont_touch``. The clock gates, whose clock
 pins end the trunk, are therefore sized for their flops' clock slew after
 global routing (64 ps at SS on the global-routing parasitics), and the ECO
 only lists gates over its 70 ps limit. Before this pass the router reached

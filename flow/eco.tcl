@@ -37,8 +37,9 @@ foreach entry $over {
 }
 puts "ECO: [llength $over] clock gates over the clock slew limit"
 
-# Hold the clock trunk: its nets become special wires, which the router
-# leaves alone, and its cells don't change
+# The clock trunk's cells and nets don't change. Its wires stay regular: held
+# as special nets, the trunk made the router crash when it wrote the access
+# points back (route_detail_pre.tcl).
 source $::env(HOOKS_DIR)/trunk_route.tcl
 set trunk [clock_trunk_nets $::env(CLOCK_PORTS)]
 set trunk_cells [dict create]
@@ -49,7 +50,6 @@ foreach net $trunk {
 }
 set_dont_touch [get_cells [dict keys $trunk_cells]]
 set_dont_touch [get_nets [lmap net $trunk {$net getName}]]
-trunk_hold $trunk
 
 # Repair slew, capacitance and fanout on the routed parasitics. The third
 # run's clock gate copies loaded one scan_en branch (73 pins) to 0.3255 ns of
@@ -140,9 +140,6 @@ for {set attempt 1} {1} {incr attempt} {
     puts "ECO: [$net getName] routed again for pin $pin"
   }
 }
-
-# Give the trunk its routed wires back
-trunk_release
 
 # Fill the rows again and connect the new cells' supplies
 filler_placement $::env(FILL_CELLS)
