@@ -146,4 +146,4 @@ written case.
 Run
 ---
 
-TBD
+The run was in detailed routing when this record was first written; its result follows below once it ends.
