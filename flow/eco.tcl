@@ -37,18 +37,14 @@ foreach entry $over {
 }
 puts "ECO: [llength $over] clock gates over the clock slew limit"
 
-# The clock trunk's cells and nets don't change. Its wires stay regular: held
-# as special nets, the trunk made the router crash when it wrote the access
-# points back (route_detail_pre.tcl).
-source $::env(HOOKS_DIR)/trunk_route.tcl
+# The clock trunk's nets are not buffered. Its wires stay regular: held as
+# special nets, the trunk made the router crash when it wrote the access
+# points back (route_detail_pre.tcl). Its cells are left free: dont_touch on
+# the clock gates stopped the design repair from buffering the test enable
+# that reaches their SE pins (RSZ-3006). A trunk cell that repair resizes has
+# its nets routed again below, like any other.
+source $::env(HOOKS_DIR)/clock_nets.tcl
 set trunk [clock_trunk_nets $::env(CLOCK_PORTS)]
-set trunk_cells [dict create]
-foreach net $trunk {
-  foreach iterm [$net getITerms] {
-    dict set trunk_cells [[$iterm getInst] getName] 1
-  }
-}
-set_dont_touch [get_cells [dict keys $trunk_cells]]
 set_dont_touch [get_nets [lmap net $trunk {$net getName}]]
 
 # Repair slew, capacitance and fanout on the routed parasitics. The third

@@ -44,9 +44,8 @@ Changes
       Clock gates: 2 made larger for clock slew
 
 ``flow/eco.tcl``
-   The trunk is held in the same way around the ECO's routing, and its cells
-   and nets are ``dont_touch``. The ECO no longer sizes clock gates: it lists
-   the gates over 70 ps.
+   The trunk's nets are ``dont_touch``. The ECO no longer sizes clock gates:
+   it lists the gates over 70 ps.
 
 Trials of the trunk pass
 ------------------------
@@ -146,4 +145,105 @@ written case.
 Run
 ---
 
-The run was in detailed routing when this record was first written; its result follows below once it ends.
+Global routing: no overflow (25.74% of the resources used), 2 clock gates
+made larger for clock slew (above). The trunk pass: 990, 84, 42, 18, 18
+markers, 14 trunk nets left to the main routing (``clknet_2_2_0_core_clk``,
+``clknet_4_7_0_core_clk``, ``clknet_5_24__leaf_core_clk`` and 11 leaf-buffer
+nets), 393 held. Detailed routing, with the trunk as regular wires and the
+guides read again: 18,389, 1,817, 1,022, 29, 0 violations in 37.1 minutes.
+
+The audit on the routed database before the ECO (``6_1_fill.odb``):
+
+.. code-block:: text
+
+   audit: clock layers: 119 trunk shapes off M5/M6 outside via stacks, on 27 nets
+   audit: clock-layer shapes by the nearest pin of their net:
+     BUFx16f_ASAP7_75t_L/A            47
+     BUFx16f_ASAP7_75t_L/Y            24
+     BUFx12f_ASAP7_75t_L/Y            11
+     BUFx12f_ASAP7_75t_L/A            10
+     ICGx6p67DC_ASAP7_75t_L/CLK       9
+     ICGx5_ASAP7_75t_L/CLK            8
+     ICGx4_ASAP7_75t_L/CLK            5
+     ICGx3_ASAP7_75t_L/CLK            3
+     ICGx2_ASAP7_75t_L/CLK            2
+     clock      class        M2      M3      M4      M5      M6      M7     total
+     core_clk   trunk      24.5   152.9   136.3  3337.7  3670.5     0.0    7321.9
+   audit: FAIL: padding 0, clock_layers 119, m7_reservation 0
+
+Against the fifth run: 859 shapes on 277 nets down to 119 on 27, and trunk
+wire off M5 and M6 from 1,120 um to 314 um. Of the 27 nets, 12 are among
+the 14 that the pass left to the main routing (the three nearest the root
+carry 47 shapes), 7 carry the M4 jogs counted after the pass, and 8 the main
+routing changed near their pins (``clknet_0_core_clk``,
+``clknet_1_0_0_core_clk``, ``clknet_1_1_0_core_clk``, ``core_clk_regs``,
+``clknet_0_fab_clk_regs``, ``clknet_leaf_201_core_clk`` and two delay-buffer
+nets); which of its rip-ups did that was not traced. So the rule is not met: the clock-layer row stays in
+``signoff/pending`` with these figures.
+
+The final report before the ECO, each corner from its own SPEF:
+
+.. code-block:: text
+
+   Final: slow  setup worst     36.8 ps  total       0.0 ps  failing endpoints 0
+   Final: fast  hold  worst      2.8 ps  total       0.0 ps  failing endpoints 0
+
+The first ECO attempt listed one gate over its limit and stopped in design
+repair:
+
+.. code-block:: text
+
+   ECO: clock gate u_queue.g_free\[150\].u_cg_free.u_icg: clock slew 70.3 ps over 70 ps
+   [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'u_lookup.u_cg_sw_rdata_high.u_icg_split3/SE' is dont_touch. Cannot insert a buffer.
+   [ERROR RSZ-3006] Failed to insert buffer before loads for net net6268
+
+It had set ``dont_touch`` on the trunk's cells as well, and the clock gates'
+test-enable pins then could not be buffered. The ECO now leaves the cells
+free and keeps ``dont_touch`` on the trunk's nets.
+
+The ECO, with the trunk's nets ``dont_touch`` (1 clock gate over 70 ps
+listed; 54 new or resized cells, 105 nets routed again, 236, 44, 32, 7, 7, 0
+violations), then the final report, each corner from its own SPEF:
+
+.. code-block:: text
+
+   ECO: clock gate u_queue.g_free\[150\].u_cg_free.u_icg: clock slew 70.3 ps over 70 ps
+   Final: slow  setup worst     36.9 ps  total       0.0 ps  failing endpoints 0
+   Final: fast  hold  worst      9.2 ps  total       0.0 ps  failing endpoints 0
+
+Own checks on the ECO result (``make own-checks``)
+   Clock tree PASS at both corners (``core_clk`` at SS: insertion 216.9 to
+   287.2 ps, mean 255.6 ps, skew 70.2 ps; at FF: 126.2 to 180.1 ps, skew
+   53.9 ps), SLVT 6.57%, utilization 52.63% at the floorplan and 55.33%
+   after routing, scan shift through 16 chains (longest 650 flops) and both
+   four-state simulations PASS. The audit still fails on the clock-layer
+   rule:
+
+   .. code-block:: text
+
+      audit: clock layers: 130 trunk shapes off M5/M6 outside via stacks, on 30 nets
+        BUFx16f_ASAP7_75t_L/A            46
+        BUFx16f_ASAP7_75t_L/Y            25
+        BUFx12f_ASAP7_75t_L/Y            22
+        BUFx12f_ASAP7_75t_L/A            10
+        ICGx6p67DC_ASAP7_75t_L/CLK       9
+        ICGx5_ASAP7_75t_L/CLK            8
+        ICGx4_ASAP7_75t_L/CLK            5
+        ICGx3_ASAP7_75t_L/CLK            3
+        ICGx2_ASAP7_75t_L/CLK            2
+        clock      class        M2      M3      M4      M5      M6      M7     total
+        core_clk   trunk      27.7   171.7   146.9  3318.0  3658.4     0.0    7322.6
+      audit: FAIL: padding 0, clock_layers 130, m7_reservation 0
+
+   The ECO's routing added 11 shapes on 3 nets to the 119 of the routed
+   block. The layout picture in ``runs/route.png`` is still the fifth run's;
+   it was not drawn again for this run.
+
+What is left of the rule
+   The 14 nets that the pass could not finish within its five iterations,
+   and the M4 jogs that the pass takes through other pins' windows. Not
+   tried: the pass's later iterations, which need the router's large tiles
+   and ran out of memory with these blockages; windows that belong to one
+   net only, which the router's blockages cannot express; or routing the
+   14 nets again in a second pass with the others held.
+

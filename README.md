@@ -11,18 +11,18 @@ OpenROAD-flow-scripts at 850 MHz (SS, 0.63 V, 100 C).
 
 ![Routed hwamei_voq, signal layers M2 to M7](runs/route.png)
 
-**Status: `signoff run` ends `SIGNOFF PASS`** on the ECO result of the fifth
-routed run, in both modes and at every corner (`runs/fourth_route.rst`). One
-of the project's own checks still fails: the clock-layer rule of the product
-audit, with 859 trunk shapes off M5 and M6 where the detailed router reaches
-clock buffer and clock-gate pins through M2 to M4. The rule is a product
-requirement, so the block does not yet meet every target; the miss stands in
-`signoff/pending` with its figures and the trials made on it.
+**Status:** the sixth routed run routes the clock trunk alone in windows at
+its pins before the other nets (`runs/sixth_route.rst`). The project's audit
+still fails the clock-layer rule, with 130 trunk shapes off M5 and M6 on 30
+of 407 trunk nets (859 on 277 in the fifth run), so the block does not yet
+meet every product rule; the miss stands in `signoff/pending` with its
+figures. The sign-off figures below are from `signoff run` on this run's ECO
+result (see the run record for its outcome).
 
 ## Targets and results
 
-Measured figures come from the fifth routed run and its ECO
-(`runs/fourth_route.rst`), with extracted parasitics, unless noted. Figures
+Measured figures come from the sixth routed run and its ECO
+(`runs/sixth_route.rst`), with extracted parasitics, unless noted. Figures
 on SRAM paths rest on the typical-only macro views and are estimates.
 
 | Target | Limit | Measured | Source |
@@ -30,12 +30,12 @@ on SRAM paths rest on the typical-only macro views and are estimates.
 | Core clock setup at SS, `func`, 5% derates | WNS >= 0 | +29.5 ps | `signoff` slack |
 | Hold at FF | WNS >= 0 | +9.2 ps | `signoff` slack |
 | Fabric clock, scan shift | 2500 ps, 10 ns | met | `signoff` slack |
-| Core clock insertion delay | <= 350 ps | 216.3 to 288.5 ps at SS, 125.8 to 180.1 ps at FF | `make clock-report` |
-| Core clock skew, every sink | <= 80 ps | 72.1 ps at SS, 54.3 ps at FF | `make clock-report` |
+| Core clock insertion delay | <= 350 ps | 216.9 to 287.2 ps at SS, 126.2 to 180.1 ps at FF | `make clock-report` |
+| Core clock skew, every sink | <= 80 ps | 70.2 ps at SS, 53.9 ps at FF | `make clock-report` |
 | Clock pin slew at TT | <= 60 ps | met | `signoff` clocks |
-| SLVT share of the standard cells | <= 28% | 6.6% | `make vt-share` |
+| SLVT share of the standard cells | <= 28% | 6.57% | `make vt-share` |
 | Utilization, 3:2 outline | 52% | 52.6% on the floorplan, 55.3% after routing | `make utilization` |
-| Product-rule audit | 0 violations | padding 0, M7 reservation 0, clock layers 859 trunk shapes (miss) | `make audit` |
+| Product-rule audit | 0 violations | padding 0, M7 reservation 0, clock layers 130 trunk shapes on 30 nets (miss) | `make audit` |
 | Static IR drop | <= 3% per rail | 2.05% (14.4 mV), an estimate on the SRAM power given for them | `signoff` ir |
 | Power, `test=workload` at TT | none | 67.9 mW, 1.37 mW of it leakage, an estimate for the same reason | `signoff` power |
 | DRC, LVS | clean | LVS clean; DRC: 0 deck markers outside the 16 rules that stock blocks break (52 of 260 windows); LVS by traced connectivity, since the kit has no LVS deck | `signoff` drc, lvs |
@@ -93,7 +93,7 @@ Verilog, KLayout with its Python module (`$PYTHON_EXE`), rumur (for
 | --- | --- |
 | `make ci` | The test command: sign-off's lock, design, bench, coverage and mutants checks, the flow through placement, `signoff run --early` on the placed database, the floorplan check and the own checks' bad cases |
 | `make bench` | The testbench on the RTL, through `signoff` |
-| `make place`, `make route`, `make final` | The flow to each stage (results in `build/flow/`) |
+| `make place`, `make route`, `make final` | The flow to each stage (results in `build/flow/`); routing includes the clock trunk pass (`flow/trunk.tcl`) between global and detailed routing |
 | `make eco` | The ECO on the routed database: hold and setup repair, and the nets of any router marker |
 | `make views` | The hand-off views in `build/views/`: GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF and SDC |
 | `make signoff` | The whole flow from a clean checkout, the views, the own checks and `signoff run` |
