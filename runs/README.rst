@@ -173,3 +173,12 @@ file named in the last column.
      - 0 router violations; 0 deck markers outside the stock rules; ``SIGNOFF PASS``
      - 7,562 (sign-off's ``cell_area_um2``)
      - ``fourth_route.rst``
+   * - Sixth run: the clock trunk routed alone in windows at its pins before the other nets (``flow/trunk.tcl``), from the fifth run's tree
+     - Global routing, trunk pass, routing, ECO, final report, GDS, views and ``signoff run --record``
+     - +36.9
+     - 0
+     - +8.1 (sign-off)
+     - 0
+     - 0 router violations; 0 deck markers outside the stock rules; ``SIGNOFF PASS``; audit clock layers 130 shapes on 30 nets
+     - 7,561 (sign-off's ``cell_area_um2``)
+     - ``sixth_route.rst``

@@ -247,3 +247,29 @@ What is left of the rule
    net only, which the router's blockages cannot express; or routing the
    14 nets again in a second pass with the others held.
 
+After the run, only the comments at the head of
+``flow/hooks/trunk_route.tcl`` were brought up to date with the hold
+described above; a later ``make`` reruns global routing and the pass for
+that change of content.
+
+Sign-off
+   ``signoff run --record`` on the ECO's result (``build/signoff/full7``):
+
+   .. code-block:: text
+
+      PASS  slack        36 of 36 items passed, 120 s
+      PASS  lvs          7 of 7 items passed, 139 s
+      PASS  clocks       16 of 16 items passed, 785 s
+      PASS  routing      6 of 6 items passed, 971 s
+      PASS  drc          3 of 3 items passed, 1077 s
+      PASS  ir           2 of 2 items passed, 1136 s
+      PASS  mutants      2 of 2 items passed, 1159 s
+      SIGNOFF PASS hwamei_voq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+   Setup +36.9 ps at SS and hold +8.1 ps at FF; IR drop 2.05% (14.4 mV);
+   power 67.9 mW at TT (1.37 mW leakage); cell area 7,561.4 um2; coverage
+   99.7% of lines and 99.6% of branches; mutants 28 of 30 and 19 of 20
+   (survivors 22, 27 and 107, as before). Power and IR drop rest on the
+   typical-only SRAM views and are estimates. The clock gate listed at
+   70.3 ps at SS passed sign-off's clock slew check at TT: the worst clock
+   pin, at its flops, reads 46.7 ps against 60 ps.

@@ -23,9 +23,11 @@
 #      the router treats as fixed metal, and its routed wire is detached and
 #      kept under the net's property trunk_wire. A trunk net that a marker
 #      names loses its wire instead and is routed with the other nets.
-# After detailed routing, trunk_release gives each net its routed wire back
-# (route_detail_post.tcl).
-# The ECO holds the trunk the same way around its own routing.
+# Detailed routing gives each held net its routed wire back before the main
+# routing starts (route_detail_pre.tcl): held as special nets through it, the
+# trunk made the router crash as it wrote the access points back.
+# route_detail_post.tcl releases any net that is still held; in the sixth
+# run none was.
 
 source $::env(HOOKS_DIR)/clock_nets.tcl
 

@@ -16,8 +16,8 @@ its pins before the other nets (`runs/sixth_route.rst`). The project's audit
 still fails the clock-layer rule, with 130 trunk shapes off M5 and M6 on 30
 of 407 trunk nets (859 on 277 in the fifth run), so the block does not yet
 meet every product rule; the miss stands in `signoff/pending` with its
-figures. The sign-off figures below are from `signoff run` on this run's ECO
-result (see the run record for its outcome).
+figures. `signoff run` on this run's ECO result ends **`SIGNOFF PASS`**
+(28 checks, both modes, every corner).
 
 ## Targets and results
 
@@ -27,8 +27,8 @@ on SRAM paths rest on the typical-only macro views and are estimates.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
-| Core clock setup at SS, `func`, 5% derates | WNS >= 0 | +29.5 ps | `signoff` slack |
-| Hold at FF | WNS >= 0 | +9.2 ps | `signoff` slack |
+| Core clock setup at SS, `func`, 5% derates | WNS >= 0 | +36.9 ps | `signoff` slack |
+| Hold at FF | WNS >= 0 | +8.1 ps | `signoff` slack |
 | Fabric clock, scan shift | 2500 ps, 10 ns | met | `signoff` slack |
 | Core clock insertion delay | <= 350 ps | 216.9 to 287.2 ps at SS, 126.2 to 180.1 ps at FF | `make clock-report` |
 | Core clock skew, every sink | <= 80 ps | 70.2 ps at SS, 53.9 ps at FF | `make clock-report` |
@@ -38,7 +38,7 @@ on SRAM paths rest on the typical-only macro views and are estimates.
 | Product-rule audit | 0 violations | padding 0, M7 reservation 0, clock layers 130 trunk shapes on 30 nets (miss) | `make audit` |
 | Static IR drop | <= 3% per rail | 2.05% (14.4 mV), an estimate on the SRAM power given for them | `signoff` ir |
 | Power, `test=workload` at TT | none | 67.9 mW, 1.37 mW of it leakage, an estimate for the same reason | `signoff` power |
-| DRC, LVS | clean | LVS clean; DRC: 0 deck markers outside the 16 rules that stock blocks break (52 of 260 windows); LVS by traced connectivity, since the kit has no LVS deck | `signoff` drc, lvs |
+| DRC, LVS | clean | LVS clean; DRC: 0 deck markers outside the rules that stock blocks break; LVS by traced connectivity, since the kit has no LVS deck | `signoff` drc, lvs |
 | Sustained accept and dispatch rate | >= 99.9% | 100% and 100% | `signoff` bench, `test=workload` |
 | Idle latency | <= 14 cycles | 10 | `signoff` bench, `test=idle` |
 | Coverage | >= 90% lines and branches | 99.7% and 99.6% | `signoff` coverage |
