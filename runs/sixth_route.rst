@@ -4,7 +4,7 @@ Sixth routed run: the clock trunk routed alone in windows at its pins
 The run starts from the tree stage of the fifth run (``fourth_route.rst``);
 the RTL, the placement and the tree did not change. Global routing, detailed
 routing, the ECO stage and the views ran again with the changes below.
-Global routing ran on 6 threads, every later stage on 8.
+Every stage of the run ran on 8 threads; the scratch trials below ran on 6 or 7.
 
 What the fifth run left
 -----------------------
