@@ -236,8 +236,8 @@ Own checks on the ECO result (``make own-checks``)
       audit: FAIL: padding 0, clock_layers 130, m7_reservation 0
 
    The ECO's routing added 11 shapes on 3 nets to the 119 of the routed
-   block. The layout picture in ``runs/route.png`` is still the fifth run's;
-   it was not drawn again for this run.
+   block. ``runs/route.png`` is drawn from this run's ECO GDS by
+   ``flow/route_image.py``.
 
 What is left of the rule
    The 14 nets that the pass could not finish within its five iterations,
