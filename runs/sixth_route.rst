@@ -235,8 +235,8 @@ Own checks on the ECO result (``make own-checks``)
         core_clk   trunk      27.7   171.7   146.9  3318.0  3658.4     0.0    7322.6
       audit: FAIL: padding 0, clock_layers 130, m7_reservation 0
 
-   The ECO's routing added 11 shapes on 3 nets to the 119 of the routed
-   block. ``runs/route.png`` is drawn from this run's ECO GDS by
+   After the ECO the audit counts 130 shapes on 30 nets, against 119 on 27
+   on the routed block before it. ``runs/route.png`` is drawn from this run's ECO GDS by
    ``flow/route_image.py``.
 
 What is left of the rule
