@@ -831,6 +831,25 @@ only lists gates over its 70 ps limit. Before this pass the router reached
 the trunk's pins through M2 to M4 and left 859 trunk shapes off M5 and M6
 (``runs/fourth_route.rst``).
 
+What the pass leaves, the nets that it could not finish and the trunk nets
+that the main routing and the ECO rip up, the trunk repair mends on the
+routed block after the ECO (``flow/trunk_repair.tcl`` and
+``flow/hooks/trunk_repair.tcl``), in rounds of two sessions each. The first
+session finds the trunk nets with shapes off M5 and M6 by the audit's terms,
+holds every other signal net as special wires, blocks M2 to M4 except for a
+window of 0.53 um at each of their pins and M7, and routes them alone. A
+window holds the pin's access point, where the router drops its via, and is
+moved to where most M5 tracks are clear of the power straps and of the held
+nets' M5 shapes. A net keeps its new wire only when no marker names it
+beside another net or an instance (a marker against the repair's own
+blockages alone does not stand once they are gone) and the new wire has
+fewer shapes off M5 and M6 than the old one; otherwise it gets its old wire
+back. From the second round on, the signal nets that the last round's
+markers named beside a trunk net lose their wires first, and the second
+session routes them again, with everything else held and no blockages
+(``flow/trunk_reroute.tcl``). The rounds end when no trunk shape is off M5
+and M6, or when a round mends none and frees none.
+
 Timing budgets
 --------------
 

@@ -70,6 +70,19 @@ export TRUNK_WINDOW_MAX_UM = 0.53
 # the router works on large tiles, and with the blockages of this pass its
 # memory grew past the machine's 47 GB.
 export TRUNK_ROUTE_ITERATIONS = 4
+# Clock trunk repair on the routed block (flow/hooks/trunk_repair.tcl). A
+# trunk wire off M5 and M6 counts as part of a via stack when it is at most
+# TRUNK_STUB_UM long and within TRUNK_STUB_UM of a pin of its net, as the
+# product rule has it. The windows are 0.53 um square, the largest side of
+# the trunk pass, since the other nets' wires are in place by then. The
+# router runs iterations 0 to 4: in the first trial, iterations 5 to 10, on
+# large tiles, took 15 of its 23 minutes and left the 11 markers as they were.
+export TRUNK_STUB_UM = 0.5
+export TRUNK_REPAIR_WINDOW_UM = 0.53
+export TRUNK_REPAIR_ITERATIONS = 4
+# Iterations for the signal nets that the repair frees, routed with the rest
+# held and without blockages
+export TRUNK_REROUTE_ITERATIONS = 8
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(HOOKS_DIR)/final_pre.tcl

@@ -29,8 +29,13 @@ gds: synth
 	$(ORFS) gds
 
 # ECO on the routed database, as a flow variant of its own: timing repair,
-# and the nets of any marker that detailed routing left. The ECO's final
-# report and GDS are written from its result, which is the hand-off.
+# and the nets of any marker that detailed routing left. Then rounds of the
+# clock trunk repair (flow/trunk_repair.tcl), each followed by the routing of
+# the signal nets that it freed (flow/trunk_reroute.tcl), each in a session
+# of its own on the last one's result, until no trunk shape is off M5 and M6
+# or a round mends none and frees none. The final report and GDS are written
+# from the result, which is the hand-off.
+TRUNK_REPAIR_ROUNDS ?= 4
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/hwamei_voq/eco
 ECO_LOGS = $(FLOW_WORK)/logs/asap7/hwamei_voq/eco
 .PHONY: eco
@@ -40,6 +45,16 @@ eco: final
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco \
 		ECO_DRC_REPORT=$(FLOW_REPORTS)/5_route_drc.rpt
 	@tail -n 1 $(ECO_LOGS)/eco.log | grep -q "^ECO: wrote"
+	for round in $$(seq 1 $(TRUNK_REPAIR_ROUNDS)); do \
+	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/trunk_repair.tcl \
+	    RUN_LOG_NAME_STEM=trunk_repair_$$round TRUNK_REPAIR_ROUND=$$round || exit 1; \
+	  tail -n 1 $(ECO_LOGS)/trunk_repair_$$round.log | grep -q "^Trunk repair: wrote" || exit 1; \
+	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/trunk_reroute.tcl \
+	    RUN_LOG_NAME_STEM=trunk_reroute_$$round TRUNK_REPAIR_ROUND=$$round || exit 1; \
+	  tail -n 1 $(ECO_LOGS)/trunk_reroute_$$round.log | grep -q "^Trunk reroute: wrote" || exit 1; \
+	  grep -Eq "^Trunk repair: (before: 0 shapes|after: 0 shapes|stalled)" \
+	    $(ECO_LOGS)/trunk_repair_$$round.log && break; \
+	done; true
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 # Hand-off views: GDS, LEF abstract, Liberty per corner, netlist, SPEF and

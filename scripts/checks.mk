@@ -146,7 +146,10 @@ own-checks-selftest:
 	$(call expect_exit,1,scan_shift_chains,SCAN_TOP=scan_bad SCAN_NETLIST=tests/cases/scan_bad.v SCAN_CHAINS=2 SCAN_FAB_CHAINS=0 SCAN_ASYNC_PORTS=core_rst_n SCAN_LEFS="$(SELFTEST_LEFS)" SCAN_LIBS="$(SELFTEST_LIBS)" SCAN_MODELS=$(CHECK_CELL_MODELS) SCAN_WORK=$(SELFTEST_WORK)/scan_chains $(OPENROAD_RUN) scripts/scan_shift.tcl,chain 0 is clocked by core_clk. not fab_clk)
 	$(call expect_exit,2,scan_shift_missing,SCAN_NETLIST=$(SELFTEST_WORK)/missing.v $(OPENROAD_RUN) scripts/scan_shift.tcl,cannot run)
 	$(call expect_exit,1,xprop,XPROP_FILES=tests/cases/xprop_bad/hwamei_voq.sv XPROP_CELLS=$(CHECK_CELL_MODELS) XPROP_MODELS="$(CHECK_MACRO_MODELS)" XPROP_WORK=$(SELFTEST_WORK)/xprop tclsh scripts/xprop.tcl,XPROP desc_ready is unknown)
-	$(call expect_exit,1,trunk_report,HOOKS_DIR=flow/hooks TRUNK_REPORT=tests/cases/bad_trunk_drc.rpt $(OPENROAD_RUN) scripts/trunk_report.tcl,FLW-0975.*unparsed line)
-	$(call expect_exit,1,trunk_report_missing,HOOKS_DIR=flow/hooks TRUNK_REPORT=$(SELFTEST_WORK)/missing.rpt $(OPENROAD_RUN) scripts/trunk_report.tcl,FLW-0971)
+	$(call expect_exit,1,trunk_report,HOOKS_DIR=flow/hooks TRUNK_READER=pass TRUNK_REPORT=tests/cases/bad_trunk_drc.rpt $(OPENROAD_RUN) scripts/trunk_report.tcl,FLW-0975.*unparsed line)
+	$(call expect_exit,1,trunk_report_missing,HOOKS_DIR=flow/hooks TRUNK_READER=pass TRUNK_REPORT=$(SELFTEST_WORK)/missing.rpt $(OPENROAD_RUN) scripts/trunk_report.tcl,FLW-0971)
+	$(call expect_exit,1,trunk_repair_report,HOOKS_DIR=flow/hooks TRUNK_READER=repair TRUNK_REPORT=tests/cases/bad_trunk_drc.rpt $(OPENROAD_RUN) scripts/trunk_report.tcl,FLW-0979.*unparsed line)
+	$(call expect_exit,1,trunk_repair_missing,HOOKS_DIR=flow/hooks TRUNK_READER=repair TRUNK_REPORT=$(SELFTEST_WORK)/missing.rpt $(OPENROAD_RUN) scripts/trunk_report.tcl,FLW-0978)
+	$(call expect_exit,0,trunk_repair_classes,HOOKS_DIR=flow/hooks TRUNK_READER=repair TRUNK_REPORT=tests/cases/trunk_repair_drc.rpt $(OPENROAD_RUN) scripts/trunk_report.tcl,: 5 nets in markers that stand without the repair.s blockages: clknet_b clknet_d clknet_e signal.3. signal_f$$)
 	$(call expect_exit,2,xprop_missing,XPROP_DESIGN=$(SELFTEST_WORK)/missing.json tclsh scripts/xprop.tcl,cannot run)
 	@echo "selftest: PASS: every check failed where it must"

@@ -1,0 +1,489 @@
+# Clock trunk repair on the routed block
+
+# The trunk pass (trunk_route.tcl) routes the trunk alone before the other
+# nets, but it leaves some nets to the main routing, and the main routing and
+# the ECO rip up some of the others to mend markers. Each such net can reach
+# its pins through M2 to M4 again. This repair runs on the routed block, in a
+# session of its own (flow/trunk_repair.tcl):
+#   1. It finds the trunk nets with a shape off M5 and M6 that is no via
+#      stack: a wire longer than TRUNK_STUB_UM, or a wire or via farther than
+#      TRUNK_STUB_UM from every pin of its net (the product rule's terms).
+#   2. Every other signal net is held: its shapes are copied into special
+#      wires, which the router treats as fixed metal, and its routed wire is
+#      detached and kept under the property trunk_wire (trunk_hold).
+#   3. The repaired nets' wires are detached and kept under the property
+#      trunk_old. M2 to M4 are blocked except for the windows at their pins
+#      and strips along their M2 pin shapes, and M7 is blocked, as in the
+#      trunk pass. The detailed router routes them alone, from the access
+#      points of the main routing (-no_pin_access).
+#   4. A repaired net that a marker names gets its old wire back; the others
+#      keep the new one. The blockages go, and the held nets get their wires
+#      back. The repair counts the shapes off M5 and M6 again.
+
+source $::env(HOOKS_DIR)/clock_nets.tcl
+source $::env(HOOKS_DIR)/trunk_route.tcl
+
+# Pin boxes of a net, as {x0 y0 x1 y1}
+proc trunk_pin_boxes {net} {
+  set boxes {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $boxes
+}
+
+proc trunk_gap {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  set dx [expr {max(0, max($bx0 - $ax1, $ax0 - $bx1))}]
+  set dy [expr {max(0, max($by0 - $ay1, $ay0 - $by1))}]
+  return [expr {hypot($dx, $dy)}]
+}
+
+# Number of shapes of a routed net off M5 and M6 that are no via stack
+proc trunk_off_layers {net stub} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  set pins [trunk_pin_boxes $net]
+  set count 0
+  set iterator [odb::dbWirePathItr]
+  $iterator begin $wire
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        if {[[$via getBottomLayer] getName] in {M5 M6} && [[$via getTopLayer] getName] in {M5 M6}} continue
+        lassign [$shape getViaXY] x y
+        set where [list $x $y $x $y]
+        set length 0
+      } else {
+        if {[[$shape getTechLayer] getName] in {M5 M6}} continue
+        set where [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        set length [$shape getLength]
+      }
+      set near 0
+      foreach pin $pins {
+        if {[trunk_gap $where $pin] <= $stub} {
+          set near 1
+          break
+        }
+      }
+      if {!$near || $length > $stub} {
+        incr count
+      }
+    }
+  }
+  return $count
+}
+
+# Trunk nets with shapes off M5 and M6, as a dict of net name to count
+proc trunk_offenders {trunk stub} {
+  set offenders [dict create]
+  foreach net $trunk {
+    set count [trunk_off_layers $net $stub]
+    if {$count > 0} {
+      dict set offenders [$net getName] $count
+    }
+  }
+  return $offenders
+}
+
+# The markers of a router report, as a dict of net name to count, leaving
+# out those that name one net and blockages only, where the block has no
+# routing blockage of its own (own_blockages 0): those blockages are the
+# repair's, and go before the block is written.
+proc trunk_repair_markers {path own_blockages} {
+  if {![file readable $path]} {
+    utl::error FLW 978 "Trunk repair: no router report $path"
+  }
+  set real [dict create]
+  set report [open $path]
+  while {[gets $report line] >= 0} {
+    if {[regexp {^\s*violation type:} $line] || [regexp {^\s*bbox = } $line] || [string trim $line] eq ""} {
+      continue
+    }
+    if {![regexp {^\s*srcs:(.*)$} $line match sources]} {
+      utl::error FLW 979 "Trunk repair: unparsed line in $path: $line"
+    }
+    set nets [lsort -unique [lmap {match name} [regexp -all -inline {net:(\S+)} $sources] {string map {\\ {}} $name}]]
+    set others [regsub -all {net:\S+} $sources {}]
+    set others [regsub -all {obstruction:} $others {}]
+    set obstruction [regexp {obstruction:} $sources]
+    if {!$obstruction || $own_blockages > 0 || [llength $nets] > 1 || [string trim $others] ne ""} {
+      foreach name $nets {
+        dict incr real $name
+      }
+    }
+  }
+  close $report
+  return $real
+}
+
+# M5 shapes of the held nets within 2 um of a pin of the repaired nets, as
+# {x0 y0 x1 y1} widened by the M5 spacing
+proc trunk_m5_held {held repair} {
+  set tech [ord::get_db_tech]
+  set m5 [$tech findLayer M5]
+  set space [$m5 getSpacing]
+  set bin [expr {2 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set near [dict create]
+  foreach net $repair {
+    foreach box [trunk_pin_boxes $net] {
+      lassign $box x0 y0 x1 y1
+      for {set b [expr {$x0 / $bin - 1}]} {$b <= $x1 / $bin + 1} {incr b} {
+        dict set near $b 1
+      }
+    }
+  }
+  set shapes {}
+  foreach net $held {
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        set rect {}
+        if {[$sbox isVia]} {
+          set via [$sbox getTechVia]
+          if {$via eq "NULL"} {
+            set via [$sbox getBlockVia]
+          }
+          if {[$via getBottomLayer] ne $m5 && [$via getTopLayer] ne $m5} continue
+          lassign [$sbox getViaXY] vx vy
+          foreach box [$via getBoxes] {
+            if {[$box getTechLayer] ne $m5} continue
+            set rect [list [expr {$vx + [$box xMin]}] [expr {$vy + [$box yMin]}] \
+              [expr {$vx + [$box xMax]}] [expr {$vy + [$box yMax]}]]
+          }
+        } elseif {[$sbox getTechLayer] eq $m5} {
+          set rect [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+        } else {
+          continue
+        }
+        if {$rect eq {}} continue
+        lassign $rect x0 y0 x1 y1
+        set close 0
+        for {set b [expr {$x0 / $bin}]} {$b <= $x1 / $bin} {incr b} {
+          if {[dict exists $near $b]} {
+            set close 1
+            break
+          }
+        }
+        if {$close} {
+          lappend shapes [list [expr {$x0 - $space}] [expr {$y0 - $space}] [expr {$x1 + $space}] [expr {$y1 + $space}]]
+        }
+      }
+    }
+  }
+  puts "Trunk repair: [llength $shapes] M5 shapes of held nets near the repaired pins"
+  return $shapes
+}
+
+# Where the window of an instance pin must lie: at its preferred access
+# points, where the router, which does not look for access points again
+# (-no_pin_access), drops its via. A window in the middle of a wide pin, as
+# the trunk pass places it, left the router no way from an access point at
+# the pin's end to M5 (the Y pins of BUFx16f, 0.86 um wide). A pin without
+# access points keeps its shapes.
+proc trunk_access_rects {iterm rects} {
+  lassign [[$iterm getInst] getLocation] x y
+  set points {}
+  foreach ap [$iterm getPrefAccessPoints] {
+    lassign [$ap getPoint] px py
+    set px [expr {$x + $px}]
+    set py [expr {$y + $py}]
+    lappend points [list [[$ap getLayer] getName] $px $py $px $py]
+  }
+  if {[llength $points] == 0} {
+    return $rects
+  }
+  return $points
+}
+
+proc trunk_repair {} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set dbu [$block getDbUnitsPerMicron]
+  set stub [expr {round($::env(TRUNK_STUB_UM) * $dbu)}]
+  set size [expr {round($::env(TRUNK_REPAIR_WINDOW_UM) * $dbu)}]
+  set limit [expr {round($::env(TRUNK_WINDOW_MAX_UM) * $dbu)}]
+  set trunk [clock_trunk_nets $::env(CLOCK_PORTS)]
+
+  set offenders [trunk_offenders $trunk $stub]
+  set before 0
+  dict for {name count} $offenders {
+    incr before $count
+    puts "Trunk repair: $name has $count shapes off M5 and M6"
+  }
+  puts "Trunk repair: before: $before shapes off M5 and M6 on [dict size $offenders] of [llength $trunk] trunk nets"
+  if {[dict size $offenders] == 0} {
+    return
+  }
+  set repair {}
+  foreach net $trunk {
+    if {[dict exists $offenders [$net getName]]} {
+      lappend repair $net
+    }
+  }
+
+  # Signal nets that a marker of the last round named beside a trunk net
+  # lose their wires, so that the trunk can take their place. The next
+  # session routes them again around the trunk (trunk_reroute).
+  set is_trunk [dict create]
+  foreach net $trunk {
+    dict set is_trunk [$net getName] 1
+  }
+  set round $::env(TRUNK_REPAIR_ROUND)
+  set freed 0
+  if {$round > 1} {
+    set previous $::env(REPORTS_DIR)/trunk_repair_[expr {$round - 1}]_drc.rpt
+    dict for {name count} [trunk_repair_markers $previous 0] {
+      # The report and the database escape the brackets of bus bits
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+      }
+      if {$net eq "NULL"} {
+        utl::error FLW 981 "Trunk repair: net $name of a marker in $previous is not in the block"
+      }
+      if {[dict exists $is_trunk [$net getName]] || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+      puts "Trunk repair: [$net getName] loses its wire, to be routed again after the trunk"
+      incr freed
+    }
+  }
+  puts "Trunk repair: $freed signal nets freed"
+
+  # Hold every other signal net. A net without a wire is made special for
+  # the time of the repair. Guides are kept aside, since the router reads
+  # those of special nets too.
+  set held {}
+  set hidden {}
+  set guides {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[lsearch -exact $repair $net] >= 0} continue
+    foreach guide [$net getGuides] {
+      lappend guides [list $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
+        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    if {[$net getWire] eq "NULL"} {
+      $net clearGuides
+      $net setSpecial
+      lappend hidden $net
+    } else {
+      lappend held $net
+    }
+  }
+  trunk_hold $held
+  puts "Trunk repair: [llength $held] nets held, [llength $hidden] nets without a wire left out"
+
+  # Windows at the repaired nets' pins, and strips along their M2 pin shapes.
+  # A window is moved to where its M5 tracks are clear of the held nets'
+  # M5 shapes as well as of the power straps: in the trial without them,
+  # the last net left had its window over two signal wires on M5.
+  set power [concat [trunk_m5_power $block] [trunk_m5_held $held $repair]]
+  set margin [[$tech findLayer M2] getPitch]
+  set windows {}
+  set m2_windows {}
+  foreach net $repair {
+    foreach iterm [$net getITerms] {
+      set rects [trunk_pin_rects $iterm]
+      lappend windows [lindex [trunk_window [trunk_access_rects $iterm $rects] $size $limit $block $power] 0]
+      foreach rect $rects {
+        lassign $rect layer x0 y0 x1 y1
+        if {$layer eq "M2"} {
+          lappend m2_windows [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+        }
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          set rect [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          lappend windows [lindex [trunk_window [list $rect] $size $limit $block $power] 0]
+        }
+      }
+    }
+  }
+  set die [$block getDieArea]
+  set area [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+  set rects [trunk_complement $area $windows]
+  set strip_rects [trunk_complement $area [concat $windows $m2_windows]]
+
+  # The repaired nets route from their global routing guides
+  foreach net $repair {
+    if {[llength [$net getGuides]] == 0} {
+      utl::error FLW 976 "Trunk repair: [$net getName] has no routing guides"
+    }
+    set wire [$net getWire]
+    $wire detach
+    odb::dbIntProperty_create $net trunk_old [$wire getId]
+  }
+
+  # Markers against blockages are the repair's own only where the block has
+  # no routing blockage of its own below M7. Its M7 blockages reserve tracks
+  # for the chip (m7_reserve.tcl), and the repair blocks all of M7.
+  set obstructions 0
+  foreach obstruction [$block getObstructions] {
+    if {[[[$obstruction getBBox] getTechLayer] getName] ne "M7"} {
+      incr obstructions
+    }
+  }
+  puts "Trunk repair: the block has $obstructions routing blockages of its own below M7"
+  set blockages {}
+  foreach name {M2 M3 M4} {
+    set layer [$tech findLayer $name]
+    foreach rect [expr {$name eq "M4" ? $rects : $strip_rects}] {
+      lappend blockages [odb::dbObstruction_create $block $layer {*}$rect]
+    }
+  }
+  lappend blockages [odb::dbObstruction_create $block [$tech findLayer M7] {*}$area]
+  puts "Trunk repair: [llength $repair] nets to route, [llength $windows] windows, [llength $blockages] routing blockages"
+
+  set report $::env(REPORTS_DIR)/trunk_repair_${round}_drc.rpt
+  file delete $report
+  detailed_route -output_drc $report -droute_end_iter $::env(TRUNK_REPAIR_ITERATIONS) -verbose 1 \
+    -no_pin_access
+
+  foreach blockage $blockages {
+    odb::dbObstruction_destroy $blockage
+  }
+
+  # A net that a marker names together with another net or an instance, or
+  # that the router left without a wire, gets its old wire back. A marker
+  # against the repair's own blockages alone is no fault of the layout once
+  # they are gone. A net keeps its new wire only where that has fewer
+  # shapes off M5 and M6 than the old one.
+  set real [trunk_repair_markers $report $obstructions]
+  set kept 0
+  set reverted 0
+  foreach net $repair {
+    set property [odb::dbIntProperty_find $net trunk_old]
+    set old [odb::dbWire_getWire $block [$property getValue]]
+    if {$old eq "NULL" || $old eq ""} {
+      utl::error FLW 977 "Trunk repair: the old wire of [$net getName] is lost"
+    }
+    odb::dbProperty_destroy $property
+    set name [string map {\\ {}} [$net getName]]
+    set old_count [dict get $offenders [$net getName]]
+    set reason ""
+    if {[$net getWire] eq "NULL"} {
+      set reason "no new wire"
+    } elseif {[dict exists $real $name]} {
+      set reason "[dict get $real $name] markers that stand without the blockages"
+    } else {
+      set new_count [trunk_off_layers $net $stub]
+      if {$new_count >= $old_count} {
+        set reason "$new_count shapes off M5 and M6 against $old_count"
+      }
+    }
+    if {$reason ne ""} {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      $old attach $net
+      puts "Trunk repair: [$net getName] keeps its old wire: $reason"
+      incr reverted
+    } else {
+      odb::dbWire_destroy $old
+      incr kept
+    }
+  }
+
+  trunk_release
+  foreach net $hidden {
+    $net clearSpecial
+  }
+  foreach entry $guides {
+    lassign $entry net layer via_layer box congested jumper term
+    set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
+    $guide setIsJumper $jumper
+    $guide setIsConnectedToTerm $term
+  }
+
+  set after_offenders [trunk_offenders $trunk $stub]
+  set after 0
+  dict for {name count} $after_offenders {
+    incr after $count
+    puts "Trunk repair: after: $name has $count shapes off M5 and M6"
+  }
+  puts "Trunk repair: [dict size $real] nets in markers that stand without the blockages, $kept nets routed again, $reverted kept their old wires"
+  puts "Trunk repair: after: $after shapes off M5 and M6 on [dict size $after_offenders] of [llength $trunk] trunk nets"
+  if {$after >= $before && $freed == 0} {
+    puts "Trunk repair: stalled"
+  }
+}
+
+# Route every signal net that has no wire, with the rest held: the nets that
+# the trunk repair freed
+proc trunk_reroute {} {
+  set block [ord::get_db_block]
+  set open {}
+  set held {}
+  set hidden {}
+  set guides {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set terms [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    if {[$net getWire] eq "NULL" && $terms >= 2} {
+      if {[llength [$net getGuides]] == 0} {
+        utl::error FLW 982 "Trunk reroute: [$net getName] has no routing guides"
+      }
+      lappend open $net
+      continue
+    }
+    foreach guide [$net getGuides] {
+      lappend guides [list $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
+        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    if {[$net getWire] eq "NULL"} {
+      $net clearGuides
+      $net setSpecial
+      lappend hidden $net
+    } else {
+      lappend held $net
+    }
+  }
+  puts "Trunk reroute: [llength $open] nets to route"
+  if {[llength $open] == 0} {
+    return
+  }
+  trunk_hold $held
+  set report $::env(REPORTS_DIR)/trunk_reroute_$::env(TRUNK_REPAIR_ROUND)_drc.rpt
+  file delete $report
+  detailed_route -output_drc $report -droute_end_iter $::env(TRUNK_REROUTE_ITERATIONS) -verbose 1 \
+    -no_pin_access
+  trunk_release
+  foreach net $hidden {
+    $net clearSpecial
+  }
+  foreach entry $guides {
+    lassign $entry net layer via_layer box congested jumper term
+    set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
+    $guide setIsJumper $jumper
+    $guide setIsConnectedToTerm $term
+  }
+  set unrouted 0
+  foreach net $open {
+    if {[$net getWire] eq "NULL"} {
+      puts "Trunk reroute: [$net getName] has no wire"
+      incr unrouted
+    }
+  }
+  lassign [trunk_markers $report] markers marked
+  puts "Trunk reroute: $markers markers, $unrouted nets without a wire"
+}
