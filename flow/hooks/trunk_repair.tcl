@@ -10,7 +10,7 @@
 #      TRUNK_STUB_UM from every pin of its net (the product rule's terms).
 #   2. Every other signal net is held: its shapes are copied into special
 #      wires, which the router treats as fixed metal, and its routed wire is
-#      detached and kept under the property trunk_wire (trunk_hold).
+#      detached and kept under the property trunk_wire (trunk_repair_hold).
 #   3. The repaired nets' wires are detached and kept under the property
 #      trunk_old. M2 to M4 are blocked except for the windows at their pins
 #      and strips along their M2 pin shapes, and M7 is blocked, as in the
@@ -22,6 +22,50 @@
 
 source $::env(HOOKS_DIR)/clock_nets.tcl
 source $::env(HOOKS_DIR)/trunk_route.tcl
+
+# Hold nets as trunk_hold does (trunk_route.tcl), with each shape as a special
+# wire of shape type STRIPE. The router reads a special wire of type NONE as
+# a path that reaches half its width past each end of the box, so that a
+# corner of a held wire stood where the router did not see it: the first
+# flow run of the repair left five corner-spacing errors between repaired
+# and held nets, which the router's check (drt::check_drc) found on the
+# block only once the held wires were of another type.
+proc trunk_repair_hold {nets} {
+  set held 0
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      utl::error FLW 984 "Trunk repair: [$net getName] has no wire to hold"
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    set iterator [odb::dbWirePathItr]
+    $iterator begin $wire
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    while {[$iterator getNextPath $path]} {
+      while {[$iterator getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          lassign [$shape getViaXY] x y
+          odb::dbSBox_create $swire $via $x $y STRIPE
+        } else {
+          odb::dbSBox_create $swire [$shape getTechLayer] \
+            [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] STRIPE
+        }
+      }
+    }
+    $wire detach
+    $net clearGuides
+    odb::dbIntProperty_create $net trunk_wire [$wire getId]
+    $net setSpecial
+    incr held
+  }
+  puts "Trunk repair: $held nets held as special wires"
+}
 
 # Pin boxes of a net, as {x0 y0 x1 y1}
 proc trunk_pin_boxes {net} {
@@ -288,7 +332,7 @@ proc trunk_repair {} {
       lappend held $net
     }
   }
-  trunk_hold $held
+  trunk_repair_hold $held
   puts "Trunk repair: [llength $held] nets held, [llength $hidden] nets without a wire left out"
 
   # Windows at the repaired nets' pins, and strips along their M2 pin shapes.
@@ -462,7 +506,7 @@ proc trunk_reroute {} {
   if {[llength $open] == 0} {
     return
   }
-  trunk_hold $held
+  trunk_repair_hold $held
   set report $::env(REPORTS_DIR)/trunk_reroute_$::env(TRUNK_REPAIR_ROUND)_drc.rpt
   file delete $report
   detailed_route -output_drc $report -droute_end_iter $::env(TRUNK_REROUTE_ITERATIONS) -verbose 1 \
