@@ -67,6 +67,25 @@ proc trunk_repair_hold {nets} {
   puts "Trunk repair: $held nets held as special wires"
 }
 
+# Signal nets that are special. The repair must leave their number as it
+# found it.
+proc trunk_special_signals {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc trunk_special_check {before who} {
+  set after [trunk_special_signals]
+  if {$after != $before} {
+    utl::error FLW 985 "$who: $after special signal nets at the end, against $before at the start"
+  }
+}
+
 # Pin boxes of a net, as {x0 y0 x1 y1}
 proc trunk_pin_boxes {net} {
   set boxes {}
@@ -265,6 +284,7 @@ proc trunk_repair {} {
   set size [expr {round($::env(TRUNK_REPAIR_WINDOW_UM) * $dbu)}]
   set limit [expr {round($::env(TRUNK_WINDOW_MAX_UM) * $dbu)}]
   set trunk [clock_trunk_nets $::env(CLOCK_PORTS)]
+  set special [trunk_special_signals]
 
   set offenders [trunk_offenders $trunk $stub]
   set before 0
@@ -470,16 +490,16 @@ proc trunk_repair {} {
   if {$after >= $before && $freed == 0} {
     puts "Trunk repair: stalled"
   }
+  trunk_special_check $special "Trunk repair"
 }
 
 # Route every signal net that has no wire, with the rest held: the nets that
 # the trunk repair freed
 proc trunk_reroute {} {
   set block [ord::get_db_block]
+  set special [trunk_special_signals]
   set open {}
-  set held {}
-  set hidden {}
-  set guides {}
+  set is_open [dict create]
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
     set terms [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
@@ -488,8 +508,22 @@ proc trunk_reroute {} {
         utl::error FLW 982 "Trunk reroute: [$net getName] has no routing guides"
       }
       lappend open $net
-      continue
+      dict set is_open [$net getName] 1
     }
+  }
+  puts "Trunk reroute: [llength $open] nets to route"
+  # Nothing is changed where there is nothing to route. The first flow run
+  # of this session returned only after it had made the nets without a wire
+  # special, and 81 single-pin nets stayed special in the block.
+  if {[llength $open] == 0} {
+    return
+  }
+  set held {}
+  set hidden {}
+  set guides {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[dict exists $is_open [$net getName]]} continue
     foreach guide [$net getGuides] {
       lappend guides [list $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
         [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
@@ -501,10 +535,6 @@ proc trunk_reroute {} {
     } else {
       lappend held $net
     }
-  }
-  puts "Trunk reroute: [llength $open] nets to route"
-  if {[llength $open] == 0} {
-    return
   }
   trunk_repair_hold $held
   set report $::env(REPORTS_DIR)/trunk_reroute_$::env(TRUNK_REPAIR_ROUND)_drc.rpt
@@ -530,4 +560,5 @@ proc trunk_reroute {} {
   }
   lassign [trunk_markers $report] markers marked
   puts "Trunk reroute: $markers markers, $unrouted nets without a wire"
+  trunk_special_check $special "Trunk reroute"
 }
