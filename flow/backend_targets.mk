@@ -55,6 +55,11 @@ eco: final
 	  grep -Eq "^Trunk repair: (before: 0 shapes|after: 0 shapes|stalled)" \
 	    $(ECO_LOGS)/trunk_repair_$$round.log && break; \
 	done; true
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/trunk_check.tcl RUN_LOG_NAME_STEM=trunk_check
+	@tail -n 1 $(ECO_LOGS)/trunk_check.log | grep -q "^Trunk check: wrote"
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/trunk_reroute.tcl \
+	  RUN_LOG_NAME_STEM=trunk_reroute_check TRUNK_REPAIR_ROUND=check
+	@tail -n 1 $(ECO_LOGS)/trunk_reroute_check.log | grep -q "^Trunk reroute: wrote"
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 # Hand-off views: GDS, LEF abstract, Liberty per corner, netlist, SPEF and

@@ -562,3 +562,61 @@ proc trunk_reroute {} {
   puts "Trunk reroute: $markers markers, $unrouted nets without a wire"
   trunk_special_check $special "Trunk reroute"
 }
+
+# The router's own check of the whole block, with every net regular. Its
+# routing, with the other nets held, missed a corner-spacing error between a
+# repaired trunk net and a held via (the third flow run of the repair). Each
+# signal net that a marker names beside a trunk net loses its wire, for the
+# rerouting session that follows, which routes it around the trunk.
+proc trunk_check {} {
+  set block [ord::get_db_block]
+  set trunk [clock_trunk_nets $::env(CLOCK_PORTS)]
+  set is_trunk [dict create]
+  foreach net $trunk {
+    dict set is_trunk [string map {\\ {}} [$net getName]] 1
+  }
+  set die [$block getDieArea]
+  set report $::env(REPORTS_DIR)/trunk_check_drc.rpt
+  file delete $report
+  drt::check_drc -box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] -output_file $report
+  if {![file readable $report]} {
+    utl::error FLW 986 "Trunk check: the router's check wrote no report $report"
+  }
+  set markers 0
+  set freed 0
+  set stream [open $report]
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^\s*violation type:} $line]} {
+      incr markers
+      continue
+    }
+    if {[regexp {^\s*bbox = } $line] || [string trim $line] eq ""} continue
+    if {![regexp {^\s*srcs:(.*)$} $line match sources]} {
+      utl::error FLW 987 "Trunk check: unparsed line in $report: $line"
+    }
+    set names [lmap {match name} [regexp -all -inline {net:(\S+)} $sources] {string map {\\ {}} $name}]
+    set trunk_named 0
+    foreach name $names {
+      if {[dict exists $is_trunk $name]} {
+        set trunk_named 1
+      }
+    }
+    if {!$trunk_named} continue
+    foreach name $names {
+      if {[dict exists $is_trunk $name]} continue
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+      }
+      if {$net eq "NULL"} {
+        utl::error FLW 988 "Trunk check: net $name of a marker is not in the block"
+      }
+      if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+      puts "Trunk check: [$net getName] loses its wire, to be routed again after the trunk"
+      incr freed
+    }
+  }
+  close $stream
+  puts "Trunk check: $markers markers on the block, $freed signal nets freed beside the trunk"
+}
