@@ -848,7 +848,15 @@ back. From the second round on, the signal nets that the last round's
 markers named beside a trunk net lose their wires first, and the second
 session routes them again, with everything else held and no blockages
 (``flow/trunk_reroute.tcl``). The rounds end when no trunk shape is off M5
-and M6, or when a round mends none and frees none.
+and M6, or when a round mends none and frees none. The held nets are special
+wires of shape type ``STRIPE``, which the router reads as the exact boxes.
+Last, the router's check runs over the whole block with every net regular
+(``flow/trunk_check.tcl``), and the signal nets that its markers name
+beside a trunk net are routed again the same way. The router, routing
+beside held wires, has missed corner-spacing and end-of-line errors that its
+check and sign-off find; in the seventh run four such errors and two deck
+markers remain at one place (``runs/seventh_route.rst``,
+``signoff/pending``).
 
 Timing budgets
 --------------

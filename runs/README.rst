@@ -182,3 +182,12 @@ file named in the last column.
      - 0 router violations; 0 deck markers outside the stock rules; ``SIGNOFF PASS``; audit clock layers 130 shapes on 30 nets
      - 7,561 (sign-off's ``cell_area_um2``)
      - ``sixth_route.rst``
+   * - Seventh run: the sixth run's flow, then the trunk repair after the ECO (``flow/trunk_repair.tcl``, ``flow/trunk_reroute.tcl``, ``flow/trunk_check.tcl``)
+     - Global routing, trunk pass, routing, ECO, trunk repair, final report, GDS, views and ``signoff run --record``
+     - +36.9
+     - 0
+     - +5.0 (sign-off)
+     - 0
+     - 4 router errors and 2 deck markers at one place (sign-off routing and DRC, in ``signoff/pending``); audit clock layers 0
+     - 7,561 (sign-off's ``cell_area_um2``)
+     - ``seventh_route.rst``

@@ -7,11 +7,11 @@ hwamei_voq,core_area_um2,22803.6
 hwamei_voq,die_area_um2,24155.4
 hwamei_voq,excepted_endpoints,4932
 hwamei_voq,exceptions,32
-hwamei_voq,hold_slack_ns,0.008099
+hwamei_voq,hold_slack_ns,0.004964
 hwamei_voq,max_delays_ns,13.676
 hwamei_voq,period_ns,1.176
-hwamei_voq,power_mw,67.8994
-hwamei_voq,setup_slack_ns,0.036919
+hwamei_voq,power_mw,67.9029
+hwamei_voq,setup_slack_ns,0.036939
 hwamei_voq,synth_cells,45589
 hwamei_voq,timed_endpoints,43832
-hwamei_voq,wire_length_um,451625
+hwamei_voq,wire_length_um,451658

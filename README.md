@@ -11,34 +11,39 @@ OpenROAD-flow-scripts at 850 MHz (SS, 0.63 V, 100 C).
 
 ![Routed hwamei_voq, signal layers M2 to M7](runs/route.png)
 
-**Status:** the sixth routed run routes the clock trunk alone in windows at
-its pins before the other nets (`runs/sixth_route.rst`). The project's audit
-still fails the clock-layer rule, with 130 trunk shapes off M5 and M6 on 30
-of 407 trunk nets (859 on 277 in the fifth run), so the block does not yet
-meet every product rule; the miss stands in `signoff/pending` with its
-figures. `signoff run` on this run's ECO result ends **`SIGNOFF PASS`**
-(28 checks, both modes, every corner).
+**Status:** the seventh routed run routes the clock trunk alone in windows at
+its pins before the other nets, and after the ECO repairs the trunk nets
+that were left off M5 and M6 (`runs/seventh_route.rst`). The project's
+audit finds no violation of the three product rules (0 trunk shapes off M5
+and M6, from 130 on 30 nets in the sixth run). `signoff run` on the result
+does not pass: 26 checks pass, and routing and DRC fail at one place, where
+the repair's last session routed a signal net (`_09928_`) beside a held
+clock leaf net with four end-of-line errors on M4 that the router did not
+see and two M4 spacing markers of the deck. These items stand in
+`signoff/pending`, so the block is **not signed off**; the sixth run's
+result, which passed sign-off with 130 trunk shapes off M5 and M6, was
+replaced by this one.
 
 ## Targets and results
 
-Measured figures come from the sixth routed run and its ECO
-(`runs/sixth_route.rst`), with extracted parasitics, unless noted. Figures
+Measured figures come from the seventh routed run, its ECO and trunk repair
+(`runs/seventh_route.rst`), with extracted parasitics, unless noted. Figures
 on SRAM paths rest on the typical-only macro views and are estimates.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
 | Core clock setup at SS, `func`, 5% derates | WNS >= 0 | +36.9 ps | `signoff` slack |
-| Hold at FF | WNS >= 0 | +8.1 ps | `signoff` slack |
+| Hold at FF | WNS >= 0 | +5.0 ps | `signoff` slack |
 | Fabric clock, scan shift | 2500 ps, 10 ns | met | `signoff` slack |
-| Core clock insertion delay | <= 350 ps | 216.9 to 287.2 ps at SS, 126.2 to 180.1 ps at FF | `make clock-report` |
-| Core clock skew, every sink | <= 80 ps | 70.2 ps at SS, 53.9 ps at FF | `make clock-report` |
+| Core clock insertion delay | <= 350 ps | 216.5 to 286.1 ps at SS, 125.8 to 181.1 ps at FF | `make clock-report` |
+| Core clock skew, every sink | <= 80 ps | 69.6 ps at SS, 55.3 ps at FF | `make clock-report` |
 | Clock pin slew at TT | <= 60 ps | met | `signoff` clocks |
 | SLVT share of the standard cells | <= 28% | 6.57% | `make vt-share` |
 | Utilization, 3:2 outline | 52% | 52.6% on the floorplan, 55.3% after routing | `make utilization` |
-| Product-rule audit | 0 violations | padding 0, M7 reservation 0, clock layers 130 trunk shapes on 30 nets (miss) | `make audit` |
+| Product-rule audit | 0 violations | padding 0, M7 reservation 0, clock layers 0 | `make audit` |
 | Static IR drop | <= 3% per rail | 2.05% (14.4 mV), an estimate on the SRAM power given for them | `signoff` ir |
 | Power, `test=workload` at TT | none | 67.9 mW, 1.37 mW of it leakage, an estimate for the same reason | `signoff` power |
-| DRC, LVS | clean | LVS clean; DRC: 0 deck markers outside the rules that stock blocks break; LVS by traced connectivity, since the kit has no LVS deck | `signoff` drc, lvs |
+| DRC, LVS | clean | LVS clean; DRC: 2 deck markers (M4.S.2) outside the rules that stock blocks break, and 4 router errors (miss, in `signoff/pending`); LVS by traced connectivity, since the kit has no LVS deck | `signoff` drc, lvs |
 | Sustained accept and dispatch rate | >= 99.9% | 100% and 100% | `signoff` bench, `test=workload` |
 | Idle latency | <= 14 cycles | 10 | `signoff` bench, `test=idle` |
 | Coverage | >= 90% lines and branches | 99.7% and 99.6% | `signoff` coverage |
@@ -94,7 +99,7 @@ Verilog, KLayout with its Python module (`$PYTHON_EXE`), rumur (for
 | `make ci` | The test command: sign-off's lock, design, bench, coverage and mutants checks, the flow through placement, `signoff run --early` on the placed database, the floorplan check and the own checks' bad cases |
 | `make bench` | The testbench on the RTL, through `signoff` |
 | `make place`, `make route`, `make final` | The flow to each stage (results in `build/flow/`); routing includes the clock trunk pass (`flow/trunk.tcl`) between global and detailed routing |
-| `make eco` | The ECO on the routed database: hold and setup repair, and the nets of any router marker |
+| `make eco` | The ECO on the routed database: hold and setup repair, and the nets of any router marker; then the clock trunk repair (`flow/trunk_repair.tcl`, `flow/trunk_reroute.tcl`), which routes again the trunk nets with shapes off M5 and M6, and the router's check of the whole block (`flow/trunk_check.tcl`) |
 | `make views` | The hand-off views in `build/views/`: GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF and SDC |
 | `make signoff` | The whole flow from a clean checkout, the views, the own checks and `signoff run` |
 | `make model` | The Murphi models (outside CI) |
