@@ -254,7 +254,9 @@ rerouting session routed again with the other nets held, and the held
 clock leaf net ``clknet_leaf_62_core_clk``. So the router, routing beside
 held special wires, misses end-of-line rules as it missed the corner rule
 above; the rerouting session's router reported 0 markers. The three items
-stand in ``signoff/pending``. Not tried, for lack of time in this session:
+stand in ``signoff/pending``; with them listed, ``signoff run --record``
+(``build/signoff/full12``) ends ``SIGNOFF OPEN hwamei_voq (not signed off):
+26 passed; open: routing, drc``, with the same figures. Not tried, for lack of time in this session:
 repeating the check after the rerouting session until it frees nothing, or
 routing the freed nets with every net regular and the trunk alone held.
 ``runs/route.png`` is drawn from this result's GDS by

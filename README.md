@@ -20,7 +20,8 @@ does not pass: 26 checks pass, and routing and DRC fail at one place, where
 the repair's last session routed a signal net (`_09928_`) beside a held
 clock leaf net with four end-of-line errors on M4 that the router did not
 see and two M4 spacing markers of the deck. These items stand in
-`signoff/pending`, so the block is **not signed off**; the sixth run's
+`signoff/pending`, and `signoff run` ends `SIGNOFF OPEN`: the block is **not
+signed off**; the sixth run's
 result, which passed sign-off with 130 trunk shapes off M5 and M6, was
 replaced by this one.
 
