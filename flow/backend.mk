@@ -83,6 +83,11 @@ export TRUNK_REPAIR_ITERATIONS = 4
 # Iterations for the signal nets that the repair frees, routed with the rest
 # held and without blockages
 export TRUNK_REROUTE_ITERATIONS = 8
+# A signal net that the router's check (trunk_check) finds beside the trunk
+# is routed again with the marker's box, widened on each side by the
+# technology's end-of-line keep-out reach (0.048 um on M2 to M4), blocked on
+# the marker's layer
+export TRUNK_KEEPOUT_UM = 0.048
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(HOOKS_DIR)/final_pre.tcl

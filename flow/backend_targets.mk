@@ -33,9 +33,12 @@ gds: synth
 # clock trunk repair (flow/trunk_repair.tcl), each followed by the routing of
 # the signal nets that it freed (flow/trunk_reroute.tcl), each in a session
 # of its own on the last one's result, until no trunk shape is off M5 and M6
-# or a round mends none and frees none. The final report and GDS are written
-# from the result, which is the hand-off.
+# or a round mends none and frees none. Then rounds of the router's check of
+# the block (flow/trunk_check.tcl), each followed by the routing of the
+# signal nets that it freed beside the trunk, until a check frees none. The
+# final report and GDS are written from the result, which is the hand-off.
 TRUNK_REPAIR_ROUNDS ?= 4
+TRUNK_CHECK_ROUNDS ?= 3
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/hwamei_voq/eco
 ECO_LOGS = $(FLOW_WORK)/logs/asap7/hwamei_voq/eco
 .PHONY: eco
@@ -55,11 +58,15 @@ eco: final
 	  grep -Eq "^Trunk repair: (before: 0 shapes|after: 0 shapes|stalled)" \
 	    $(ECO_LOGS)/trunk_repair_$$round.log && break; \
 	done; true
-	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/trunk_check.tcl RUN_LOG_NAME_STEM=trunk_check
-	@tail -n 1 $(ECO_LOGS)/trunk_check.log | grep -q "^Trunk check: wrote"
-	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/trunk_reroute.tcl \
-	  RUN_LOG_NAME_STEM=trunk_reroute_check TRUNK_REPAIR_ROUND=check
-	@tail -n 1 $(ECO_LOGS)/trunk_reroute_check.log | grep -q "^Trunk reroute: wrote"
+	for round in $$(seq 1 $(TRUNK_CHECK_ROUNDS)); do \
+	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/trunk_check.tcl \
+	    RUN_LOG_NAME_STEM=trunk_check_$$round TRUNK_CHECK_ROUND=$$round || exit 1; \
+	  tail -n 1 $(ECO_LOGS)/trunk_check_$$round.log | grep -q "^Trunk check: wrote" || exit 1; \
+	  grep -Eq "^Trunk check: .* 0 signal nets freed" $(ECO_LOGS)/trunk_check_$$round.log && break; \
+	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/trunk_reroute.tcl \
+	    RUN_LOG_NAME_STEM=trunk_reroute_check_$$round TRUNK_REPAIR_ROUND=check_$$round || exit 1; \
+	  tail -n 1 $(ECO_LOGS)/trunk_reroute_check_$$round.log | grep -q "^Trunk reroute: wrote" || exit 1; \
+	done; true
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 # Hand-off views: GDS, LEF abstract, Liberty per corner, netlist, SPEF and

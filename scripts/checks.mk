@@ -151,5 +151,8 @@ own-checks-selftest:
 	$(call expect_exit,1,trunk_repair_report,HOOKS_DIR=flow/hooks TRUNK_READER=repair TRUNK_REPORT=tests/cases/bad_trunk_drc.rpt $(OPENROAD_RUN) scripts/trunk_report.tcl,FLW-0979.*unparsed line)
 	$(call expect_exit,1,trunk_repair_missing,HOOKS_DIR=flow/hooks TRUNK_READER=repair TRUNK_REPORT=$(SELFTEST_WORK)/missing.rpt $(OPENROAD_RUN) scripts/trunk_report.tcl,FLW-0978)
 	$(call expect_exit,0,trunk_repair_classes,HOOKS_DIR=flow/hooks TRUNK_READER=repair TRUNK_REPORT=tests/cases/trunk_repair_drc.rpt $(OPENROAD_RUN) scripts/trunk_report.tcl,: 5 nets in markers that stand without the repair.s blockages: clknet_b clknet_d clknet_e signal.3. signal_f$$)
+	$(call expect_exit,1,trunk_check_report,HOOKS_DIR=flow/hooks TRUNK_READER=check TRUNK_REPORT=tests/cases/bad_trunk_drc.rpt $(OPENROAD_RUN) scripts/trunk_report.tcl,FLW-0987.*unparsed line)
+	$(call expect_exit,1,trunk_check_missing,HOOKS_DIR=flow/hooks TRUNK_READER=check TRUNK_REPORT=$(SELFTEST_WORK)/missing.rpt $(OPENROAD_RUN) scripts/trunk_report.tcl,FLW-0986)
+	$(call expect_exit,0,trunk_check_places,HOOKS_DIR=flow/hooks TRUNK_READER=check TRUNK_REPORT=tests/cases/trunk_repair_drc.rpt $(OPENROAD_RUN) scripts/trunk_report.tcl,: 4 of 4 markers beside the trunk: M4 1.0000 2.0000 clknet_a; M3 3.0000 2.0000 clknet_b.signal.3.; M3 5.0000 2.0000 clknet_d; M4 7.0000 2.0000 clknet_e.signal_f$$)
 	$(call expect_exit,2,xprop_missing,XPROP_DESIGN=$(SELFTEST_WORK)/missing.json tclsh scripts/xprop.tcl,cannot run)
 	@echo "selftest: PASS: every check failed where it must"

@@ -512,6 +512,18 @@ proc trunk_reroute {} {
     }
   }
   puts "Trunk reroute: [llength $open] nets to route"
+  # Keep-out boxes that the router's check left on the nets (trunk_check)
+  set keepouts {}
+  foreach net [$block getNets] {
+    set property [odb::dbStringProperty_find $net trunk_keepout]
+    if {$property eq "NULL" || $property eq ""} continue
+    if {[dict exists $is_open [$net getName]]} {
+      foreach entry [split [$property getValue] ";"] {
+        lappend keepouts $entry
+      }
+    }
+    odb::dbProperty_destroy $property
+  }
   # Nothing is changed where there is nothing to route. The first flow run
   # of this session returned only after it had made the nets without a wire
   # special, and 81 single-pin nets stayed special in the block.
@@ -537,10 +549,33 @@ proc trunk_reroute {} {
     }
   }
   trunk_repair_hold $held
+  set tech [ord::get_db_tech]
+  set blockages {}
+  foreach entry $keepouts {
+    lassign $entry layer_name x0 y0 x1 y1
+    lappend blockages [odb::dbObstruction_create $block [$tech findLayer $layer_name] $x0 $y0 $x1 $y1]
+  }
+  puts "Trunk reroute: [llength $blockages] keep-out blockages from the router's check"
   set report $::env(REPORTS_DIR)/trunk_reroute_$::env(TRUNK_REPAIR_ROUND)_drc.rpt
   file delete $report
   detailed_route -output_drc $report -droute_end_iter $::env(TRUNK_REROUTE_ITERATIONS) -verbose 1 \
     -no_pin_access
+  foreach blockage $blockages {
+    odb::dbObstruction_destroy $blockage
+  }
+  # A net that the blockages left without a wire is routed again without them
+  set again 0
+  foreach net $open {
+    if {[$net getWire] eq "NULL"} {
+      incr again
+    }
+  }
+  if {$again > 0 && [llength $blockages] > 0} {
+    puts "Trunk reroute: $again nets without a wire, routed again without the keep-out blockages"
+    file delete $report
+    detailed_route -output_drc $report -droute_end_iter $::env(TRUNK_REROUTE_ITERATIONS) -verbose 1 \
+      -no_pin_access
+  }
   trunk_release
   foreach net $hidden {
     $net clearSpecial
@@ -567,41 +602,77 @@ proc trunk_reroute {} {
 # routing, with the other nets held, missed a corner-spacing error between a
 # repaired trunk net and a held via (the third flow run of the repair). Each
 # signal net that a marker names beside a trunk net loses its wire, for the
-# rerouting session that follows, which routes it around the trunk.
+# rerouting session that follows, which routes it around the trunk. The
+# marker's box, widened by TRUNK_KEEPOUT_UM, is kept on the net (property
+# trunk_keepout) as a blockage on the marker's layer for that session: in the
+# seventh run, a net routed again beside a held trunk net ended 27 nm from
+# the trunk's via on M4 (an end-of-line error that the router, with the trunk
+# held, did not see), and the same net routed again from the same start
+# takes the same way.
+# Markers of the router's check report that name a trunk net (is_trunk: a
+# dict of trunk net names), as a list of {names layer x0 y0 x1 y1} in um,
+# and the number of markers in the report
+proc trunk_check_markers {path is_trunk} {
+  if {![file readable $path]} {
+    utl::error FLW 986 "Trunk check: the router's check wrote no report $path"
+  }
+  set markers 0
+  set beside {}
+  set names {}
+  set stream [open $path]
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^\s*violation type:} $line]} {
+      incr markers
+      set names {}
+      continue
+    }
+    if {[string trim $line] eq ""} continue
+    if {[regexp {^\s*srcs:(.*)$} $line match sources]} {
+      set names [lmap {match name} [regexp -all -inline {net:(\S+)} $sources] {string map {\\ {}} $name}]
+      continue
+    }
+    if {![regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)\s*$} \
+            $line match x0 y0 x1 y1 layer_name]} {
+      close $stream
+      utl::error FLW 987 "Trunk check: unparsed line in $path: $line"
+    }
+    foreach name $names {
+      if {[dict exists $is_trunk $name]} {
+        lappend beside [list $names $layer_name $x0 $y0 $x1 $y1]
+        break
+      }
+    }
+  }
+  close $stream
+  return [list $markers $beside]
+}
+
 proc trunk_check {} {
   set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set round $::env(TRUNK_CHECK_ROUND)
+  set scale [$block getDbUnitsPerMicron]
+  set keepout [expr {round($::env(TRUNK_KEEPOUT_UM) * $scale)}]
   set trunk [clock_trunk_nets $::env(CLOCK_PORTS)]
   set is_trunk [dict create]
   foreach net $trunk {
     dict set is_trunk [string map {\\ {}} [$net getName]] 1
   }
   set die [$block getDieArea]
-  set report $::env(REPORTS_DIR)/trunk_check_drc.rpt
+  set report $::env(REPORTS_DIR)/trunk_check_${round}_drc.rpt
   file delete $report
   drt::check_drc -box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] -output_file $report
-  if {![file readable $report]} {
-    utl::error FLW 986 "Trunk check: the router's check wrote no report $report"
-  }
-  set markers 0
+  lassign [trunk_check_markers $report $is_trunk] markers beside
   set freed 0
-  set stream [open $report]
-  while {[gets $stream line] >= 0} {
-    if {[regexp {^\s*violation type:} $line]} {
-      incr markers
-      continue
+  set kept 0
+  foreach marker $beside {
+    lassign $marker names layer_name x0 y0 x1 y1
+    set layer [$tech findLayer $layer_name]
+    if {$layer eq "NULL"} {
+      utl::error FLW 989 "Trunk check: layer $layer_name of a marker is not in the technology"
     }
-    if {[regexp {^\s*bbox = } $line] || [string trim $line] eq ""} continue
-    if {![regexp {^\s*srcs:(.*)$} $line match sources]} {
-      utl::error FLW 987 "Trunk check: unparsed line in $report: $line"
-    }
-    set names [lmap {match name} [regexp -all -inline {net:(\S+)} $sources] {string map {\\ {}} $name}]
-    set trunk_named 0
-    foreach name $names {
-      if {[dict exists $is_trunk $name]} {
-        set trunk_named 1
-      }
-    }
-    if {!$trunk_named} continue
+    set box [list [expr {round($x0 * $scale) - $keepout}] [expr {round($y0 * $scale) - $keepout}] \
+      [expr {round($x1 * $scale) + $keepout}] [expr {round($y1 * $scale) + $keepout}]]
     foreach name $names {
       if {[dict exists $is_trunk $name]} continue
       set net [$block findNet $name]
@@ -611,12 +682,23 @@ proc trunk_check {} {
       if {$net eq "NULL"} {
         utl::error FLW 988 "Trunk check: net $name of a marker is not in the block"
       }
-      if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+      if {[$net isSpecial]} continue
+      # Blockages only on the routing layers above the pins' M1
+      if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= 2} {
+        set entry "$layer_name $box"
+        set property [odb::dbStringProperty_find $net trunk_keepout]
+        if {$property eq "NULL" || $property eq ""} {
+          odb::dbStringProperty_create $net trunk_keepout $entry
+        } else {
+          $property setValue "[$property getValue];$entry"
+        }
+        incr kept
+      }
+      if {[$net getWire] eq "NULL"} continue
       odb::dbWire_destroy [$net getWire]
       puts "Trunk check: [$net getName] loses its wire, to be routed again after the trunk"
       incr freed
     }
   }
-  close $stream
-  puts "Trunk check: $markers markers on the block, $freed signal nets freed beside the trunk"
+  puts "Trunk check: $markers markers on the block, $freed signal nets freed beside the trunk, $kept keep-out boxes"
 }
