@@ -48,9 +48,9 @@ Clocks and resets
 
 ``core_clk`` (850 MHz) and ``fab_clk`` (400 MHz) are asynchronous. The core
 clock's insertion delay inside the block is at most 350 ps, and its skew is
-specified at 80 ps. The seventh routed run measures 216.5 to 286.1 ps at SS
+specified at 80 ps. The eighth routed run measures 216.5 to 286.1 ps at SS
 (skew 69.6 ps) and 125.8 to 181.1 ps at FF (skew 55.3 ps), with the
-project's clock check on its extracted parasitics (``runs/seventh_route.rst``).
+project's clock check on its extracted parasitics (``runs/eighth_route.rst``).
 Balance the transmit engine and the link layer to the register mean, 256.4
 ps from the clock pin at SS and 157.7 ps at FF.
 

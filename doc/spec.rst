@@ -850,13 +850,16 @@ session routes them again, with everything else held and no blockages
 (``flow/trunk_reroute.tcl``). The rounds end when no trunk shape is off M5
 and M6, or when a round mends none and frees none. The held nets are special
 wires of shape type ``STRIPE``, which the router reads as the exact boxes.
-Last, the router's check runs over the whole block with every net regular
-(``flow/trunk_check.tcl``), and the signal nets that its markers name
-beside a trunk net are routed again the same way. The router, routing
-beside held wires, has missed corner-spacing and end-of-line errors that its
-check and sign-off find; in the seventh run four such errors and two deck
-markers remain at one place (``runs/seventh_route.rst``,
-``signoff/pending``).
+Last, in up to three rounds, the router's check runs over the whole block
+with every net regular (``flow/trunk_check.tcl``), and the signal nets that
+its markers name beside a trunk net are routed again the same way, each with
+the marker's box, widened by 0.048 um, blocked on the marker's layer. The
+router, routing beside held wires, has missed corner-spacing and end-of-line
+errors that its check and sign-off find; in the seventh run four such errors
+remained at one place (``runs/seventh_route.rst``), and in the eighth run
+the second check round found none beside the trunk and sign-off passed
+(``runs/eighth_route.rst``). Errors between a rerouted signal net and
+another held signal net are left to sign-off's routing check.
 
 Timing budgets
 --------------

@@ -191,3 +191,12 @@ file named in the last column.
      - 4 router errors and 2 deck markers at one place (sign-off routing and DRC, in ``signoff/pending``); audit clock layers 0
      - 7,561 (sign-off's ``cell_area_um2``)
      - ``seventh_route.rst``
+   * - Eighth run: the seventh run's flow with the router's check in rounds and keep-out boxes at its markers (commit ``be52753``), ``make eco`` from the committed files
+     - ECO, trunk repair, check rounds, final report, GDS, views and ``signoff run --record``
+     - +36.9
+     - 0
+     - +5.0 (sign-off)
+     - 0
+     - 0 router violations; 0 deck markers outside the stock rules; ``SIGNOFF PASS``; audit clock layers 0
+     - 7,561 (sign-off's ``cell_area_um2``)
+     - ``eighth_route.rst``

@@ -261,3 +261,6 @@ repeating the check after the rerouting session until it frees nothing, or
 routing the freed nets with every net regular and the trunk alone held.
 ``runs/route.png`` is drawn from this result's GDS by
 ``flow/route_image.py``.
+
+The next run (``eighth_route.rst``) repeats the check in rounds, with keep-out
+boxes at its markers.

@@ -11,24 +11,23 @@ OpenROAD-flow-scripts at 850 MHz (SS, 0.63 V, 100 C).
 
 ![Routed hwamei_voq, signal layers M2 to M7](runs/route.png)
 
-**Status:** the seventh routed run routes the clock trunk alone in windows at
-its pins before the other nets, and after the ECO repairs the trunk nets
-that were left off M5 and M6 (`runs/seventh_route.rst`). The project's
-audit finds no violation of the three product rules (0 trunk shapes off M5
-and M6, from 130 on 30 nets in the sixth run). `signoff run` on the result
-does not pass: 26 checks pass, and routing and DRC fail at one place, where
-the repair's last session routed a signal net (`_09928_`) beside a held
-clock leaf net with four end-of-line errors on M4 that the router did not
-see and two M4 spacing markers of the deck. These items stand in
-`signoff/pending`, and `signoff run` ends `SIGNOFF OPEN`: the block is **not
-signed off**; the sixth run's
-result, which passed sign-off with 130 trunk shapes off M5 and M6, was
-replaced by this one.
+**Status:** signed off. The eighth routed run (`runs/eighth_route.rst`)
+routes the clock trunk alone in windows at its pins before the other nets,
+repairs after the ECO the trunk nets that were left off M5 and M6, and then
+runs the router's check of the whole block in rounds, routing again the
+signal nets that its markers name beside the trunk. `signoff run
+signoff/hwamei_voq.toml` on the result ends `SIGNOFF PASS` (28 checks
+passed, `signoff/pending` empty), and the project's audit finds no
+violation of the three product rules. That run went through `make eco`
+from the committed files; the stages before it were up to date with the
+committed inputs by content and were not run again, and a whole `make
+signoff` from a clean checkout was not run on these commits.
 
 ## Targets and results
 
-Measured figures come from the seventh routed run, its ECO and trunk repair
-(`runs/seventh_route.rst`), with extracted parasitics, unless noted. Figures
+Measured figures come from the eighth routed run, its ECO, trunk repair and
+check rounds (`runs/eighth_route.rst`, sign-off run `build/signoff/full13`),
+with extracted parasitics, unless noted. Figures
 on SRAM paths rest on the typical-only macro views and are estimates.
 
 | Target | Limit | Measured | Source |
@@ -44,7 +43,7 @@ on SRAM paths rest on the typical-only macro views and are estimates.
 | Product-rule audit | 0 violations | padding 0, M7 reservation 0, clock layers 0 | `make audit` |
 | Static IR drop | <= 3% per rail | 2.05% (14.4 mV), an estimate on the SRAM power given for them | `signoff` ir |
 | Power, `test=workload` at TT | none | 67.9 mW, 1.37 mW of it leakage, an estimate for the same reason | `signoff` power |
-| DRC, LVS | clean | LVS clean; DRC: 2 deck markers (M4.S.2) outside the rules that stock blocks break, and 4 router errors (miss, in `signoff/pending`); LVS by traced connectivity, since the kit has no LVS deck | `signoff` drc, lvs |
+| DRC, LVS | clean | DRC: no deck marker outside the rules that stock blocks break, 0 router violations; LVS clean, by traced connectivity, since the kit has no LVS deck | `signoff` drc, routing, lvs |
 | Sustained accept and dispatch rate | >= 99.9% | 100% and 100% | `signoff` bench, `test=workload` |
 | Idle latency | <= 14 cycles | 10 | `signoff` bench, `test=idle` |
 | Coverage | >= 90% lines and branches | 99.7% and 99.6% | `signoff` coverage |
@@ -100,7 +99,7 @@ Verilog, KLayout with its Python module (`$PYTHON_EXE`), rumur (for
 | `make ci` | The test command: sign-off's lock, design, bench, coverage and mutants checks, the flow through placement, `signoff run --early` on the placed database, the floorplan check and the own checks' bad cases |
 | `make bench` | The testbench on the RTL, through `signoff` |
 | `make place`, `make route`, `make final` | The flow to each stage (results in `build/flow/`); routing includes the clock trunk pass (`flow/trunk.tcl`) between global and detailed routing |
-| `make eco` | The ECO on the routed database: hold and setup repair, and the nets of any router marker; then the clock trunk repair (`flow/trunk_repair.tcl`, `flow/trunk_reroute.tcl`), which routes again the trunk nets with shapes off M5 and M6, and the router's check of the whole block (`flow/trunk_check.tcl`) |
+| `make eco` | The ECO on the routed database: hold and setup repair, and the nets of any router marker; then the clock trunk repair (`flow/trunk_repair.tcl`, `flow/trunk_reroute.tcl`), which routes again the trunk nets with shapes off M5 and M6, and up to three rounds of the router's check of the whole block (`flow/trunk_check.tcl`) with the rerouting of the signal nets that it finds beside the trunk |
 | `make views` | The hand-off views in `build/views/`: GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF and SDC |
 | `make signoff` | The whole flow from a clean checkout, the views, the own checks and `signoff run` |
 | `make model` | The Murphi models (outside CI) |
