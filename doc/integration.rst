@@ -86,6 +86,14 @@ registers.
 
 The outside driver is taken as ``BUFx4_ASAP7_75t_L`` and the load as 10 fF.
 
+Hold at the inputs is timed with a minimum input delay of 0 from the mean
+register clock arrival. In the eighth run's sign-off (``runs/eighth_route.rst``)
+the worst hold slack at FF is +5.0 ps, on ``desc_data[110]`` into
+``u_ingress.port_desc[110]``, and the worst between registers is +7.6 ps.
+Time hold flat at the top, with the block's netlist and SPEF, rather than
+on the timing model alone, and give every ``desc_*``, ``crd_return`` and
+``ack_*`` input at least 10 ps of hold margin from outside.
+
 The AHB interconnect must drive ``hready`` high in cycles with no data phase to
 this slave, as a multi-slave AHB-Lite interconnect does. Do not tie ``hready``
 straight to ``hreadyout`` (see :doc:`design_review`, row L1).
