@@ -121,6 +121,27 @@ typical-only SRAM views and are estimates. The figures that ``--record``
 wrote equal those in ``runs/signoff.csv``. ``runs/route.png`` is drawn from
 this result's GDS by ``flow/route_image.py``.
 
+Clean run
+---------
+
+``make signoff`` from a fresh clone of commit ``e1c05a3`` with an empty
+build folder, 8 threads, took 2 hours 31 minutes (synthesis to the sign-off
+run, with CI from another clone beside it for its first 18 minutes). Its
+floorplan, placement, tree, global and detailed routing databases and the
+final database of the ECO and repair (``eco/6_final.odb``) have the same
+SHA-1 as this run's; the GDS files differ in their bytes (their headers
+carry the time of writing). The own checks passed with the same figures,
+and ``signoff run`` ended:
+
+.. code-block:: text
+
+   figures: ... cell_area_um2=7561.4 wire_length_um=4.5166e+05 power_mw=67.903 period_ns=1.176 setup_slack_ns=0.036939 hold_slack_ns=0.004964 ...
+   SIGNOFF PASS hwamei_voq: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The lock check had nothing to compare there, since that clone lay outside
+the folder beside which the issued limits are kept; in this run's sign-off
+above it passed (2 of 2 items).
+
 Open points
 -----------
 

@@ -18,10 +18,10 @@ runs the router's check of the whole block in rounds, routing again the
 signal nets that its markers name beside the trunk. `signoff run
 signoff/hwamei_voq.toml` on the result ends `SIGNOFF PASS` (28 checks
 passed, `signoff/pending` empty), and the project's audit finds no
-violation of the three product rules. That run went through `make eco`
-from the committed files; the stages before it were up to date with the
-committed inputs by content and were not run again, and a whole `make
-signoff` from a clean checkout was not run on these commits.
+violation of the three product rules. A whole `make signoff` from a fresh
+clone of commit `e1c05a3`, with an empty build folder, rebuilt the same
+routed database (bit for bit) and also ended `SIGNOFF PASS` with the same
+figures.
 
 ## Targets and results
 
@@ -107,7 +107,8 @@ Verilog, KLayout with its Python module (`$PYTHON_EXE`), rumur (for
 CI (`.ci/run`) calls `make ci`. The function checks run beside the flow
 through detailed placement. A run from a fresh clone with an empty `HOME` took
 about 20 minutes on this machine with a routing run beside it. `make signoff`
-takes about two hours on 8 threads.
+took 2 hours 31 minutes on 8 threads from a fresh clone, beside a CI run for
+its first 18 minutes.
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the
 committed files by `make`. The flow reads its inputs (`flow/`,
