@@ -129,8 +129,8 @@ build folder, 8 threads, took 2 hours 31 minutes (synthesis to the sign-off
 run, with CI from another clone beside it for its first 18 minutes). Its
 floorplan, placement, tree, global and detailed routing databases and the
 final database of the ECO and repair (``eco/6_final.odb``) have the same
-SHA-1 as this run's; the GDS files differ in their bytes (their headers
-carry the time of writing). The own checks passed with the same figures,
+SHA-1 as this run's; the two GDS files differ only in the time stamps of
+213 library and cell records (a record-by-record comparison). The own checks passed with the same figures,
 and ``signoff run`` ended:
 
 .. code-block:: text

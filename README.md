@@ -20,7 +20,7 @@ signoff/hwamei_voq.toml` on the result ends `SIGNOFF PASS` (28 checks
 passed, `signoff/pending` empty), and the project's audit finds no
 violation of the three product rules. A whole `make signoff` from a fresh
 clone of commit `e1c05a3`, with an empty build folder, rebuilt the same
-routed database (bit for bit) and also ended `SIGNOFF PASS` with the same
+routed database (bit for bit; the GDS differs only in its time stamps) and also ended `SIGNOFF PASS` with the same
 figures.
 
 ## Targets and results
