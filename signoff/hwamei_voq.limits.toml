@@ -92,3 +92,9 @@ min = 99.9
 [[goal]]
 figure = "bench_idle_latency_cycles"
 max = 14
+
+# Outline fixed at RTL freeze: die 190.35 x 126.90 um, 3:2, from 52% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 24150
+max = 24160
