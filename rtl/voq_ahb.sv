@@ -33,6 +33,7 @@ module voq_ahb (
   logic [2:0] state;
   logic       held;
   logic       held_next;
+  logic       held_fresh;
   logic       take;
   logic       accept;
   logic       misfit;
@@ -64,12 +65,15 @@ module voq_ahb (
   assign misfit = (hsize != 3'b010) | (haddr[1:0] != 2'b00);
 
   // Remember an address phase taken in reset
-  // This flop has no reset of its own. It follows the bus every cycle in
-  // reset, and stays set only while its own wait state keeps hready low.
-  assign held_next = fab_rst & (take | (held & ~hready));
+  // These flops have no reset, since they record the bus during reset. A
+  // taken phase is held for one wait state at most, which spans the
+  // synchronizer's tail, so a random power-up state clears itself within
+  // two edges and hreadyout is high in reset even with hready tied to it.
+  assign held_next = fab_rst & (take | (held & held_fresh & ~hready));
 
   always_ff @(posedge fab_clk) begin
-    held <= held_next;
+    held       <= held_next;
+    held_fresh <= take;
   end
 
   // Slave and request state
