@@ -94,9 +94,8 @@ Time hold flat at the top, with the block's netlist and SPEF, rather than
 on the timing model alone, and give every ``desc_*``, ``crd_return`` and
 ``ack_*`` input at least 10 ps of hold margin from outside.
 
-The AHB interconnect must drive ``hready`` high in cycles with no data phase to
-this slave, as a multi-slave AHB-Lite interconnect does. Do not tie ``hready``
-straight to ``hreadyout`` (see :doc:`design_review`, row L1).
+The AHB slave needs nothing from the interconnect beyond AHB-Lite. ``hready``
+can be tied straight to ``hreadyout`` on a bus with this slave alone.
 
 ``LINK_BUFFERS`` must equal the link layer's buffer count for each VC. Software
 must write every route set and estimate word it uses before it sets

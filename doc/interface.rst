@@ -195,8 +195,7 @@ queues. A folded acknowledgment updates the estimates as given in
 AHB-Lite port
 ~~~~~~~~~~~~~
 
-The slave decodes ``haddr[11:0]``. The interconnect must drive ``hready`` high
-in cycles with no data phase to this slave (see :doc:`spec`). An address phase is taken at a ``fab_clk``
+The slave decodes ``haddr[11:0]``. An address phase is taken at a ``fab_clk``
 edge with ``hsel``, ``htrans[1]`` and ``hready`` high. IDLE and BUSY transfers
 get a zero-wait OKAY. Each access is held in wait states (``hreadyout`` low)
 until the core has performed it, a few ``fab_clk`` cycles. ``hrdata`` is valid
@@ -211,7 +210,8 @@ An access ends with ERROR when:
 * ``hsize`` is not 2 (word) or ``haddr[1:0]`` is not 0,
 * the core is in reset when the access starts, or enters reset before the
   access is performed,
-* its address phase falls while the fabric side is in reset.
+* its address phase falls in the reset's tail, after ``fab_rst_n`` rises and
+  before the synchronized reset ends.
 
 A write that ends with ERROR changes nothing. A read that ends with ERROR
 returns no defined data.
@@ -373,7 +373,9 @@ Where requests meet
      - ERROR. Nothing is written.
    * - AHB access when the core enters reset during it
      - ERROR or OKAY. A write is performed once or not at all; a read's data is undefined if ERROR.
-   * - AHB access whose address phase falls while the fabric side is in reset
+   * - AHB access whose address phase falls while ``fab_rst_n`` is low
+     - OKAY after two wait states. Nothing is performed.
+   * - AHB access whose address phase falls in the reset's tail, after ``fab_rst_n`` rises
      - Wait states until the slave leaves reset, then ERROR. Nothing is performed.
    * - AHB access in the first cycle after a reset ends
      - Served normally once the core is out of reset (ERROR while the core is still in reset).
@@ -385,8 +387,9 @@ Reset values at the ports
 
 While the core is in reset ``desc_ready`` and ``disp_valid`` are low.
 ``disp_data`` is not reset and holds no defined value until the first packet. While the fabric side is in reset
-``hreadyout`` is high and ``hresp`` low, except while an access taken in reset
-is held as given above. ``scan_out`` is low in the RTL. No control output is
+``hreadyout`` is high and ``hresp`` low, except for the wait states of an
+access taken in reset, as given above. With no access, this holds from any
+power-up state and with ``hready`` tied to ``hreadyout``. ``scan_out`` is low in the RTL. No control output is
 unknown once both synchronized resets have been asserted for two cycles.
 
 Edges at the ports

@@ -456,13 +456,16 @@ access in the first cycles after a core reset can still end with ERROR until
 the fabric side's synchronizer sees the reset end. At 850 and 400 MHz a
 register access takes about six wait states.
 
-An address phase taken while the fabric side is in reset is recorded in a flop
-that no reset clears, because it must survive the reset's tail. It holds
-``hreadyout`` low only while ``hready`` stays low. So the slave needs the
-interconnect to drive ``hready`` high in cycles with no data phase to it, as a
-multi-slave AHB-Lite interconnect does. With ``hready`` tied straight to
-``hreadyout``, a random power-up state can hold the slave in wait states
-forever. This limitation is listed in :doc:`design_review`.
+The fabric reset reaches the slave through a two-flop synchronizer, so the
+slave is still in reset for two fabric edges after ``fab_rst_n`` rises. A
+master that leaves reset with the pin can start an access in that tail. Such an
+address phase is recorded in a flop that no reset clears, because it must
+survive the tail, and is answered with a wait state and then ERROR once the
+slave leaves reset. The record lasts for two wait states at most, which cover
+the tail. An address phase taken while the pin is still low therefore ends
+OKAY after two wait states and is not performed, and a random power-up state of
+the record is gone two edges into the reset. ``hreadyout`` is high in reset
+even when ``hready`` is tied straight to it, as on a bus with this slave alone.
 
 Scan and clock gating
 ---------------------

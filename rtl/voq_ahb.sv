@@ -66,7 +66,7 @@ module voq_ahb (
 
   // Remember an address phase taken in reset
   // These flops have no reset, since they record the bus during reset. A
-  // taken phase is held for one wait state at most, which spans the
+  // taken phase is held for two wait states at most, which span the
   // synchronizer's tail, so a random power-up state clears itself within
   // two edges and hreadyout is high in reset even with hready tied to it.
   assign held_next = fab_rst & (take | (held & held_fresh & ~hready));
