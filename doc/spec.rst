@@ -293,7 +293,7 @@ Feedback
 ~~~~~~~~
 
 An acknowledgment is registered at the edge where ``ack_valid`` is high and
-``CTRL.FEEDBACK_EN`` is set. It goes into the FIFO of its group's bank, eight
+``CTRL.FEEDBACK_EN`` is set. It goes into the FIFO of its group's bank, five
 entries deep. The acknowledgment stream has no ready, so an acknowledgment is
 dropped and counted in ``CNT_ACK_DROP_FULL`` when its FIFO is full, and in
 ``CNT_ACK_DROP_AGE`` when it has not been issued within ``FOLD.MAX_AGE + 1``

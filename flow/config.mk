@@ -36,6 +36,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # Floorplan
 export CORE_UTILIZATION_TARGET = 52
 export OUTLINE_ASPECT = 1.5
+# Outline frozen with the RTL of 35829d4, which the hook derived at 52.51%
+export DIE_AREA = 0 0 190.350 126.900
+export CORE_AREA = 2.160 2.160 188.190 124.740
 # The core sits 2.16 um inside the outline, a whole number of rows and of M4
 # tracks, so the edge rails keep their vias and the pins of macros flush with
 # the core's south edge land on tracks

@@ -33,7 +33,7 @@ module voq_fold_bank (
   output logic        drop_age
 );
 
-  localparam int DEPTH = 8;
+  localparam int DEPTH = 5;
 
   logic [DEPTH-1:0] pend_valid;
   logic [6:0]       pend_word    [DEPTH];
