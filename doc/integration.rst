@@ -20,16 +20,32 @@ Views
    * - ``hwamei_voq.lef``
      - Abstract for placement and routing at the chip
    * - ``hwamei_voq_<corner>.lib``
-     - Timing model, one file per corner, each written in a session of its own
+     - Timing model for ``slow`` and ``fast``, each written in a session of its own
    * - ``hwamei_voq.v``
      - Final netlist
    * - ``hwamei_voq_<corner>.spef``
-     - Parasitics per corner
-   * - ``hwamei_voq.sdc``
-     - The functional constraints the block was signed off with
+     - Parasitics for ``slow`` and ``fast``
+   * - ``hwamei_voq_func.sdc``, ``hwamei_voq_shift.sdc``
+     - The constraints of each mode that the block was signed off with, as
+       standalone files that read no other file
 
 Every timing figure on an SRAM pin rests on the typical-only macro views,
 derated by 10%, and is an estimate.
+
+The kit's extraction rules hold a single corner, so the slow and the fast
+SPEF are the same extraction under two names.
+
+``make check-views`` reads each view as you will read it and compares
+each timing model with the block's own timing at its corner. The models
+carry no derate, so apply the chip's derates to them. Their setup and hold
+at the inputs equal the block's for ideal input edges. Each output has one
+clock-to-output, the latest, which the model puts at its driver with the
+whole port net. At the 10 fF load that the constraints give an output, the
+model is therefore short of the block by up to 11.1 ps at SS and 15.3 ps
+at FF (``scan_out[6]``), and by up to 7.0 ps on ``disp_*``. The block's
+earliest clock-to-output lies up to 115.9 ps at SS and 70.5 ps at FF
+before the model's (``disp_valid``), which is one more reason to time hold
+flat.
 
 Pins and layers
 ---------------

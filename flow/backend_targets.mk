@@ -69,28 +69,54 @@ eco: final
 	done; true
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
-# Hand-off views: GDS, LEF abstract, Liberty per corner, netlist, SPEF and
-# SDC. Each Liberty view is written in a session with its corner alone.
+# Hand-off views from the ECO's result: GDS, LEF abstract, Liberty and SPEF
+# per corner, netlist, and SDC per mode. Each Liberty view and its SPEF are
+# written in a session with their corner alone, then each mode's SDC in a
+# session with both corners. The views are checked last.
 VIEWS_DIR ?= $(CURDIR)/build/views
-VIEW_ARGS = RUN_SCRIPT=$(CURDIR)/scripts/views.tcl VIEWS_DIR=$(VIEWS_DIR) \
-	VIEW_ODB=$(ECO_RESULTS)/6_final.odb VIEW_SPEF=$(ECO_RESULTS)/6_final.spef \
-	VIEW_SDC=$(CURDIR)/constraints/func.sdc
+VIEW_RESULTS ?= $(ECO_RESULTS)
+VIEW_ARGS = FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/scripts/views.tcl VIEWS_DIR=$(VIEWS_DIR) \
+	VIEW_ODB=$(VIEW_RESULTS)/6_final.odb
+VIEW_CORNERS = slow fast
+VIEW_MODES = func shift
+.PHONY: write-views
 
 views: eco
+	$(MAKE) --no-print-directory write-views
+
+write-views:
 	mkdir -p $(VIEWS_DIR)
-	for corner in slow fast; do \
-	  $(ORFS) FLOW_VARIANT=eco run $(VIEW_ARGS) VIEW_KIND=timing VIEW_CORNER=$$corner RUN_LOG_NAME_STEM=views_$$corner; \
+	for corner in $(VIEW_CORNERS); do \
+	  $(ORFS) run $(VIEW_ARGS) VIEW_KIND=timing VIEW_CORNER=$$corner \
+	    VIEW_SDC=$(CURDIR)/constraints/func.sdc RUN_LOG_NAME_STEM=views_$$corner; \
 	  tail -n 1 $(ECO_LOGS)/views_$$corner.log | grep -q "^Views: wrote" || exit 1; \
 	done
-	$(ORFS) FLOW_VARIANT=eco run $(VIEW_ARGS) VIEW_KIND=layout RUN_LOG_NAME_STEM=views_layout
+	for mode in $(VIEW_MODES); do \
+	  $(ORFS) run $(VIEW_ARGS) VIEW_KIND=constraints VIEW_MODE=$$mode \
+	    VIEW_SDC=$(CURDIR)/constraints/$$mode.sdc RUN_LOG_NAME_STEM=views_$$mode; \
+	  tail -n 1 $(ECO_LOGS)/views_$$mode.log | grep -q "^Views: wrote" || exit 1; \
+	done
+	$(ORFS) run $(VIEW_ARGS) VIEW_KIND=layout RUN_LOG_NAME_STEM=views_layout
 	@tail -n 1 $(ECO_LOGS)/views_layout.log | grep -q "^Views: wrote"
-	cp $(ECO_RESULTS)/6_final.gds $(VIEWS_DIR)/hwamei_voq.gds
-	cp $(ECO_RESULTS)/6_final.v $(VIEWS_DIR)/hwamei_voq.v
-	cp $(ECO_RESULTS)/6_final.spef $(VIEWS_DIR)/hwamei_voq.spef
-	$(MAKE) --no-print-directory audit-abstract CHECK_FINAL_DB=$(ECO_RESULTS)/6_final.odb \
+	cp $(VIEW_RESULTS)/6_final.gds $(VIEWS_DIR)/hwamei_voq.gds
+	cp $(VIEW_RESULTS)/6_final.v $(VIEWS_DIR)/hwamei_voq.v
+	$(MAKE) --no-print-directory audit-abstract CHECK_FINAL_DB=$(VIEW_RESULTS)/6_final.odb \
 		CHECK_ABSTRACT=$(VIEWS_DIR)/hwamei_voq.lef
+	$(MAKE) --no-print-directory check-views CHECK_RESULTS=$(VIEW_RESULTS) CHECK_VIEWS=$(VIEWS_DIR)
 
 # Picture of the routed block
 .PHONY: route-image
 route-image: eco
 	$(PYTHON_EXE) flow/route_image.py $(ECO_RESULTS)/6_final.gds $(FLOW_REPORTS)/6_final.png
+
+# Picture for the README from the hand-off database: macros, cells by unit
+# and the core_clk trunk
+ECO_REPORTS = $(FLOW_WORK)/reports/asap7/hwamei_voq/eco
+PICTURE_ODB ?= $(ECO_RESULTS)/6_final.odb
+PICTURE_DATA = $(ECO_REPORTS)/layout_boxes.txt
+.PHONY: layout-picture
+layout-picture:
+	$(ORFS) run FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/layout_picture.tcl \
+		RUN_LOG_NAME_STEM=layout_picture PICTURE_ODB=$(PICTURE_ODB) PICTURE_DATA=$(PICTURE_DATA)
+	@tail -n 1 $(ECO_LOGS)/layout_picture.log | grep -q "^Layout picture: wrote"
+	$(PYTHON_EXE) flow/layout_picture.py $(PICTURE_DATA) $(ECO_REPORTS)/layout.png

@@ -38,7 +38,7 @@ CHECK_MACROS ?= 10
 CHECK_UTIL_TOLERANCE ?= 1
 CHECK_ASPECT_TOLERANCE ?= 0.01
 
-OWN_CHECKS = audit clock-report vt-share utilization scan-sim xprop xprop-netlist
+OWN_CHECKS = audit clock-report vt-share utilization scan-sim xprop xprop-netlist instance-count
 
 .PHONY: own-checks own-checks-selftest $(OWN_CHECKS) audit-abstract
 
@@ -100,6 +100,11 @@ xprop-netlist: | $(CHECKS_WORK)
 	  XPROP_MODELS="$(CHECK_MACRO_MODELS)" XPROP_WORK=$(CHECKS_WORK)/xprop_netlist \
 	  tclsh scripts/xprop.tcl 2>&1 | tee $(CHECKS_WORK)/xprop_netlist.log
 
+# Placed instances of the hand-off database by kind
+instance-count: | $(CHECKS_WORK)
+	set -o pipefail; COUNT_DB=$(CHECK_FINAL_DB) \
+	  $(OPENROAD_RUN) scripts/instance_count.tcl 2>&1 | tee $(CHECKS_WORK)/instance_count.log
+
 # Run every check, and list the ones that failed
 own-checks:
 	@failed=""; \
@@ -155,4 +160,81 @@ own-checks-selftest:
 	$(call expect_exit,1,trunk_check_missing,HOOKS_DIR=flow/hooks TRUNK_READER=check TRUNK_REPORT=$(SELFTEST_WORK)/missing.rpt $(OPENROAD_RUN) scripts/trunk_report.tcl,FLW-0986)
 	$(call expect_exit,0,trunk_check_places,HOOKS_DIR=flow/hooks TRUNK_READER=check TRUNK_REPORT=tests/cases/trunk_repair_drc.rpt $(OPENROAD_RUN) scripts/trunk_report.tcl,: 4 of 4 markers beside the trunk: M4 1.0000 2.0000 clknet_a; M3 3.0000 2.0000 clknet_b.signal.3.; M3 5.0000 2.0000 clknet_d; M4 7.0000 2.0000 clknet_e.signal_f$$)
 	$(call expect_exit,2,xprop_missing,XPROP_DESIGN=$(SELFTEST_WORK)/missing.json tclsh scripts/xprop.tcl,cannot run)
+	$(call expect_exit,2,instance_count_missing,COUNT_DB=$(SELFTEST_WORK)/missing.odb $(OPENROAD_RUN) scripts/instance_count.tcl,cannot run)
 	@echo "selftest: PASS: every check failed where it must"
+
+# Hand-off views
+#
+# Read the abstract, the GDS, the netlist, each corner's SPEF and Liberty
+# and each mode's SDC the way the chip will read them. Every part runs and
+# keeps its log, and any failure fails the target.
+CHECK_VIEWS ?= build/views
+CHECK_VIEWS_WORK ?= $(CHECKS_WORK)/views
+CHECK_VIEWS_DEF ?= $(CHECK_RESULTS)/6_final.def
+CHECK_TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+VIEW_CHECK_LEFS = $(filter-out $(CHECK_TECH_LEF),$(CHECK_LEFS))
+view_check_libs_slow = $(CHECK_SLOW_LIBS)
+view_check_libs_fast = $(CHECK_FAST_LIBS)
+STA_RUN = sta -no_splash -exit
+
+# Run one part, keep its log, and note its failure
+define view_part
+	echo "check-views: $(1)"; \
+	$(2) 2>&1 | tee $(CHECK_VIEWS_WORK)/$(1).log; \
+	[ $${PIPESTATUS[0]} -eq 0 ] || failed="$$failed $(1)";
+endef
+
+# Check one corner's timing: the model alone, then the block against it
+define view_timing
+	$(call view_part,model_$(1),VIEWS_PART=model VIEWS_CORNER=$(1) VIEWS_WORK=$(CHECK_VIEWS_WORK) \
+	  VIEWS_MODEL=$(CHECK_VIEWS)/hwamei_voq_$(1).lib $(STA_RUN) scripts/check_views_timing.tcl) \
+	$(call view_part,block_$(1),VIEWS_PART=block VIEWS_CORNER=$(1) VIEWS_WORK=$(CHECK_VIEWS_WORK) \
+	  VIEWS_LIBS="$(view_check_libs_$(1))" VIEWS_NETLIST=$(CHECK_VIEWS)/hwamei_voq.v \
+	  VIEWS_SPEF=$(CHECK_VIEWS)/hwamei_voq_$(1).spef VIEWS_SDC=$(CHECK_VIEWS)/hwamei_voq_func.sdc \
+	  $(STA_RUN) scripts/check_views_timing.tcl)
+endef
+
+# Check one mode's constraints
+define view_constraints
+	$(call view_part,sdc_$(1),VIEWS_PART=constraints VIEWS_WORK=$(CHECK_VIEWS_WORK) \
+	  VIEWS_LIBS="$(CHECK_SLOW_LIBS)" VIEWS_NETLIST=$(CHECK_VIEWS)/hwamei_voq.v \
+	  VIEWS_SDC=$(CHECK_VIEWS)/hwamei_voq_$(1).sdc $(STA_RUN) scripts/check_views_timing.tcl)
+endef
+
+.PHONY: check-views check-views-selftest
+check-views:
+	@mkdir -p $(CHECK_VIEWS_WORK); failed=""; \
+	$(call view_part,abstract,VIEWS_ABSTRACT=$(CHECK_VIEWS)/hwamei_voq.lef \
+	  VIEWS_NETLIST=$(CHECK_VIEWS)/hwamei_voq.v VIEWS_DEF=$(CHECK_VIEWS_DEF) \
+	  VIEWS_TECH_LEF=$(CHECK_TECH_LEF) VIEWS_LEFS="$(VIEW_CHECK_LEFS)" \
+	  $(OPENROAD_RUN) scripts/check_views.tcl) \
+	$(call view_part,gds,$(PYTHON_EXE) scripts/check_views_gds.py $(CHECK_VIEWS)/hwamei_voq.gds \
+	  $(CHECK_VIEWS_DEF) hwamei_voq) \
+	$(call view_timing,slow) \
+	$(call view_timing,fast) \
+	$(call view_constraints,func) \
+	$(call view_constraints,shift) \
+	if [ -n "$$failed" ]; then echo "check-views: FAIL:$$failed"; exit 1; fi; \
+	echo "check-views: PASS"
+
+# Show that the view check fails on its bad cases, with the other selftests
+VIEWS_CASES = tests/cases/bad_views
+VIEWS_SELFTEST = $(SELFTEST_WORK)/views
+VIEWS_CASE_BLOCK = VIEWS_TOP=bad_block VIEWS_CORNER=slow VIEWS_WORK=$(VIEWS_SELFTEST) \
+  VIEWS_LIBS="$(SELFTEST_LIBS)" VIEWS_NETLIST=$(VIEWS_CASES)/block.v VIEWS_SDC=$(VIEWS_CASES)/func.sdc
+VIEWS_CASE_ABSTRACT = VIEWS_TOP=bad_block VIEWS_NETLIST=$(VIEWS_CASES)/block.v \
+  VIEWS_TECH_LEF=$(CHECK_TECH_LEF) VIEWS_LEFS="$(filter-out $(CHECK_TECH_LEF),$(SELFTEST_LEFS))"
+own-checks-selftest: check-views-selftest
+
+check-views-selftest:
+	mkdir -p $(VIEWS_SELFTEST)
+	$(call expect_exit,1,views_abstract,$(VIEWS_CASE_ABSTRACT) VIEWS_ABSTRACT=$(VIEWS_CASES)/abstract.lef VIEWS_DEF=$(SELFTEST_DEF) $(OPENROAD_RUN) scripts/check_views.tcl,edges FAIL .*desc_valid:east)
+	$(call expect_exit,2,views_abstract_missing,$(VIEWS_CASE_ABSTRACT) VIEWS_ABSTRACT=$(VIEWS_CASES)/abstract.lef VIEWS_DEF=$(VIEWS_SELFTEST)/missing.def $(OPENROAD_RUN) scripts/check_views.tcl,cannot run)
+	$(PYTHON_EXE) $(VIEWS_CASES)/two_tops.py $(VIEWS_SELFTEST)/two_tops.gds
+	$(call expect_exit,1,views_gds,$(PYTHON_EXE) scripts/check_views_gds.py $(VIEWS_SELFTEST)/two_tops.gds $(SELFTEST_DEF) bad_block,top cells are)
+	$(call expect_exit,2,views_gds_missing,$(PYTHON_EXE) scripts/check_views_gds.py $(VIEWS_SELFTEST)/missing.gds $(SELFTEST_DEF) bad_block,cannot run)
+	$(call expect_exit,0,views_model,VIEWS_PART=model $(VIEWS_CASE_BLOCK) VIEWS_MODEL=$(VIEWS_CASES)/model_slow.lib $(STA_RUN) scripts/check_views_timing.tcl,model: wrote 14 values)
+	$(call expect_exit,1,views_block,VIEWS_PART=block $(VIEWS_CASE_BLOCK) VIEWS_SPEF=$(VIEWS_CASES)/block.spef $(STA_RUN) scripts/check_views_timing.tcl,FAIL: 10 values beyond their tolerance)
+	$(call expect_exit,2,views_block_missing,VIEWS_PART=block $(VIEWS_CASE_BLOCK) VIEWS_SPEF=$(VIEWS_SELFTEST)/missing.spef $(STA_RUN) scripts/check_views_timing.tcl,cannot run)
+	$(call expect_exit,1,views_constraints,VIEWS_PART=constraints $(VIEWS_CASE_BLOCK) $(STA_RUN) scripts/check_views_timing.tcl,reads other files)
+	@echo "selftest: the view check failed on each bad case"

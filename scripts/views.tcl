@@ -10,18 +10,17 @@ proc stop {message} {
   exit 1
 }
 
-foreach name {VIEW_KIND VIEW_ODB VIEW_SPEF VIEW_SDC} {
+foreach name {VIEW_KIND VIEW_ODB} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     stop "$name is not set"
   }
 }
-foreach name {VIEW_ODB VIEW_SPEF VIEW_SDC} {
-  if {![file readable $::env($name)]} {
-    stop "$::env($name) is missing"
-  }
+if {![file readable $::env(VIEW_ODB)]} {
+  stop "$::env(VIEW_ODB) is missing"
 }
+set kind $::env(VIEW_KIND)
 
-if {$::env(VIEW_KIND) eq "timing"} {
+if {$kind eq "timing"} {
   # Load one corner only. With both loaded, the fast view took the slow
   # corner's clock-to-output, which hides hold at the chip level.
   set corner $::env(VIEW_CORNER)
@@ -29,7 +28,17 @@ if {$::env(VIEW_KIND) eq "timing"} {
     read_liberty $file
   }
   read_db $::env(VIEW_ODB)
-  read_spef $::env(VIEW_SPEF)
+
+  # Extract the parasitics under the corner's name. The kit's extraction
+  # rules hold a single model, DensityModel 0, with no slow or fast set,
+  # so the slow and the fast SPEF are the same extraction.
+  set spef $out/${design}_$corner.spef
+  puts "Views: extracting $corner parasitics with $::env(RCX_RULES)"
+  define_process_corner -ext_model_index 0 $corner
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  file delete $design.totCap
+  read_spef $spef
 
   # Read the functional constraints without the port drive. The timing
   # model would otherwise count the clock port's driving cell into every arc.
@@ -41,33 +50,52 @@ if {$::env(VIEW_KIND) eq "timing"} {
   rename view_set_driving_cell set_driving_cell
 
   # Read the parasitics again, since set_load came after them
-  read_spef $::env(VIEW_SPEF)
+  read_spef $spef
   set_propagated_clock [all_clocks]
 
   # Keep the source latency out of the model
   set_clock_latency -source 0 [all_clocks]
   write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib
-  puts "Views: wrote $out/${design}_$corner.lib"
+  puts "Views: wrote $out/${design}_$corner.lib and $spef"
   exit 0
 }
 
-if {$::env(VIEW_KIND) ne "layout"} {
-  stop "unknown VIEW_KIND $::env(VIEW_KIND)"
+if {$kind eq "constraints"} {
+  # Load both corners, so that each port budget counts from the register
+  # nearest the mean clock arrival at either
+  set mode $::env(VIEW_MODE)
+  define_corners slow fast
+  foreach corner {slow fast} {
+    foreach file $::env([string toupper $corner]_LIB_FILES) {
+      read_liberty -corner $corner $file
+    }
+  }
+  read_db $::env(VIEW_ODB)
+  foreach corner {slow fast} {
+    set spef $out/${design}_$corner.spef
+    if {![file readable $spef]} {
+      stop "$spef is missing; the timing views are written first"
+    }
+    read_spef -corner $corner $spef
+  }
+
+  # Write the mode's constraints as the tree resolves them, with the
+  # register that each port budget counts from
+  set ::clock_tree_built 1
+  read_sdc $::env(VIEW_SDC)
+  set_propagated_clock [all_clocks]
+  set sdc $out/${design}_$mode.sdc
+  write_sdc -no_timestamp $sdc
+  puts "Views: wrote $sdc"
+  exit 0
 }
 
-foreach file $::env(SLOW_LIB_FILES) {
-  read_liberty $file
+if {$kind ne "layout"} {
+  stop "unknown VIEW_KIND $kind"
 }
+
 read_db $::env(VIEW_ODB)
 set block [ord::get_db_block]
-
-# Write the constraints as the tree resolves them, with the register that
-# each port budget counts from
-read_spef $::env(VIEW_SPEF)
-set ::clock_tree_built 1
-read_sdc $::env(VIEW_SDC)
-set_propagated_clock [all_clocks]
-write_sdc -no_timestamp $out/$design.sdc
 
 # Drop the routing blockages of the M7 reservation. They keep this block's
 # router off the reserved tracks and must not reach the abstract, where
@@ -144,5 +172,5 @@ file delete $covered $exact
 if {!$replaced} {
   stop "the covered abstract has no M7 obstruction to replace"
 }
-puts "Views: wrote $out/$design.lef with [expr {[llength $m7_lines] - 1}] M7 shapes and $out/$design.sdc"
+puts "Views: wrote $out/$design.lef with [expr {[llength $m7_lines] - 1}] M7 shapes"
 exit 0

@@ -74,6 +74,7 @@ fail (`make own-checks-selftest`):
 | `scan_shift.tcl` | A shift through every scan chain of the final netlist |
 | `xprop.tcl` | A four-state Icarus simulation: no control output unknown after reset |
 | `check_floorplan.tcl` | Floorplan and scan targets of the placed design, in CI |
+| `check_views.tcl`, `check_views_gds.py`, `check_views_timing.tcl` | The hand-off views: the abstract's pins against the netlist and the pin edges, the GDS's top cell against the die, the netlist, SPEF and SDC read standalone, and each timing model against the block at its corner (`make check-views`, also run by `make views`) |
 
 ## Documents
 
@@ -100,7 +101,8 @@ Verilog, KLayout with its Python module (`$PYTHON_EXE`), rumur (for
 | `make bench` | The testbench on the RTL, through `signoff` |
 | `make place`, `make route`, `make final` | The flow to each stage (results in `build/flow/`); routing includes the clock trunk pass (`flow/trunk.tcl`) between global and detailed routing |
 | `make eco` | The ECO on the routed database: hold and setup repair, and the nets of any router marker; then the clock trunk repair (`flow/trunk_repair.tcl`, `flow/trunk_reroute.tcl`), which routes again the trunk nets with shapes off M5 and M6, and up to three rounds of the router's check of the whole block (`flow/trunk_check.tcl`) with the rerouting of the signal nets that it finds beside the trunk |
-| `make views` | The hand-off views in `build/views/`: GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF and SDC |
+| `make views` | The hand-off views in `build/views/`: GDS, LEF abstract, Liberty and SPEF at SS and FF, netlist, and standalone SDC for `func` and `shift`; then `make check-views` |
+| `make layout-picture` | A picture of the hand-off database (macros, cells by unit, the `core_clk` trunk on M5 and M6) in `build/flow/reports/asap7/hwamei_voq/eco/layout.png` |
 | `make signoff` | The whole flow from a clean checkout, the views, the own checks and `signoff run` |
 | `make model` | The Murphi models (outside CI) |
 
