@@ -108,10 +108,46 @@ plusargs (``test=feedback``) and are defined in ``design.json``.
      - Counters reset to ``LINK_BUFFERS`` (review R5).
      - ``make model`` (``CREDIT_RESET_ZERO``); ``test=reset_core``
 
+Findings on the signed-off design
+---------------------------------
+
+These rows come from reading the result of the eighth routed run. Each RTL
+change after the freeze of commit ``35829d4`` has its reason here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - ``hreadyout`` can stay low through a fabric reset. The flop that records an address phase taken in reset (review S4) had no reset and held itself while ``hready`` was low, so with ``hready`` tied to ``hreadyout`` a random power-up state never cleared. AHB-Lite requires ``hreadyout`` high in reset.
+     - High
+     - RTL: the record lasts two wait states at most, which covers the synchronizer's tail (``held_fresh`` in ``voq_ahb``). An access taken while ``fab_rst_n`` is low ends OKAY after two wait states and is not performed; one taken in the tail still ends ERROR (S4). The interconnect needs nothing beyond AHB-Lite, so the requirement to drive ``hready`` high when idle is removed.
+     - ``test=reset_fab`` on a one-slave bus from power-up: ``hreadyout`` high and ``hresp`` low from the fourth edge after the pin falls until it rises, an access in the first cycle after the rise ends ERROR and is not performed, then a write and read end OKAY. ``make reset-starts``: the same from 200 random start states, all pass; the previous RTL (``tests/cases/voq_ahb_unbounded_hold.sv``) fails 11 of 200.
+   * - F2
+     - The sustained workload alternated banks and acknowledged half the packets, so neither estimate bank saw two lookups in a row. Drawn at random over 64 groups, with an acknowledgment for every packet, four-deep fold FIFOs folded 93% of acknowledgments; nearly all drops were at a full FIFO.
+     - Medium
+     - RTL: fold FIFOs five deep, 94.8% folded. Eight deep would fold 98.3% but take utilization at the frozen outline to about 53.8% (see :doc:`spec`, Feedback). ``test=workload`` now draws groups at random, returns one acknowledgment per packet after 20 to 40 cycles and prints ``ack_fold_pct``.
+     - ``test=workload`` (rates 100% and 100%, ``ack_fold_pct`` 94.8); ``test=feedback`` (``ack_fold_pct_one_bank`` 15.4, row L2)
+   * - F3
+     - Three mutants survived. Bits 17 and 21 of ``CNT_ACK_DROP_FULL`` and ``CNT_ACK_DROP_AGE`` were never reached. The inverted clock at the gate of next-pointer word 52 loads that word at the falling edge with the enable and free entry of the same cycle, which in zero-delay simulation come only from registers of the rising edge and so equal what the rising edge would take. The one reader that can sample the word in that cycle, the chase read of a VOQ whose single entry is being linked, is overridden by the enqueued entry, so no zero-delay simulation can observe the mutant.
+     - Low
+     - ``test=feedback`` ends by driving ``CNT_ACK_DROP_FULL`` to 132,213 through the ports and reading it back against the model. Bit 21 stays out of reach (row L3).
+     - ``test=feedback``; a copy of ``voq_csr`` with bit 17 stuck at 0 fails it
+   * - F4
+     - The RTL change re-synthesizes the block. The outline hook derived the outline from the netlist and gave a 192.78 by 128.52 um die for the new one.
+     - Medium
+     - The frozen outline is typed into ``flow/config.mk`` (``DIE_AREA``, ``CORE_AREA``). ``make signoff`` from a fresh clone runs every stage with no hand work.
+     - The closure run (``runs/closure_route.rst``)
+
 Known limitations
 -----------------
 
-These weaknesses were found while the units were written and are open.
+These weaknesses were found while the units were written or since. Those still open are listed.
 
 .. list-table::
    :header-rows: 1
@@ -121,11 +157,14 @@ These weaknesses were found while the units were written and are open.
      - Case
      - Status
    * - L1
-     - The flop that records an AHB address phase taken in the fabric reset's tail has no reset. With ``hready`` tied straight to ``hreadyout``, a random power-up state held ``hreadyout`` low in reset in 24 of 200 random starts of a unit run.
-     - Open. The interface requires the interconnect to drive ``hready`` high with no data phase pending to the slave. The top-level testbench's bus does, and all its runs pass on the synthesized netlist from three random starts and from all ones.
+     - The flop that records an AHB address phase taken in the fabric reset's tail had no reset and held itself while ``hready`` was low. With ``hready`` tied straight to ``hreadyout``, a random power-up state held ``hreadyout`` low in reset.
+     - Closed by row F1.
    * - L2
-     - Descriptor traffic confined to the groups of one estimate bank keeps its read port busy, so acknowledgments for other groups of that bank fold only on matching lookups and can be dropped.
+     - Descriptor traffic confined to the groups of one estimate bank keeps its read port busy, so acknowledgments for other groups of that bank fold only on lookups of their own group. ``test=feedback`` folds 15.4% of them (``ack_fold_pct_one_bank``, seed 1, five-deep FIFOs).
      - Open, counted in ``CNT_ACK_DROP_FULL`` and ``CNT_ACK_DROP_AGE``.
    * - L3
-     - Mutants that the testbench cannot catch: a clock inverted at the clock gate of one next-pointer word loads it half a cycle early with the value it would take anyway, which only static timing shows; bits 17 and 21 of two 32-bit counters are not reached by short runs.
-     - Open, listed. The mutant check passes with 28 of 30 and 19 of 20 caught.
+     - Mutants that the testbench cannot catch. A clock inverted at the clock gate of one next-pointer word is invisible to zero-delay simulation (row F3). Bit 21 of the 32-bit ``CNT_ACK_DROP_AGE`` needs at least 2,097,152 acknowledgments, one a cycle at most, which is 2.47 ms of simulated time, about 64 s of the testbench against its 40 s for all runs, and about 2.7 hours of the netlist simulations.
+     - Open, listed.
+   * - L4
+     - The sustained workload can drop acknowledgments, and the model does not predict which, so it accepts every route choice that some set of dropped folds allows. In ``test=workload`` 101 route choices are checked exactly and 10,300 against several allowed estimates. The counter sum is exact.
+     - Open. Exact checking would need a cycle-accurate model of the fold FIFOs.

@@ -324,12 +324,37 @@ before its read. A software estimate read that shares its read with the oldest
 pending fold of its group returns the word from before that fold.
 ``CNT_ACK_FOLDED`` counts folds.
 
-With traffic to one group, every lookup read serves a fold of that group, so
-acknowledgments at one a cycle are folded without drops (review R1). Traffic
-confined to the groups of one bank keeps that bank's read port busy, and
-acknowledgments for other groups of that bank are then served only by matching
-lookups. They can be dropped. This residual case is counted and listed as a
-known limitation in :doc:`design_review`.
+Each bank has one read a cycle, which lookups and folds share. With traffic
+to one group, every lookup read serves a fold of that group, so
+acknowledgments at one a cycle are folded without drops (review R1). With
+descriptors to random groups of both banks at one a cycle and an
+acknowledgment for every packet, each bank sees a lookup in half the cycles
+and half the acknowledgments, so lookups and folds together ask for one read a
+cycle of each bank, its whole capacity. The FIFO only smooths the
+fluctuation, and the share folded grows with its depth.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Traffic, one acknowledgment per packet
+     - Folded, FIFO five deep
+     - Folded, eight deep
+   * - Random over 64 groups of both banks (``test=workload``)
+     - 94.8%
+     - 98.3%
+   * - Confined to 32 groups of one bank (``test=feedback``)
+     - 15.4%
+     - 23.2%
+
+The figures come from ``FIGURE ack_fold_pct`` and ``ack_fold_pct_one_bank``
+of the two runs (seed 1, ``FOLD.MAX_AGE`` 16); the eight-deep column comes
+from a build of the same testbench with the depth changed. Five entries is
+the depth that keeps utilization at the frozen outline within a point of 52%
+(52.8% on the floorplan); eight would give about 53.8%. With traffic confined to one bank, the read
+port is taken by a lookup every cycle, and an acknowledgment folds only on a
+lookup of its own group, about one in six with five pending entries over 32
+groups. The drops are counted in ``CNT_ACK_DROP_FULL`` and
+``CNT_ACK_DROP_AGE`` and listed as a known limitation in :doc:`design_review`.
 
 Software estimate writes go through the fold pipeline as whole-word
 replacements. Each takes the bank's slot in the fold stage, so it never meets

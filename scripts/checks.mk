@@ -38,7 +38,7 @@ CHECK_MACROS ?= 10
 CHECK_UTIL_TOLERANCE ?= 1
 CHECK_ASPECT_TOLERANCE ?= 0.01
 
-OWN_CHECKS = audit clock-report vt-share utilization scan-sim xprop xprop-netlist instance-count
+OWN_CHECKS = audit clock-report vt-share utilization scan-sim xprop xprop-netlist instance-count reset-starts
 
 .PHONY: own-checks own-checks-selftest $(OWN_CHECKS) audit-abstract
 
@@ -105,6 +105,10 @@ instance-count: | $(CHECKS_WORK)
 	set -o pipefail; COUNT_DB=$(CHECK_FINAL_DB) \
 	  $(OPENROAD_RUN) scripts/instance_count.tcl 2>&1 | tee $(CHECKS_WORK)/instance_count.log
 
+# Fabric reset from random start states on a one-slave bus
+reset-starts: | $(CHECKS_WORK)
+	set -o pipefail; scripts/reset_starts.sh $(CHECKS_WORK)/reset_starts 2>&1 | tee $(CHECKS_WORK)/reset_starts.log
+
 # Run every check, and list the ones that failed
 own-checks:
 	@failed=""; \
@@ -160,6 +164,8 @@ own-checks-selftest:
 	$(call expect_exit,1,trunk_check_missing,HOOKS_DIR=flow/hooks TRUNK_READER=check TRUNK_REPORT=$(SELFTEST_WORK)/missing.rpt $(OPENROAD_RUN) scripts/trunk_report.tcl,FLW-0986)
 	$(call expect_exit,0,trunk_check_places,HOOKS_DIR=flow/hooks TRUNK_READER=check TRUNK_REPORT=tests/cases/trunk_repair_drc.rpt $(OPENROAD_RUN) scripts/trunk_report.tcl,: 4 of 4 markers beside the trunk: M4 1.0000 2.0000 clknet_a; M3 3.0000 2.0000 clknet_b.signal.3.; M3 5.0000 2.0000 clknet_d; M4 7.0000 2.0000 clknet_e.signal_f$$)
 	$(call expect_exit,2,xprop_missing,XPROP_DESIGN=$(SELFTEST_WORK)/missing.json tclsh scripts/xprop.tcl,cannot run)
+	$(call expect_exit,1,reset_starts,scripts/reset_starts.sh --rtl tests/cases/voq_ahb_unbounded_hold.sv $(SELFTEST_WORK)/reset_starts,FAIL: [1-9][0-9]* of 200 starts failed)
+	$(call expect_exit,2,reset_starts_missing,scripts/reset_starts.sh --rtl $(SELFTEST_WORK)/missing.sv $(SELFTEST_WORK)/reset_starts_missing,cannot run)
 	$(call expect_exit,2,instance_count_missing,COUNT_DB=$(SELFTEST_WORK)/missing.odb $(OPENROAD_RUN) scripts/instance_count.tcl,cannot run)
 	@echo "selftest: PASS: every check failed where it must"
 

@@ -141,6 +141,12 @@ module hwamei_voq_tb;
   bit         ack_spacing;
   longint     ack_bank_last[2];
   longint     ack_sent;
+  bit         ack_mask_zero;
+  bit         ack_echo;
+  int         echo_delay_min;
+  int         echo_delay_max;
+  longint     echo_due[$];
+  int         echo_group[$];
 
   int         access_fab_cycles;
   int         access_core_cycles;
@@ -273,6 +279,12 @@ module hwamei_voq_tb;
         link_owed[vc]++;
         link_due[vc].push_back(cyc + $urandom_range(link_delay_max, link_delay_min));
       end
+
+      // Acknowledge the packet after its trip through the network
+      if (ack_echo && core_rst_n) begin
+        echo_due.push_back(cyc + $urandom_range(echo_delay_max, echo_delay_min));
+        echo_group.push_back(int'(word[7:0]));
+      end
     end
     if (window_on) begin
       window_cycles++;
@@ -327,6 +339,12 @@ module hwamei_voq_tb;
     if (ack_queue.size() > 0) begin
       ack_now = ack_queue_valid.pop_front();
       ack_word = ack_queue.pop_front();
+    end else if (ack_echo && echo_due.size() > 0) begin
+      if (echo_due[0] <= cyc + 1) begin
+        void'(echo_due.pop_front());
+        ack_now = 1;
+        ack_word = make_ack(echo_group.pop_front());
+      end
     end else if (ack_on && $urandom_range(99) < ack_pct) begin
       int group;
       group = ack_groups[$urandom_range(ack_groups.size() - 1)];
@@ -336,6 +354,7 @@ module hwamei_voq_tb;
       if (!ack_spacing || cyc + 1 - ack_bank_last[parity(group)] >= 2) begin
         ack_now = 1;
         ack_word = make_ack(group);
+        if (ack_mask_zero) ack_word[15:8] = 0;
         ack_bank_last[parity(group)] = cyc + 1;
       end
     end
@@ -368,6 +387,7 @@ module hwamei_voq_tb;
     longint    start_edge;
     longint    done_edge;
     bit        started;
+    int        waits;
     function new();
       addr = 0;
       write = 0;
@@ -386,6 +406,7 @@ module hwamei_voq_tb;
       start_edge = 0;
       done_edge = 0;
       started = 0;
+      waits = 0;
     endfunction
   endclass
 
@@ -395,6 +416,8 @@ module hwamei_voq_tb;
   ahb_req    other_req;
   int        other_left;
   bit        hready_now;
+  logic      hready_bus;
+  bit        one_slave;
   bit        seen_readyout;
   bit        seen_resp;
   bit [31:0] seen_rdata;
@@ -404,6 +427,9 @@ module hwamei_voq_tb;
   bit [31:0] hrdata_hold;
   longint    ahb_errors_seen;
 
+  // On a one-slave bus the slave's own hreadyout is hready
+  assign hready = one_slave ? hreadyout : hready_bus;
+
   always @(negedge fab_clk) fab_step();
 
   function automatic bit fab_in_reset_edge(longint at_edge);
@@ -411,6 +437,12 @@ module hwamei_voq_tb;
     if (at_edge < fab_fall_cycle + 3) return 0;
     if (fab_rise_cycle < fab_fall_cycle) return 1;
     return at_edge <= fab_rise_cycle + 2;
+  endfunction
+
+  // The reset's tail: the pin has risen and the synchronizer still holds the slave in reset
+  function automatic bit fab_tail_edge(longint at_edge);
+    if (!fab_in_reset_edge(at_edge)) return 0;
+    return fab_rise_cycle >= fab_fall_cycle && at_edge > fab_rise_cycle;
   endfunction
 
   function automatic bit fab_near_reset_edge(longint at_edge);
@@ -458,9 +490,14 @@ module hwamei_voq_tb;
     if (req.static_error) begin
       expected = 1;
       skip = 1;
-    end else if (fab_in_reset_edge(req.taken_fab)) begin
+    end else if (fab_tail_edge(req.taken_fab)) begin
       expected = 1;
       skip = 1;
+    end else if (fab_in_reset_edge(req.taken_fab)) begin
+      skip = 1;
+      if (req.waits != 2)
+        model.fail($sformatf("AHB %s of %s taken with fab_rst_n low ended after %0d wait states, expected 2",
+                             req.write ? "write" : "read", reg_name(req.addr), req.waits));
     end else if (core_error_only(req.taken_time)) begin
       expected = 1;
       skip = 1;
@@ -589,6 +626,7 @@ module hwamei_voq_tb;
     if (fcyc >= 3) begin
       if (data_req != null) begin
         wait_count++;
+        if (!readyout && !resp) data_req.waits++;
         if (error_first) begin
           if (!(readyout && resp)) model.fail("AHB ERROR response did not end with hresp and hreadyout high");
         end else if (resp && readyout) begin
@@ -622,7 +660,8 @@ module hwamei_voq_tb;
     end else begin
       hready_now = 1;
     end
-    hready = hready_now;
+    if (one_slave) hready_now = readyout;
+    hready_bus = hready_now;
     seen_readyout = readyout;
     seen_resp = resp;
     seen_rdata = rdata;
@@ -875,43 +914,85 @@ module hwamei_voq_tb;
   //--------------------------------------------------------------------
   // Runs
 
-  // Sustained traffic with the link returning every credit
+  // Stop traffic and wait for the acknowledgment of every packet sent
+  task automatic finish_echo();
+    drain(3000);
+    while (echo_due.size() > 0) wait_core(1);
+    ack_echo = 0;
+    wait_core(model.fold_latency() + 20);
+  endtask
+
+  function automatic bit [31:0] random_route(int slot);
+    return make_route($urandom_range(99) >= 15, (slot < 4) ? $urandom_range(3, 1) : $urandom_range(6, 3),
+                      $urandom_range(7), $urandom);
+  endfunction
+
+  function automatic bit any_route_valid(bit [31:0] words[8]);
+    foreach (words[i]) if (words[i][31]) return 1;
+    return 0;
+  endfunction
+
+  // Sustained traffic over both estimate banks, every packet acknowledged
   task automatic test_workload();
     int groups_even[$];
     int groups_odd[$];
     int all_groups[$];
+    bit [31:0] words[8];
+    bit [63:0] estimates;
+    longint folded;
+    longint full;
+    longint aged;
     real accept_pct;
     real dispatch_pct;
+    real fold_pct;
 
     bring_up(40, 20);
-    while (groups_even.size() < 12 || groups_odd.size() < 12) begin
+    while (groups_even.size() < 32 || groups_odd.size() < 32) begin
       int group;
       group = $urandom_range(255);
       if (group_vc[group] != -2) continue;
       group_vc[group] = -1;
-      if (parity(group) == 0 && groups_even.size() < 12) groups_even.push_back(group);
-      else if (parity(group) == 1 && groups_odd.size() < 12) groups_odd.push_back(group);
+      if (parity(group) == 0 && groups_even.size() < 32) groups_even.push_back(group);
+      else if (parity(group) == 1 && groups_odd.size() < 32) groups_odd.push_back(group);
       else group_vc[group] = -2;
     end
     all_groups = {groups_even, groups_odd};
+    all_groups.shuffle();
+
+    // Write the first group's route set and estimates in full
     $display("[workload] writing route sets and estimates of %0d groups", all_groups.size());
-    foreach (all_groups[k]) begin
-      random_group(all_groups[k], 15);
-      write_estimates(all_groups[k], random_estimates());
+    for (int i = 0; i < 8; i++) words[i] = random_route(i);
+    words[0][31] = 1;
+    write_route_set(all_groups[0], words);
+    estimates = random_estimates();
+    write_estimates(all_groups[0], estimates);
+
+    // Store the windows for every other group, each with two route words and one estimate half drawn again
+    for (int k = 1; k < all_groups.size(); k++) begin
+      int half;
+      for (int n = 0; n < 2; n++) begin
+        int slot;
+        slot = $urandom_range(7);
+        words[slot] = random_route(slot);
+        if (!any_route_valid(words)) words[slot][31] = 1;
+        ahb_write(REG_ROUTE_DATA + 4*slot, words[slot]);
+      end
+      ahb_write(REG_ROUTE_CMD, 32'h100 | all_groups[k]);
+      half = $urandom_range(1);
+      estimates[32*half +: 32] = $urandom;
+      ahb_write(half ? REG_EST_DATA_HI : REG_EST_DATA_LO, estimates[32*half +: 32]);
+      ahb_write(REG_EST_CMD, 32'h100 | all_groups[k]);
     end
     ahb_write(REG_WEIGHT, 32'h312);
     ahb_write(REG_BIAS, 40);
     ahb_write(REG_FOLD, 32'h1002);
     enable_and_probe(all_groups[0], 32'h3);
 
-    gen_groups = groups_even;
-    gen_groups_odd = groups_odd;
-    gen_alternate = 1;
+    // Draw every descriptor's group at random and acknowledge every packet
+    gen_groups = all_groups;
     gen_on = 1;
-    ack_groups = all_groups;
-    ack_pct = 50;
-    ack_spacing = 1;
-    ack_on = 1;
+    model.acks_may_drop = 1;
+    ack_echo = 1;
     wait_core(400);
 
     $display("[workload] measuring over 10000 cycles");
@@ -927,18 +1008,32 @@ module hwamei_voq_tb;
       ahb_touch(REG_DEPTH + 4 * (block % 8));
       ahb_touch(REG_CNT_ACK_FOLDED);
       while (window_cycles < (block + 1) * 1000) wait_core(1);
-      $display("[workload] %0d cycles, %0d accepted, %0d dispatched", window_cycles, window_accepts, window_dispatches);
+      $display("[workload] %0d cycles, %0d accepted, %0d dispatched, %0d acknowledgments", window_cycles,
+               window_accepts, window_dispatches, model.acks_total);
       check_errors();
     end
     window_on = 0;
     accept_pct = 100.0 * real'(window_accepts) / real'(window_cycles);
     dispatch_pct = 100.0 * real'(window_dispatches) / real'(window_cycles);
+
+    // Count the folds once the last acknowledgment has left the FIFOs
+    finish_echo();
+    check_quiet();
+    read_ack_counters(folded, full, aged);
+    $display("[workload] %0d acknowledgments taken: %0d folded, %0d dropped at a full FIFO, %0d dropped for age",
+             model.acks_total, folded, full, aged);
+    if (folded + full + aged != model.acks_total)
+      model.fail($sformatf("folded %0d + full %0d + age %0d is not the %0d acknowledgments taken", folded, full, aged,
+                           model.acks_total));
+    fold_pct = (model.acks_total > 0) ? 100.0 * real'(folded) / real'(model.acks_total) : 0.0;
+    if (model.acks_total < window_cycles) model.fail($sformatf("only %0d acknowledgments taken", model.acks_total));
+
     $display("FIGURE accept_pct %0.3f", accept_pct);
     $display("FIGURE dispatch_pct %0.3f", dispatch_pct);
+    $display("FIGURE ack_fold_pct %0.3f", fold_pct);
     if (accept_pct < 99.9) model.fail($sformatf("accepted in %0.3f%% of cycles", accept_pct));
     if (dispatch_pct < 99.9) model.fail($sformatf("dispatched in %0.3f%% of cycles", dispatch_pct));
 
-    check_quiet();
     for (int k = 0; k < 6; k++) read_estimates(all_groups[k]);
     read_route_set(all_groups[1]);
   endtask
@@ -1147,6 +1242,11 @@ module hwamei_voq_tb;
     bit [31:0] words[8];
     int ack_list_even[$];
     int ack_list_odd[$];
+    int bank_groups[$];
+    bit [31:0] value;
+    longint taken;
+    longint spent;
+    real fold_pct;
 
     bring_up(40, 20);
     ahb_write(REG_FOLD, 32'h1002);
@@ -1389,6 +1489,88 @@ module hwamei_voq_tb;
     read_estimates(9);
     read_estimates(1);
     read_estimates(7);
+
+    // Confine traffic to 32 groups of bank 0, each packet acknowledged, as in the workload
+    $display("[feedback] traffic and acknowledgments confined to bank 0");
+    for (int group = 160; bank_groups.size() < 32; group++) begin
+      if (parity(group) == 0) bank_groups.push_back(group);
+    end
+    for (int i = 0; i < 8; i++) words[i] = make_route(1, (i < 4) ? 2 : 4, i, $urandom);
+    write_route_set(bank_groups[0], words);
+    write_estimates(bank_groups[0], random_estimates());
+    foreach (bank_groups[k]) begin
+      if (k == 0) continue;
+      group_vc[bank_groups[k]] = -1;
+      ahb_write(REG_ROUTE_CMD, 32'h100 | bank_groups[k]);
+      ahb_write(REG_EST_CMD, 32'h100 | bank_groups[k]);
+    end
+    ahb_write(REG_FOLD, 32'h1002);
+    read_ack_counters(folded_before, full_before, aged_before);
+    acks_before = model.acks_total;
+    gen_groups = bank_groups;
+    gen_on = 1;
+    ack_echo = 1;
+    wait_core(3000);
+    finish_echo();
+    read_ack_counters(folded, full, aged);
+    taken = model.acks_total - acks_before;
+    $display("[feedback] bank 0 alone: %0d acknowledgments taken, %0d folded, %0d dropped at a full FIFO, %0d for age",
+             taken, folded - folded_before, full - full_before, aged - aged_before);
+    if (folded + full + aged != model.acks_total)
+      model.fail($sformatf("folded %0d + full %0d + age %0d is not the %0d acknowledgments taken", folded, full, aged,
+                           model.acks_total));
+    if (taken < 2000) model.fail($sformatf("only %0d acknowledgments taken with bank 0 alone", taken));
+    fold_pct = (taken > 0) ? 100.0 * real'(folded - folded_before) / real'(taken) : 0.0;
+    $display("FIGURE ack_fold_pct_one_bank %0.3f", fold_pct);
+    check_errors();
+
+    // Drop acknowledgments at a full FIFO until CNT_ACK_DROP_FULL passes bit 17.
+    // Lookups of a group without a route keep bank 0 busy, so the bank never reads
+    // for a fold, and with MAX_AGE 255 only one FIFO's worth of entries gets in per
+    // 256 acknowledgments. Masks of 0 keep the model's work per acknowledgment small.
+    $display("[feedback] CNT_ACK_DROP_FULL past bit 17");
+    for (int i = 0; i < 8; i++) words[i] = make_route(0, 1, 0, $urandom);
+    write_route_set(60, words);
+    write_estimates(60, random_estimates());
+    ahb_write(REG_FOLD, 32'hFF02);
+    read_ack_counters(folded_before, full_before, aged_before);
+    gen_groups = '{60};
+    gen_on = 1;
+    wait_core(20);
+    ack_groups = '{9, 10};
+    ack_pct = 100;
+    ack_spacing = 0;
+    ack_mask_zero = 1;
+    ack_on = 1;
+    spent = 0;
+    value = 0;
+    while (value < 32'h2_0000 + 1000 && spent < 150000) begin
+      int step;
+      step = 16384;
+      if (value + step > 32'h2_0000 + 1000) step = (32'h2_0000 + 1000 - value) * 17 / 16 + 64;
+      wait_core(step);
+      spent += step;
+      ahb_read(REG_CNT_ACK_FULL, value);
+      $display("[feedback] %0d cycles, CNT_ACK_DROP_FULL %0d", spent, value);
+      check_errors();
+    end
+    ack_on = 0;
+    ack_mask_zero = 0;
+    wait_core(300);
+    stop_traffic();
+    wait_core(model.fold_latency() + 40);
+    read_ack_counters(folded, full, aged);
+    $display("[feedback] %0d acknowledgments taken in all: %0d folded, %0d dropped at a full FIFO, %0d for age",
+             model.acks_total, folded, full, aged);
+    if (full < 64'h2_0000)
+      model.fail($sformatf("CNT_ACK_DROP_FULL reached only %0d, short of bit 17", full));
+    if (folded != folded_before)
+      model.fail($sformatf("%0d acknowledgments folded although bank 0 was never idle", folded - folded_before));
+    if (folded + full + aged != model.acks_total)
+      model.fail($sformatf("folded %0d + full %0d + age %0d is not the %0d acknowledgments taken", folded, full, aged,
+                           model.acks_total));
+    ahb_write(REG_FOLD, 32'h4002);
+    check_quiet();
 
     // Disable feedback
     $display("[feedback] feedback disabled");
@@ -1791,12 +1973,71 @@ module hwamei_voq_tb;
     check_quiet();
   endtask
 
+  // Power-up on a one-slave bus, through the fabric reset
+  task automatic power_up_reset();
+    ahb_req first;
+    bit [31:0] value;
+    int checked;
+    int fab_length;
+
+    fab_length = 48;
+    core_rst_length = 40;
+    checked = 0;
+    $display("[%s] one-slave bus, hready from hreadyout; fabric reset held for %0d cycles from power-up",
+             test_name, fab_length);
+
+    // Check the slave's reset values once the synchronized reset has been asserted for two cycles
+    while (fcyc < fab_length) begin
+      @(negedge fab_clk);
+      #0.02;
+      if (fcyc >= fab_fall_cycle + 4) begin
+        checked++;
+        if (hreadyout !== 1'b1 || hresp !== 1'b0)
+          model.fail($sformatf("fabric cycle %0d in reset: hreadyout %b hresp %b, expected 1 and 0", fcyc, hreadyout, hresp));
+      end
+    end
+    $display("[%s] hreadyout and hresp checked in %0d fabric cycles of reset", test_name, checked);
+    if (checked < fab_length - 4) model.fail($sformatf("only %0d fabric cycles of reset checked", checked));
+    if (core_rst_n !== 1'b1) model.fail("core still in reset when the fabric reset ends");
+
+    // Release the pin with an access waiting, so its address phase is the first cycle after the rise
+    @(posedge fab_clk);
+    first = new();
+    first.addr = REG_BIAS;
+    first.write = 1;
+    first.wdata = 32'h5A5A;
+    ahb_post(first);
+    fab_rst_target = 0;
+    ahb_wait(first);
+    if (first.taken_fab != fab_rise_cycle + 1)
+      model.fail($sformatf("first access taken at fabric edge %0d, the pin rose before edge %0d", first.taken_fab,
+                           fab_rise_cycle + 1));
+    if (!first.resp || first.waits < 1)
+      model.fail($sformatf("access in the first cycle after the fabric reset ended with %s after %0d wait states, expected ERROR after wait states",
+                           first.resp ? "ERROR" : "OKAY", first.waits));
+    $display("[%s] access in the first fabric cycle after reset: %s after %0d wait states", test_name,
+             first.resp ? "ERROR" : "OKAY", first.waits);
+
+    // Read back the register that the failed write named, then use it normally
+    ahb_read(REG_BIAS, value);
+    $display("[%s] BIAS reads %h after the failed write", test_name, value);
+    ahb_write(REG_BIAS, 32'hC3A5);
+    ahb_touch(REG_BIAS);
+    ahb_touch(REG_ID);
+  endtask
+
+  // One-slave power-up alone
+  task automatic test_power_up();
+    power_up_reset();
+  endtask
+
   // Fabric reset alone, swept over the cycles of a bridge transfer
   task automatic test_reset_fab();
     int groups_even[$];
     int groups_odd[$];
     bit [31:0] value;
 
+    power_up_reset();
     bring_up(40, 20);
     groups_even = '{3, 5};
     groups_odd = '{1, 2};
@@ -1870,7 +2111,13 @@ module hwamei_voq_tb;
         first.wdata = $urandom;
         ahb_post(first);
         ahb_wait(first);
-        if (held != null) ahb_wait(held);
+        if (held != null) begin
+          ahb_wait(held);
+          $display("[reset_fab] access taken with fab_rst_n low: %s after %0d wait states", held.resp ? "ERROR" : "OKAY",
+                   held.waits);
+        end
+        $display("[reset_fab] access in the first cycle after reset: %s after %0d wait states", first.resp ? "ERROR" : "OKAY",
+                 first.waits);
       end
       ahb_wait(req);
 
@@ -2118,7 +2365,8 @@ module hwamei_voq_tb;
     htrans = 0;
     hwrite = 0;
     hsize = 2;
-    hready = 1;
+    hready_bus = 1;
+    one_slave = 0;
     hwdata = 0;
     scan_en = 0;
     test_mode = 0;
@@ -2155,6 +2403,10 @@ module hwamei_voq_tb;
     ack_bank_last[0] = 0;
     ack_bank_last[1] = 0;
     ack_sent = 0;
+    ack_mask_zero = 0;
+    ack_echo = 0;
+    echo_delay_min = 20;
+    echo_delay_max = 40;
     probe_seq = -1;
     probe_accept = 0;
     probe_latency = 0;
@@ -2180,6 +2432,7 @@ module hwamei_voq_tb;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    one_slave = test_name == "reset_fab" || test_name == "power_up";
     void'($urandom(seed));
     $display("[%s] start, seed %0d, core period %0.3f ns", test_name, seed, core_period);
 
@@ -2192,6 +2445,7 @@ module hwamei_voq_tb;
       "ahb":        test_ahb();
       "reset_core": test_reset_core();
       "reset_fab":  test_reset_fab();
+      "power_up":   test_power_up();
       "reset_both": test_reset_both();
       "reuse":      test_reuse();
       "mixed":      test_mixed();
@@ -2200,10 +2454,13 @@ module hwamei_voq_tb;
     finish_test();
   end
 
-  // Watchdog
+  // Watchdog, longer for the feedback run's counter section
   initial begin
-    #60000;
-    model.fail("watchdog: run still going after 60000 ns");
+    realtime limit;
+    #1;
+    limit = (test_name == "feedback") ? 250000 : 60000;
+    #(limit - 1);
+    model.fail($sformatf("watchdog: run still going after %0.0f ns", limit));
     finish_test();
   end
 

@@ -262,6 +262,7 @@ package voq_model_pkg;
     longint picks_at[HIST];
     longint drop_hi_edges[$];
     longint drop_lo_edges[$];
+    longint drops_pruned;
     int     credit_at[HIST][8];
     int     depth_lo_at[HIST][8];
     int     depth_hi_at[HIST][8];
@@ -409,6 +410,7 @@ package voq_model_pkg;
       picks_total = 0;
       drop_hi_edges.delete();
       drop_lo_edges.delete();
+      drops_pruned = 0;
       for (int v = 0; v < 8; v++) begin
         credit[v] = link_buffers[v];
         last_tc[v] = num_tc - 1;
@@ -1115,9 +1117,11 @@ package voq_model_pkg;
           void'(groups[g].routes.pop_front());
         end
       end
+      // Keep a count of the drops let go, so long runs still read CNT_NO_ROUTE exactly
       while (drop_lo_edges.size() > 4096) begin
         void'(drop_lo_edges.pop_front());
         void'(drop_hi_edges.pop_front());
+        drops_pruned++;
       end
     endfunction
 
@@ -1722,8 +1726,8 @@ package voq_model_pkg;
           hi = history_picks(op.done_edge);
         end
         REG_CNT_NO_ROUTE: begin
-          lo = 0;
-          hi = 0;
+          lo = drops_pruned;
+          hi = drops_pruned;
           foreach (drop_hi_edges[k]) if (drop_hi_edges[k] <= op.start_edge - 2) lo++;
           foreach (drop_lo_edges[k]) if (drop_lo_edges[k] <= op.done_edge) hi++;
           foreach (pending[k]) if (records[pending[k]].may_drop) hi++;
