@@ -62,7 +62,12 @@ eco: final
 	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/trunk_check.tcl \
 	    RUN_LOG_NAME_STEM=trunk_check_$$round TRUNK_CHECK_ROUND=$$round || exit 1; \
 	  tail -n 1 $(ECO_LOGS)/trunk_check_$$round.log | grep -q "^Trunk check: wrote" || exit 1; \
-	  grep -Eq "^Trunk check: .* 0 signal nets freed" $(ECO_LOGS)/trunk_check_$$round.log && break; \
+	  grep -Eq "^Trunk check: .* 0 signal nets freed .* 0 trunk nets marked" $(ECO_LOGS)/trunk_check_$$round.log && break; \
+	  if ! grep -Eq "^Trunk check: .* 0 trunk nets marked" $(ECO_LOGS)/trunk_check_$$round.log; then \
+	    $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/trunk_repair.tcl \
+	      RUN_LOG_NAME_STEM=trunk_repair_check_$$round TRUNK_REPAIR_ROUND=check_$$round || exit 1; \
+	    tail -n 1 $(ECO_LOGS)/trunk_repair_check_$$round.log | grep -q "^Trunk repair: wrote" || exit 1; \
+	  fi; \
 	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/trunk_reroute.tcl \
 	    RUN_LOG_NAME_STEM=trunk_reroute_check_$$round TRUNK_REPAIR_ROUND=check_$$round || exit 1; \
 	  tail -n 1 $(ECO_LOGS)/trunk_reroute_check_$$round.log | grep -q "^Trunk reroute: wrote" || exit 1; \

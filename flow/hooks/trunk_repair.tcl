@@ -277,6 +277,7 @@ proc trunk_access_rects {iterm rects} {
 }
 
 proc trunk_repair {} {
+  set marked [dict create]
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
   set dbu [$block getDbUnitsPerMicron]
@@ -293,6 +294,20 @@ proc trunk_repair {} {
     puts "Trunk repair: $name has $count shapes off M5 and M6"
   }
   puts "Trunk repair: before: $before shapes off M5 and M6 on [dict size $offenders] of [llength $trunk] trunk nets"
+
+  # Trunk nets that the router's check marked join the repair
+  set forced 0
+  foreach net $trunk {
+    set property [odb::dbIntProperty_find $net trunk_force]
+    if {$property eq "NULL" || $property eq ""} continue
+    odb::dbProperty_destroy $property
+    if {![dict exists $offenders [$net getName]]} {
+      dict set offenders [$net getName] [trunk_off_layers $net $stub]
+    }
+    dict set marked [$net getName] 1
+    incr forced
+  }
+  puts "Trunk repair: $forced trunk nets marked by the router's check"
   if {[dict size $offenders] == 0} {
     return
   }
@@ -312,7 +327,7 @@ proc trunk_repair {} {
   }
   set round $::env(TRUNK_REPAIR_ROUND)
   set freed 0
-  if {$round > 1} {
+  if {[string is integer -strict $round] && $round > 1} {
     set previous $::env(REPORTS_DIR)/trunk_repair_[expr {$round - 1}]_drc.rpt
     dict for {name count} [trunk_repair_markers $previous 0] {
       # The report and the database escape the brackets of bus bits
@@ -451,7 +466,11 @@ proc trunk_repair {} {
       set reason "[dict get $real $name] markers that stand without the blockages"
     } else {
       set new_count [trunk_off_layers $net $stub]
-      if {$new_count >= $old_count} {
+      if {[dict exists $marked [$net getName]]} {
+        if {$new_count > $old_count} {
+          set reason "$new_count shapes off M5 and M6 against $old_count"
+        }
+      } elseif {$new_count >= $old_count} {
         set reason "$new_count shapes off M5 and M6 against $old_count"
       }
     }
@@ -665,6 +684,7 @@ proc trunk_check {} {
   lassign [trunk_check_markers $report $is_trunk] markers beside
   set freed 0
   set kept 0
+  set forced 0
   foreach marker $beside {
     lassign $marker names layer_name x0 y0 x1 y1
     set layer [$tech findLayer $layer_name]
@@ -673,6 +693,36 @@ proc trunk_check {} {
     }
     set box [list [expr {round($x0 * $scale) - $keepout}] [expr {round($y0 * $scale) - $keepout}] \
       [expr {round($x1 * $scale) + $keepout}] [expr {round($y1 * $scale) + $keepout}]]
+
+    # Mark both trunk nets of a marker between two of them for a repair
+    # round, which routes them again together as regular nets. The closure
+    # run's repair routed one trunk net into a short with another that it
+    # held, and this check saw it but freed no signal net.
+    set trunk_names {}
+    foreach name $names {
+      if {[dict exists $is_trunk $name]} {
+        lappend trunk_names $name
+      }
+    }
+    set trunk_names [lsort -unique $trunk_names]
+    if {[llength $trunk_names] >= 2} {
+      foreach name $trunk_names {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+          set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+        }
+        if {$net eq "NULL"} {
+          utl::error FLW 988 "Trunk check: net $name of a marker is not in the block"
+        }
+        set property [odb::dbIntProperty_find $net trunk_force]
+        if {$property eq "NULL" || $property eq ""} {
+          odb::dbIntProperty_create $net trunk_force 1
+          puts "Trunk check: trunk net [$net getName] is marked for a repair round"
+          incr forced
+        }
+      }
+    }
+
     foreach name $names {
       if {[dict exists $is_trunk $name]} continue
       set net [$block findNet $name]
@@ -700,5 +750,5 @@ proc trunk_check {} {
       incr freed
     }
   }
-  puts "Trunk check: $markers markers on the block, $freed signal nets freed beside the trunk, $kept keep-out boxes"
+  puts "Trunk check: $markers markers on the block, $freed signal nets freed beside the trunk, $kept keep-out boxes, $forced trunk nets marked"
 }
