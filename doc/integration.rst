@@ -64,17 +64,24 @@ Clocks and resets
 
 ``core_clk`` (850 MHz) and ``fab_clk`` (400 MHz) are asynchronous. The core
 clock's insertion delay inside the block is at most 350 ps, and its skew is
-specified at 80 ps. The eighth routed run measures 216.5 to 286.1 ps at SS
-(skew 69.6 ps) and 125.8 to 181.1 ps at FF (skew 55.3 ps), with the
-project's clock check on its extracted parasitics (``runs/eighth_route.rst``).
-Balance the transmit engine and the link layer to the register mean, 256.4
-ps from the clock pin at SS and 157.7 ps at FF.
+specified at 80 ps. The closure run measures 231.8 to 286.2 ps at SS (skew
+54.3 ps) and 134.7 to 181.1 ps at FF (skew 46.4 ps) over all 9,880 sinks, with
+the project's clock check on its extracted parasitics
+(``runs/closure_route.rst``). Balance the transmit engine and the link layer
+to the register mean, 257.8 ps from the clock pin at SS and 157.9 ps at FF.
+The SRAM clock pins lie 16.8 ps (SS) and 16.3 ps (FF) ahead of it on average.
+``fab_clk`` reaches its 91 registers in 85.1 to 93.8 ps at SS and 49.3 to
+54.5 ps at FF.
 
 Both resets are active low and may be asserted and released at any time, one
 without the other. Hold ``core_rst_n`` low for at least 32 ``core_clk`` cycles
 and ``fab_rst_n`` for at least 16 ``fab_clk`` cycles, with both clocks running.
 Reset the link layer with the same ``core_rst_n``. The link layer must return
 no credit while it is in reset, and must not leave reset later than the block.
+While ``fab_rst_n`` is low, ``hreadyout`` is high and ``hresp`` low from any
+power-up state. An AHB access taken in the two ``fab_clk`` edges after
+``fab_rst_n`` rises ends ERROR, and one taken while it is low ends OKAY
+without being performed (see :doc:`interface`).
 
 Interfaces
 ----------
@@ -103,9 +110,8 @@ registers.
 The outside driver is taken as ``BUFx4_ASAP7_75t_L`` and the load as 10 fF.
 
 Hold at the inputs is timed with a minimum input delay of 0 from the mean
-register clock arrival. In the eighth run's sign-off (``runs/eighth_route.rst``)
-the worst hold slack at FF is +5.0 ps, on ``desc_data[110]`` into
-``u_ingress.port_desc[110]``, and the worst between registers is +7.6 ps.
+register clock arrival. In the closure run's sign-off
+(``runs/closure_route.rst``) the worst hold slack at FF is +9.9 ps, and the worst setup slack at SS is +39.7 ps.
 Time hold flat at the top, with the block's netlist and SPEF, rather than
 on the timing model alone, and give every ``desc_*``, ``crd_return`` and
 ``ack_*`` input at least 10 ps of hold margin from outside.
@@ -131,6 +137,17 @@ high in shift and capture, so the resets bypass their synchronizers, and
 Power
 -----
 
+The supply pins ``VDD`` and ``VSS`` are on M9. The block's grid has rails
+on M1 and M2, straps on M5 and M6 at a 5.4 um pitch, M7 straps on the tracks
+that the reservation leaves, and straps of 1.6 um on M8 and M9 at a 10.8 um
+pitch. Join it from above M9.
+
 The IR-drop limit of 3% per rail is the block's share. It takes 1.5 mW per
-``fakeram_256x128`` and 0.9 mW per ``fakeregfile_128x64``, and is measured with
-feed points on the block's M9 supply pins.
+``fakeram_256x128`` and 0.9 mW per ``fakeregfile_128x64``, as the SRAMs have
+no power view, and is measured with feed points on the block's M9 supply
+pins. The closure run's sign-off reads 2.21% (15.5 mV) of static drop and 67.9 mW of
+power in ``test=workload`` at TT, both estimates for that reason.
+
+What rests on the typical-only SRAM views, derated by 10% at every corner, is
+an estimate: setup and hold on every path into or out of an SRAM, the SRAM
+clock pins' arrival, IR drop and power.

@@ -704,6 +704,32 @@ settings. At ``NUM_TC`` = 4 the queue synthesizes to 18,776 cells in place of
 size. ``NUM_TC`` is therefore 4. The rate does not depend on it, and the
 fairness bound of the two-level round-robin shrinks with it.
 
+The closure run's final database (``runs/closure_route.rst``, ``make
+instance-count``) holds 53,543 placed instances against the planned 50,000.
+Filler cells are not counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Instances
+   * - Logic, flops and clock gates
+     - 43,376
+   * - Well taps and end caps
+     - 4,889
+   * - Port and repair buffers
+     - 2,804
+   * - Hold buffers
+     - 1,439
+   * - Tie cells
+     - 593
+   * - Clock tree buffers
+     - 432
+   * - Macros
+     - 10
+   * - Total
+     - 53,543
+
 .. list-table::
    :header-rows: 1
 

@@ -200,3 +200,21 @@ file named in the last column.
      - 0 router violations; 0 deck markers outside the stock rules; ``SIGNOFF PASS``; audit clock layers 0
      - 7,561 (sign-off's ``cell_area_um2``)
      - ``eighth_route.rst``
+   * - Closure run, fresh clone of ``d7c91e9``: AHB reset fix, five-deep fold FIFOs, frozen outline in the config, ``make views``
+     - Synthesis to the views, then ``signoff run`` (stopped after LVS)
+     - +42.5 (after routing, before the ECO)
+     - not read
+     - +3.1 (after routing)
+     - 0
+     - LVS short between two trunk nets; audit clock layers 8
+     - not read
+     - ``closure_route.rst``
+   * - Closure run, the ECO again with the check rounds that route trunk-to-trunk markers (``1801df0``)
+     - ECO, trunk repair, check rounds, final report, GDS, views and ``signoff run --record``
+     - +39.7
+     - 0
+     - +9.9 (sign-off)
+     - 0
+     - 2 router violations (corner spacing); LVS clean; deck clean; ``SIGNOFF FAIL`` on routing; audit clock layers 8
+     - 7,629 (sign-off's ``cell_area_um2``)
+     - ``closure_route.rst``

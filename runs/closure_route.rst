@@ -1,0 +1,184 @@
+Closure run: the AHB reset fix and five-deep fold FIFOs
+=======================================================
+
+The RTL changed after the freeze for two findings (``doc/design_review.rst``,
+rows F1 and F2), so every stage ran again. The outline stays the frozen one.
+
+Fresh clone of d7c91e9
+----------------------
+
+``make views`` ran from a fresh clone of commit ``d7c91e9`` with an empty
+build folder, on 8 threads, in 2 hours 15 minutes (synthesis 1 minute,
+global placement 4, clock tree 5, global routing 5, detailed routing 40, the
+ECO with the trunk repair and check rounds about 60). No stage needed hand
+work. One stage had to be fixed before that: the outline hook derives the
+outline from the netlist, and for the new netlist it gave a die of 192.78 by
+128.52 um, so the frozen outline is now typed into ``flow/config.mk``
+(``DIE_AREA``, ``CORE_AREA``), and the hook reports it as fixed.
+
+.. code-block:: text
+
+   Outline: fixed by the config at 2.160 2.160 188.190 124.740
+   utilization: 52.83% (target 52%)
+
+The flow's figures on the way were healthy: worst setup slack +28.3 ps and
+hold +5.9 ps after the tree, no global-routing overflow, 0 detailed-routing
+violations after six iterations, +42.5 ps and +3.1 ps after routing, and 72
+hold buffers in the ECO.
+
+``signoff run`` on that database (with the testbench of ``6a9c858``) failed
+LVS, and the project's audit failed the clock-layer rule:
+
+.. code-block:: text
+
+   FAIL  lvs          6 of 7 items passed, 136 s
+           fail shorts: 1 shorts: clknet_5_13__leaf_core_clk to clknet_leaf_61_core_clk
+   audit: clock layers: 8 trunk shapes off M5/M6 outside via stacks, on 4 nets
+   audit: FAIL: padding 0, clock_layers 8, m7_reservation 0
+
+The run was stopped there, so its other checks were not all read.
+
+The short
+~~~~~~~~~
+
+Both nets are trunk nets (``clknet_leaf_61_core_clk`` feeds next-pointer
+clock gates, whose input nets belong to the trunk). The trunk repair routed
+``clknet_5_13__leaf_core_clk`` again with every other net held as special
+wires, and the router did not see the overlap with the held net. The
+router's check of the whole block after the repair found it:
+
+.. code-block:: text
+
+   violation type: Short
+   	srcs: net:clknet_leaf_61_core_clk net:clknet_5_13__leaf_core_clk
+   	bbox = (93.0490, 95.8080) - (93.0530, 95.8320) on Layer M4
+
+but the check rounds freed only signal nets beside the trunk and skipped a
+marker between two trunk nets.
+
+Fix: ``trunk_check`` marks both trunk nets of such a marker (property
+``trunk_force``), and the check round then runs a trunk repair round before
+the rerouting of the freed signal nets (``flow/backend_targets.mk``). The
+repair routes the marked nets again together, as regular nets, so the router
+sees them against each other, and a marked net keeps its new wire unless it
+has a marker or more shapes off M5 and M6 than before.
+
+The clock-layer stall
+~~~~~~~~~~~~~~~~~~~~~
+
+The trunk repair took the trunk from 111 shapes off M5 and M6 on 36 nets to
+20 on 11 in its first round and to 8 on 4 in its second, and then stalled:
+each later round routed the same four nets into the same result and kept
+their old wires.
+
+.. code-block:: text
+
+   Trunk repair: clknet_5_13__leaf_core_clk keeps its old wire: 1 shapes off M5 and M6 against 1
+   Trunk repair: clknet_leaf_184_core_clk keeps its old wire: 5 markers that stand without the blockages
+   Trunk repair: clknet_leaf_61_core_clk keeps its old wire: 1 shapes off M5 and M6 against 1
+   Trunk repair: clknet_0_core_clk_regs keeps its old wire: 1 markers that stand without the blockages
+
+The eighth run's netlist reached 0 in the same rounds. A repeated round with
+the same windows and the same held nets gives the same routing, so rounds
+three and four add nothing here.
+
+The ECO again, with the fixed check rounds
+------------------------------------------
+
+``make -o final eco`` then ran in the main build folder on the fresh clone's
+routed database, with the committed files of ``1801df0``, followed by the
+views, the own checks and ``signoff run --record`` (``build/signoff/full15``).
+The ECO and the repair rounds repeated the first run's figures exactly. The
+first check round marked the two nets of the short (and two leaf nets with a
+corner-spacing marker between them), the repair round routed them again, and
+the second check found no short.
+
+.. code-block:: text
+
+   Trunk check: 742 markers on the block, 1 signal nets freed beside the trunk, 3 keep-out boxes, 4 trunk nets marked
+   Trunk repair: 7 nets in markers that stand without the blockages, 3 nets routed again, 3 kept their old wires
+   Trunk check: 732 markers on the block, 0 signal nets freed beside the trunk, 0 keep-out boxes, 2 trunk nets marked
+   PASS  lvs          7 of 7 items passed, 114 s
+
+The corner-spacing marker between ``clknet_leaf_236_core_clk`` and
+``clknet_leaf_237_core_clk`` stayed through the three check rounds, since the
+repair could route only one of the two again, and sign-off's routing check
+counts it, with one more between two signal nets that no check round looks
+at. The clock-layer stall stayed too.
+
+.. code-block:: text
+
+   FAIL  routing      5 of 7 items passed, 858 s
+           fail rules/Corner_Spacing/M2: 1 in .../routing/violations.txt: _34580_ and net5933 at 176.089 36.351 um
+           fail rules/Corner_Spacing/M4: 1 in .../routing/violations.txt: clknet_leaf_236_core_clk and clknet_leaf_237_core_clk at 115.135 10.260 um
+   SIGNOFF FAIL hwamei_voq (not signed off): 27 passed; failed: routing; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   audit: FAIL: padding 0, clock_layers 8, m7_reservation 0
+
+All three stand in ``signoff/pending``. Every other check passed: setup
++39.7 ps at SS and hold +9.9 ps at FF, DRC with no deck marker outside the
+rules that stock blocks break, LVS, IR drop 2.21% (15.5 mV), power 67.9 mW
+in ``test=workload`` at TT (IR drop and power are estimates on the SRAM power
+given for them), coverage 99.7% and 99.6%, and 28 of 30 and 20 of 20
+mutants caught.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Eighth run
+     - Closure run
+   * - Setup WNS at SS (sign-off)
+     - +36.9 ps
+     - +39.7 ps
+   * - Setup TNS
+     - 0
+     - 0
+   * - Hold WNS at FF (sign-off)
+     - +5.0 ps
+     - +9.9 ps
+   * - DRC
+     - clean, 0 router violations
+     - deck clean, 2 router violations (corner spacing)
+   * - Audit (padding, clock layers, M7 reservation)
+     - 0, 0, 0
+     - 0, 8, 0
+   * - ``core_clk`` insertion delay at SS
+     - 216.5 to 286.1 ps
+     - 231.8 to 286.2 ps
+   * - ``core_clk`` skew at SS and FF
+     - 69.6 ps, 55.3 ps
+     - 54.3 ps, 46.4 ps
+   * - Cell area (sign-off)
+     - 7,561.4 um2
+     - 7,629.0 um2
+   * - Placed instances
+     - 53,398
+     - 53,543
+   * - Utilization, floorplan and routed
+     - 52.63%, 55.33%
+     - 52.83%, 55.63%
+   * - SLVT share
+     - 6.57%
+     - 11.74%
+
+The own checks gave scan shift through all 16 chains (longest 658 flops),
+no unknown control output in the four-state runs, 200 of 200 random starts
+of the fabric reset passing (``make reset-starts``), and ``make check-views``
+passing. The audit failed on the clock layers alone.
+
+What was not run
+----------------
+
+A whole ``make signoff`` from a fresh clone of the commit that holds every
+fix, and ``signoff run --release``, were not run: the clock-layer rule is
+still missed, and the release waits for its fix. The ECO of this run started
+from the fresh clone's routed database rather than from its own routing,
+which ``make`` rebuilds identically at a fixed thread count.
+
+``runs/route.png`` (signal layers M2 to M7) and ``runs/layout.png`` (macros,
+units and the ``core_clk`` trunk, ``make layout-picture``) are drawn from this
+run's final database; the eighth run's pictures are replaced. The 18 figures
+that sign-off wrote are in ``runs/signoff.csv``.

@@ -9,54 +9,97 @@ depths into the estimates, and software reaches the registers over AHB-Lite.
 The block is one flat level, `hwamei_voq`, on ASAP7 with
 OpenROAD-flow-scripts at 850 MHz (SS, 0.63 V, 100 C).
 
-![Routed hwamei_voq, signal layers M2 to M7](runs/route.png)
+![hwamei_voq placed and routed](runs/layout.png)
 
-**Status:** signed off. The eighth routed run (`runs/eighth_route.rst`)
-routes the clock trunk alone in windows at its pins before the other nets,
-repairs after the ECO the trunk nets that were left off M5 and M6, and then
-runs the router's check of the whole block in rounds, routing again the
-signal nets that its markers name beside the trunk. `signoff run
-signoff/hwamei_voq.toml` on the result ends `SIGNOFF PASS` (28 checks
-passed, `signoff/pending` empty), and the project's audit finds no
-violation of the three product rules. A whole `make signoff` from a fresh
-clone of commit `e1c05a3`, with an empty build folder, rebuilt the same
-routed database (bit for bit; the GDS differs only in its time stamps) and also ended `SIGNOFF PASS` with the same
-figures.
+The ten SRAM macros are outlined and named, the standard cells are coloured by
+unit, and the `core_clk` trunk is drawn on M5 (black) and M6 (red).
+
+**Status:** not signed off. The closure run of the RTL with the AHB reset fix
+and the five-deep fold FIFOs (`runs/closure_route.rst`) ends `signoff run`
+with `SIGNOFF FAIL` on two corner-spacing errors in routing, and the project's
+audit finds 8 trunk shapes off M5 and M6 on 4 clock nets, so one of the three
+product rules is missed. All three stand in `signoff/pending`. Every other
+sign-off check passed (27). Release 1.0 waits for these fixes and for a
+`make signoff` from a fresh clone.
 
 ## Targets and results
 
-Measured figures come from the eighth routed run, its ECO, trunk repair and
-check rounds (`runs/eighth_route.rst`, sign-off run `build/signoff/full13`),
-with extracted parasitics, unless noted. Figures
-on SRAM paths rest on the typical-only macro views and are estimates.
+Measured figures come from the closure run (`runs/closure_route.rst`, sign-off run
+`build/signoff/full15`) with extracted parasitics, unless noted. Figures on SRAM
+paths, power and IR drop rest on the typical-only macro views and are
+estimates.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
-| Core clock setup at SS, `func`, 5% derates | WNS >= 0 | +36.9 ps | `signoff` slack |
-| Hold at FF | WNS >= 0 | +5.0 ps | `signoff` slack |
+| Core clock setup at SS, `func`, 5% derates | WNS >= 0 | +39.7 ps | `signoff` slack |
+| Hold at FF | WNS >= 0 | +9.9 ps | `signoff` slack |
 | Fabric clock, scan shift | 2500 ps, 10 ns | met | `signoff` slack |
-| Core clock insertion delay | <= 350 ps | 216.5 to 286.1 ps at SS, 125.8 to 181.1 ps at FF | `make clock-report` |
-| Core clock skew, every sink | <= 80 ps | 69.6 ps at SS, 55.3 ps at FF | `make clock-report` |
+| Core clock insertion delay | <= 350 ps | 231.8 to 286.2 ps at SS, 134.7 to 181.1 ps at FF | `make clock-report` |
+| Core clock skew, every sink | <= 80 ps | 54.3 ps at SS, 46.4 ps at FF | `make clock-report` |
 | Clock pin slew at TT | <= 60 ps | met | `signoff` clocks |
-| SLVT share of the standard cells | <= 28% | 6.57% | `make vt-share` |
-| Utilization, 3:2 outline | 52% | 52.6% on the floorplan, 55.3% after routing | `make utilization` |
-| Product-rule audit | 0 violations | padding 0, M7 reservation 0, clock layers 0 | `make audit` |
-| Static IR drop | <= 3% per rail | 2.05% (14.4 mV), an estimate on the SRAM power given for them | `signoff` ir |
-| Power, `test=workload` at TT | none | 67.9 mW, 1.37 mW of it leakage, an estimate for the same reason | `signoff` power |
-| DRC, LVS | clean | DRC: no deck marker outside the rules that stock blocks break, 0 router violations; LVS clean, by traced connectivity, since the kit has no LVS deck | `signoff` drc, routing, lvs |
+| SLVT share of the standard cells | <= 28% | 11.74% | `make vt-share` |
+| Outline, 3:2 | die 190.35 x 126.90 um, frozen | 24,155.4 um2 | `signoff` goals |
+| Utilization | 52% when the outline was frozen | 52.8% on the floorplan, 55.6% after routing | `make utilization` |
+| Placed instances | about 50,000 | 53,543 (`doc/spec.rst`, Size) | `make instance-count` |
+| Product-rule audit | 0 violations | padding 0, M7 reservation 0, clock layers 8 (missed) | `make audit` |
+| Static IR drop | <= 3% per rail | 2.21% (15.5 mV), an estimate on the SRAM power given for them | `signoff` ir |
+| Power, `test=workload` at TT | none | 67.9 mW, 1.39 mW of it leakage, an estimate for the same reason | `signoff` power |
+| DRC, LVS | clean | DRC: no deck marker outside the rules that stock blocks break; routing: 2 corner-spacing errors (missed); LVS clean, by traced connectivity, since the kit has no LVS deck | `signoff` drc, routing, lvs |
 | Sustained accept and dispatch rate | >= 99.9% | 100% and 100% | `signoff` bench, `test=workload` |
+| Acknowledgments folded at full rate | none | 94.8% (random groups), 15.4% (one bank) | `test=workload`, `test=feedback` |
 | Idle latency | <= 14 cycles | 10 | `signoff` bench, `test=idle` |
 | Coverage | >= 90% lines and branches | 99.7% and 99.6% | `signoff` coverage |
-| Mutants | 85% of 30, 70% of 20 control | 28 of 30, 19 of 20 | `signoff` mutants |
+| Mutants | 85% of 30, 70% of 20 control | 28 of 30, 20 of 20 | `signoff` mutants |
 
 The block is one flat level, so there is no hierarchy to time flat.
 
-## RTL freeze
+## Closed and open
 
-The RTL of commit `35829d4` is proposed for freeze. Its outline is a die of
-190.35 by 126.90 um (24,155 um2), derived in `doc/spec.rst` (Floorplan) from
-6,918.5 um2 of standard cells, scan flops counted, and 5,056.1 um2 of macros
-at 52% utilization and 3:2.
+Closed since the eighth run: the AHB slave holds `hreadyout` high through a
+fabric reset from any power-up state (row F1, limitation L1), the sustained
+workload is drawn at random with an acknowledgment for every packet and
+reports the fold share (F2), the counter mutant on bit 17 of
+`CNT_ACK_DROP_FULL` is caught (F3), and the flow carries the RTL change with
+the frozen outline (F4). The check rounds after the trunk repair now also
+route again both trunk nets of a marker between two of them, which cleared
+the short that failed LVS in the first closure run.
+
+Open, with their reasons in `doc/design_review.rst`:
+
+- L2: traffic confined to one estimate bank folds 15.4% of acknowledgments.
+- L3: two mutants stand. Bit 21 of `CNT_ACK_DROP_AGE` needs 2.1 million
+  acknowledgments, beyond the testbench's time. The clock inverted at the
+  gate of next-pointer word 52 cannot be seen in zero-delay simulation.
+- L4: the workload's model accepts every route choice that some set of
+  dropped folds allows, so most of its route checks are not exact.
+- The router's blind spot beside held special wires: the trunk repair and
+  the rerouting sessions route with every other net held, and the router's
+  check of the whole block afterwards is what finds their errors.
+
+Missed, in `signoff/pending` with their causes in `runs/closure_route.rst`:
+the clock-layer product rule, with 8 trunk shapes off M5 and M6 on 4 nets
+where the trunk repair stalls on the closure netlist, and two corner-spacing
+errors in sign-off's routing check, one between two trunk nets and one
+between two signal nets.
+
+Sign-off found these checks not applicable, with the reasons it printed:
+
+| Check | Reason |
+| --- | --- |
+| `frozen` | the configuration freezes nothing |
+| `antenna` | the kit has no antenna rules |
+| `rebuilt` | no [[rebuilt]] view is listed |
+| `levels` | no macro is a hardened block with a gds and no netlist |
+| `faults` | no [[fault]] is listed for this run |
+
+## RTL
+
+The RTL of commit `35829d4` was frozen with a die of 190.35 by 126.90 um
+(24,155 um2), derived in `doc/spec.rst` (Floorplan) at 52% utilization and
+3:2, and the outline has been typed into `flow/config.mk` since. Two changes
+followed, each with its reason in `doc/design_review.rst` (rows F1 and F2):
+the AHB slave keeps `hreadyout` high in reset from any power-up state, and the
+fold FIFOs are five entries deep.
 
 ## Checks
 
@@ -74,6 +117,8 @@ fail (`make own-checks-selftest`):
 | `scan_shift.tcl` | A shift through every scan chain of the final netlist |
 | `xprop.tcl` | A four-state Icarus simulation: no control output unknown after reset |
 | `check_floorplan.tcl` | Floorplan and scan targets of the placed design, in CI |
+| `reset_starts.sh` | The fabric reset on a one-slave bus from 200 random start states: `hreadyout` high and `hresp` low until `fab_rst_n` rises (`make reset-starts`) |
+| `instance_count.tcl` | Placed instances of the hand-off database by kind (`make instance-count`) |
 | `check_views.tcl`, `check_views_gds.py`, `check_views_timing.tcl` | The hand-off views: the abstract's pins against the netlist and the pin edges, the GDS's top cell against the die, the netlist, SPEF and SDC read standalone, and each timing model against the block at its corner (`make check-views`, also run by `make views`) |
 
 ## Documents
@@ -108,9 +153,10 @@ Verilog, KLayout with its Python module (`$PYTHON_EXE`), rumur (for
 
 CI (`.ci/run`) calls `make ci`. The function checks run beside the flow
 through detailed placement. A run from a fresh clone with an empty `HOME` took
-about 20 minutes on this machine with a routing run beside it. `make signoff`
-took 2 hours 31 minutes on 8 threads from a fresh clone, beside a CI run for
-its first 18 minutes.
+about 20 minutes on this machine with a routing run beside it. From a fresh
+clone, the flow to the hand-off views took 2 hours 15 minutes on 8 threads
+for the closure RTL (`runs/closure_route.rst`), and `signoff run` takes
+about 17 minutes more.
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the
 committed files by `make`. The flow reads its inputs (`flow/`,
