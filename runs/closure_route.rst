@@ -80,7 +80,25 @@ their old wires.
 
 The eighth run's netlist reached 0 in the same rounds. A repeated round with
 the same windows and the same held nets gives the same routing, so rounds
-three and four add nothing here.
+three and four add nothing here. On the final database the eight shapes are
+short climbs just past the 0.5 um that the rule allows beside a pin (a
+script over the nets' wires, with the repair's own measure):
+
+.. code-block:: text
+
+   clknet_0_core_clk_regs M3 at 115.488 40.176 115.506 41.061 gap 0.000 len 0.867
+   clknet_0_core_clk_regs M4 at 115.485 41.040 115.704 41.064 gap 0.837 len 0.195
+   clknet_0_core_clk_regs via M3-M4 at 115.497 41.052 gap 0.849
+   clknet_0_core_clk_regs via M4-M5 at 115.692 41.052 gap 0.868
+   clknet_leaf_184_core_clk M3 at 171.612 57.384 171.630 58.482 gap 0.000 len 1.08
+   clknet_leaf_184_core_clk M3 at 171.612 58.464 171.630 59.022 gap 0.000 len 0.54
+   clknet_5_13__leaf_core_clk via M4-M5 at 93.468 95.820 gap 0.576
+   clknet_leaf_61_core_clk M3 at 93.024 95.724 93.042 96.318 gap 0.000 len 0.576
+
+Each net reaches M5 more than 0.5 um from its pin, where the repair's window
+at that pin found no free M5 track nearer. Not yet tried: windows that
+change from round to round, and moving the cells of those pins by a site or
+a row so that a free M5 track lies above them.
 
 The ECO again, with the fixed check rounds
 ------------------------------------------
