@@ -37,7 +37,7 @@ gds: synth
 # the block (flow/trunk_check.tcl), each followed by the routing of the
 # signal nets that it freed beside the trunk, until a check frees none. The
 # final report and GDS are written from the result, which is the hand-off.
-TRUNK_REPAIR_ROUNDS ?= 4
+TRUNK_REPAIR_ROUNDS ?= 6
 TRUNK_CHECK_ROUNDS ?= 3
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/hwamei_voq/eco
 ECO_LOGS = $(FLOW_WORK)/logs/asap7/hwamei_voq/eco
@@ -55,7 +55,7 @@ eco: final
 	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/trunk_reroute.tcl \
 	    RUN_LOG_NAME_STEM=trunk_reroute_$$round TRUNK_REPAIR_ROUND=$$round || exit 1; \
 	  tail -n 1 $(ECO_LOGS)/trunk_reroute_$$round.log | grep -q "^Trunk reroute: wrote" || exit 1; \
-	  grep -Eq "^Trunk repair: (before: 0 shapes|after: 0 shapes|stalled)" \
+	  grep -Eq "^Trunk repair: (before: 0 shapes|after: 0 shapes)" \
 	    $(ECO_LOGS)/trunk_repair_$$round.log && break; \
 	done; true
 	for round in $$(seq 1 $(TRUNK_CHECK_ROUNDS)); do \

@@ -282,8 +282,20 @@ proc trunk_repair {} {
   set tech [ord::get_db_tech]
   set dbu [$block getDbUnitsPerMicron]
   set stub [expr {round($::env(TRUNK_STUB_UM) * $dbu)}]
-  set size [expr {round($::env(TRUNK_REPAIR_WINDOW_UM) * $dbu)}]
-  set limit [expr {round($::env(TRUNK_WINDOW_MAX_UM) * $dbu)}]
+  # Take this round's window from the list, so that a stalled round is not
+  # repeated as it was
+  set windows_um $::env(TRUNK_REPAIR_WINDOWS_UM)
+  set round $::env(TRUNK_REPAIR_ROUND)
+  set entry [lindex $windows_um 0]
+  if {[string is integer -strict $round]} {
+    set entry [lindex $windows_um [expr {min($round, [llength $windows_um]) - 1}]]
+  }
+  if {![regexp {^([0-9.]+)/([0-9.]+)$} $entry match size_um limit_um]} {
+    utl::error FLW 975 "Trunk repair: window entry '$entry' is not SIZE/LIMIT"
+  }
+  set size [expr {round($size_um * $dbu)}]
+  set limit [expr {round($limit_um * $dbu)}]
+  puts "Trunk repair: round $round, windows $size_um um, height up to $limit_um um"
   set trunk [clock_trunk_nets $::env(CLOCK_PORTS)]
   set special [trunk_special_signals]
 
@@ -610,6 +622,11 @@ proc trunk_reroute {} {
     if {[$net getWire] eq "NULL"} {
       puts "Trunk reroute: [$net getName] has no wire"
       incr unrouted
+      continue
+    }
+    set property [odb::dbIntProperty_find $net trunk_rerouted]
+    if {$property eq "NULL" || $property eq ""} {
+      odb::dbIntProperty_create $net trunk_rerouted 1
     }
   }
   lassign [trunk_markers $report] markers marked
@@ -682,6 +699,33 @@ proc trunk_check {} {
   file delete $report
   drt::check_drc -box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] -output_file $report
   lassign [trunk_check_markers $report $is_trunk] markers beside
+
+  # Add the markers between a signal net that a rerouting session routed and
+  # another net. The closure run's second rerouting left a corner-spacing
+  # error between net5933 and a held signal net, away from the trunk.
+  set is_rerouted [dict create]
+  foreach net [$block getNets] {
+    set property [odb::dbIntProperty_find $net trunk_rerouted]
+    if {$property ne "NULL" && $property ne ""} {
+      dict set is_rerouted [string map {\\ {}} [$net getName]] 1
+    }
+  }
+  lassign [trunk_check_markers $report $is_rerouted] count rerouted_markers
+  set added 0
+  foreach marker $rerouted_markers {
+    lassign $marker names
+    if {[llength [lsort -unique $names]] < 2} continue
+    set trunk_named 0
+    foreach name $names {
+      if {[dict exists $is_trunk $name]} {
+        set trunk_named 1
+      }
+    }
+    if {$trunk_named} continue
+    lappend beside $marker
+    incr added
+  }
+  puts "Trunk check: $added markers between a rerouted signal net and another signal net"
   set freed 0
   set kept 0
   set forced 0
