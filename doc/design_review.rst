@@ -139,10 +139,10 @@ change after the freeze of commit ``35829d4`` has its reason here.
      - ``test=feedback`` ends by driving ``CNT_ACK_DROP_FULL`` to 132,213 through the ports and reading it back against the model. Bit 21 stays out of reach (row L3).
      - ``test=feedback``; a copy of ``voq_csr`` with bit 17 stuck at 0 fails it
    * - F4
-     - The RTL change re-synthesizes the block. The outline hook derived the outline from the netlist and gave a 192.78 by 128.52 um die for the new one. On the new placement the trunk repair left a short between two trunk nets, which the router's check found and the check rounds skipped, and it stalled at 8 trunk shapes off M5 and M6 on 4 nets.
+     - The RTL change re-synthesizes the block. The outline hook derived the outline from the netlist and gave a 192.78 by 128.52 um die for the new one. On the new placement the trunk repair left a short between two trunk nets, which the router's check found and the check rounds skipped, it stalled at 8 trunk shapes off M5 and M6 on 4 nets, and a rerouted signal net ended in a corner-spacing error away from the trunk.
      - High
-     - The frozen outline is typed into ``flow/config.mk`` (``DIE_AREA``, ``CORE_AREA``). The check rounds mark both trunk nets of a marker between two of them and route them again in a repair round. The clock-layer stall is open.
-     - The closure run (``runs/closure_route.rst``): a fresh clone to GDS with no hand work, then the ECO again with the fixed check rounds; LVS clean. Open: audit 8 clock-layer shapes, and two corner-spacing errors in sign-off's routing check (``signoff/pending``)
+     - The frozen outline is typed into ``flow/config.mk`` (``DIE_AREA``, ``CORE_AREA``). The check rounds mark both trunk nets of a marker between two of them and route them again in a repair round, and free the signal nets of markers beside rerouted nets. The repair rounds take their windows from a list. Open: 4 shapes on one net.
+     - The closure run (``runs/closure_route.rst``): a fresh clone to GDS with no hand work, then the ECO again with the fixed check rounds; LVS clean. Open: audit 4 clock-layer shapes, and one corner-spacing error between two trunk nets in sign-off's routing check (``signoff/pending``)
 
 Known limitations
 -----------------

@@ -218,3 +218,12 @@ file named in the last column.
      - 2 router violations (corner spacing); LVS clean; deck clean; ``SIGNOFF FAIL`` on routing; audit clock layers 8
      - 7,629 (sign-off's ``cell_area_um2``)
      - ``closure_route.rst``
+   * - Closure run, repair windows by round and markers of rerouted nets (``03a5503``)
+     - ECO, trunk repair, check rounds, final report, GDS, views and ``signoff run --record``
+     - +39.7
+     - 0
+     - +9.9 (sign-off)
+     - 0
+     - 1 router violation (corner spacing between two trunk nets); LVS clean; deck clean; audit clock layers 4
+     - 7,629 (sign-off's ``cell_area_um2``)
+     - ``closure_route.rst``

@@ -139,6 +139,49 @@ in ``test=workload`` at TT (IR drop and power are estimates on the SRAM power
 given for them), coverage 99.7% and 99.6%, and 28 of 30 and 20 of 20
 mutants caught.
 
+Windows by round and markers of rerouted nets
+---------------------------------------------
+
+Trials of single repair rounds on that database, each from its final state,
+showed that the windows decide the stall: 0.42 um windows (height up to
+0.48 um) cleared ``clknet_5_13__leaf_core_clk`` and
+``clknet_leaf_61_core_clk``, then 0.64 um cleared
+``clknet_leaf_184_core_clk``, and 1.0 um made the nets worse. The M2
+corner-spacing error came from ``net5933``, which repair round two freed and
+the rerouting session routed beside the held ``_34580_``.
+
+Changes (commit ``03a5503``): each repair round takes its window side and
+height limit from ``TRUNK_REPAIR_WINDOWS_UM`` (0.53, 0.53, 0.42, 0.64, 0.80
+and 0.36 um over six rounds), and the rounds no longer stop at a stall. The
+rerouting session marks the nets it routes (property ``trunk_rerouted``), and
+the check rounds also free both signal nets of a marker between such a net
+and another signal net.
+
+``make -o final eco`` ran again on the same routed database with these
+scripts, then the views, the own checks and ``signoff run --record``
+(``build/signoff/full16``):
+
+.. code-block:: text
+
+   Trunk repair: round 3, windows 0.42 um, height up to 0.48 um
+   Trunk repair: after: 6 shapes off M5 and M6 on 2 of 389 trunk nets
+   Trunk repair: round 4, windows 0.64 um, height up to 0.70 um
+   Trunk repair: after: 4 shapes off M5 and M6 on 1 of 389 trunk nets
+   Trunk repair: clknet_0_core_clk_regs keeps its old wire: 8 markers that stand without the blockages
+   Trunk check: 1 markers between a rerouted signal net and another signal net
+   Trunk check: 0 markers between a rerouted signal net and another signal net
+   FAIL  routing      5 of 7 items passed, 921 s
+           fail rules/Corner_Spacing/M4: 1 ... clknet_leaf_236_core_clk and clknet_leaf_237_core_clk at 115.135 10.260 um
+   audit: FAIL: padding 0, clock_layers 4, m7_reservation 0
+
+The M2 error is gone, and the clock-layer shapes fell from 8 on 4 nets to 4
+on ``clknet_0_core_clk_regs``, whose new routes in every window size ran into
+held signal nets. The M4 corner-spacing error between the two leaf nets
+stays. The timing, power, IR drop and cell area equal the run before to the
+last digit, since only clock and signal wires moved. The run's own
+``signoff/pending`` still listed the M2 row, so its verdict line reads FAIL
+with a stale row; with the two open items listed it is ``SIGNOFF OPEN``.
+
 Figures
 -------
 
@@ -159,10 +202,10 @@ Figures
      - +9.9 ps
    * - DRC
      - clean, 0 router violations
-     - deck clean, 2 router violations (corner spacing)
+     - deck clean, 1 router violation (corner spacing; 2 before the window list)
    * - Audit (padding, clock layers, M7 reservation)
      - 0, 0, 0
-     - 0, 8, 0
+     - 0, 4, 0 (8 before the window list)
    * - ``core_clk`` insertion delay at SS
      - 216.5 to 286.1 ps
      - 231.8 to 286.2 ps
@@ -185,7 +228,7 @@ Figures
 The own checks gave scan shift through all 16 chains (longest 658 flops),
 no unknown control output in the four-state runs, 200 of 200 random starts
 of the fabric reset passing (``make reset-starts``), and ``make check-views``
-passing. The audit failed on the clock layers alone.
+passing, in both ECO runs. The audit failed on the clock layers alone.
 
 What was not run
 ----------------
@@ -198,5 +241,5 @@ which ``make`` rebuilds identically at a fixed thread count.
 
 ``runs/route.png`` (signal layers M2 to M7) and ``runs/layout.png`` (macros,
 units and the ``core_clk`` trunk, ``make layout-picture``) are drawn from this
-run's final database; the eighth run's pictures are replaced. The 18 figures
-that sign-off wrote are in ``runs/signoff.csv``.
+last run's final database; the eighth run's pictures are replaced. The 18
+figures that sign-off wrote are in ``runs/signoff.csv``.

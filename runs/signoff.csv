@@ -12,8 +12,8 @@ hwamei_voq,exceptions,32
 hwamei_voq,hold_slack_ns,0.009883
 hwamei_voq,max_delays_ns,13.676
 hwamei_voq,period_ns,1.176
-hwamei_voq,power_mw,67.9481
+hwamei_voq,power_mw,67.9482
 hwamei_voq,setup_slack_ns,0.039741
 hwamei_voq,synth_cells,45654
 hwamei_voq,timed_endpoints,44272
-hwamei_voq,wire_length_um,447514
+hwamei_voq,wire_length_um,447520

@@ -15,17 +15,17 @@ The ten SRAM macros are outlined and named, the standard cells are coloured by
 unit, and the `core_clk` trunk is drawn on M5 (black) and M6 (red).
 
 **Status:** not signed off. The closure run of the RTL with the AHB reset fix
-and the five-deep fold FIFOs (`runs/closure_route.rst`) ends `signoff run`
-with `SIGNOFF FAIL` on two corner-spacing errors in routing, and the project's
-audit finds 8 trunk shapes off M5 and M6 on 4 clock nets, so one of the three
-product rules is missed. All three stand in `signoff/pending`. Every other
-sign-off check passed (27). Release 1.0 waits for these fixes and for a
-`make signoff` from a fresh clone.
+and the five-deep fold FIFOs (`runs/closure_route.rst`) passes every
+sign-off check but routing, where one corner-spacing error between two trunk
+nets stands, and the project's audit finds 4 trunk shapes off M5 and M6 on
+one clock net, so one of the three product rules is missed. Both stand in
+`signoff/pending`. Release 1.0 waits for these fixes and for a `make signoff`
+from a fresh clone.
 
 ## Targets and results
 
 Measured figures come from the closure run (`runs/closure_route.rst`, sign-off run
-`build/signoff/full15`) with extracted parasitics, unless noted. Figures on SRAM
+`build/signoff/full16`) with extracted parasitics, unless noted. Figures on SRAM
 paths, power and IR drop rest on the typical-only macro views and are
 estimates.
 
@@ -41,10 +41,10 @@ estimates.
 | Outline, 3:2 | die 190.35 x 126.90 um, frozen | 24,155.4 um2 | `signoff` goals |
 | Utilization | 52% when the outline was frozen | 52.8% on the floorplan, 55.6% after routing | `make utilization` |
 | Placed instances | about 50,000 | 53,543 (`doc/spec.rst`, Size) | `make instance-count` |
-| Product-rule audit | 0 violations | padding 0, M7 reservation 0, clock layers 8 (missed) | `make audit` |
+| Product-rule audit | 0 violations | padding 0, M7 reservation 0, clock layers 4 (missed) | `make audit` |
 | Static IR drop | <= 3% per rail | 2.21% (15.5 mV), an estimate on the SRAM power given for them | `signoff` ir |
 | Power, `test=workload` at TT | none | 67.9 mW, 1.39 mW of it leakage, an estimate for the same reason | `signoff` power |
-| DRC, LVS | clean | DRC: no deck marker outside the rules that stock blocks break; routing: 2 corner-spacing errors (missed); LVS clean, by traced connectivity, since the kit has no LVS deck | `signoff` drc, routing, lvs |
+| DRC, LVS | clean | DRC: no deck marker outside the rules that stock blocks break; routing: 1 corner-spacing error (missed); LVS clean, by traced connectivity, since the kit has no LVS deck | `signoff` drc, routing, lvs |
 | Sustained accept and dispatch rate | >= 99.9% | 100% and 100% | `signoff` bench, `test=workload` |
 | Acknowledgments folded at full rate | none | 94.8% (random groups), 15.4% (one bank) | `test=workload`, `test=feedback` |
 | Idle latency | <= 14 cycles | 10 | `signoff` bench, `test=idle` |
@@ -62,7 +62,10 @@ reports the fold share (F2), the counter mutant on bit 17 of
 `CNT_ACK_DROP_FULL` is caught (F3), and the flow carries the RTL change with
 the frozen outline (F4). The check rounds after the trunk repair now also
 route again both trunk nets of a marker between two of them, which cleared
-the short that failed LVS in the first closure run.
+the short that failed LVS in the first closure run, and the signal nets of
+markers beside rerouted nets; the repair rounds change their windows from
+round to round, which took the clock-layer shapes from 8 on 4 nets to 4 on
+one.
 
 Open, with their reasons in `doc/design_review.rst`:
 
@@ -77,10 +80,10 @@ Open, with their reasons in `doc/design_review.rst`:
   check of the whole block afterwards is what finds their errors.
 
 Missed, in `signoff/pending` with their causes in `runs/closure_route.rst`:
-the clock-layer product rule, with 8 trunk shapes off M5 and M6 on 4 nets
-where the trunk repair stalls on the closure netlist, and two corner-spacing
-errors in sign-off's routing check, one between two trunk nets and one
-between two signal nets.
+the clock-layer product rule, with 4 trunk shapes off M5 and M6 on
+`clknet_0_core_clk_regs`, whose repair runs into held signal nets at every
+window size, and one corner-spacing error between two trunk leaf nets in
+sign-off's routing check.
 
 Sign-off found these checks not applicable, with the reasons it printed:
 
