@@ -38,7 +38,10 @@ gds: synth
 # signal nets that it freed beside the trunk, until a check frees none. The
 # final report and GDS are written from the result, which is the hand-off.
 TRUNK_REPAIR_ROUNDS ?= 6
-TRUNK_CHECK_ROUNDS ?= 3
+# A check round that finds a marker between two trunk nets marks both, and if
+# the repair keeps one's old wire, the next marks the other alone: on the
+# closure database that took three check rounds, the third finding nothing.
+TRUNK_CHECK_ROUNDS ?= 5
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/hwamei_voq/eco
 ECO_LOGS = $(FLOW_WORK)/logs/asap7/hwamei_voq/eco
 .PHONY: eco

@@ -16,8 +16,11 @@
 #      and strips along their M2 pin shapes, and M7 is blocked, as in the
 #      trunk pass. The detailed router routes them alone, from the access
 #      points of the main routing (-no_pin_access).
-#   4. A repaired net that a marker names gets its old wire back; the others
-#      keep the new one. The blockages go, and the held nets get their wires
+#   4. A repaired net that a marker names together with a trunk net, a
+#      supply, an instance or the net alone gets its old wire back. One
+#      whose markers name only held signal nets keeps the new wire, and
+#      those signal nets lose theirs, for the rerouting session that follows
+#      (trunk_reroute). The blockages go, and the held nets get their wires
 #      back. The repair counts the shapes off M5 and M6 again.
 
 source $::env(HOOKS_DIR)/clock_nets.tcl
@@ -198,6 +201,47 @@ proc trunk_repair_markers {path own_blockages} {
   return $real
 }
 
+# The other sources of each net's markers in a router report, as a dict of
+# net name to a list of net names, with "?" for a marker that names no other
+# net (the net alone, or an instance) and "obstruction" for a blockage of the
+# block's own. Markers against the repair's own blockages alone are left out,
+# as in trunk_repair_markers.
+proc trunk_repair_partners {path own_blockages} {
+  if {![file readable $path]} {
+    utl::error FLW 978 "Trunk repair: no router report $path"
+  }
+  set partners [dict create]
+  set report [open $path]
+  while {[gets $report line] >= 0} {
+    if {![regexp {^\s*srcs:(.*)$} $line match sources]} continue
+    set nets [lsort -unique [lmap {match name} [regexp -all -inline {net:(\S+)} $sources] {string map {\\ {}} $name}]]
+    set others [regsub -all {net:\S+} $sources {}]
+    set others [string trim [regsub -all {obstruction:} $others {}]]
+    set obstruction [regexp {obstruction:} $sources]
+    if {$obstruction && $own_blockages == 0 && [llength $nets] <= 1 && $others eq ""} continue
+    foreach name $nets {
+      set list {}
+      if {[dict exists $partners $name]} {
+        set list [dict get $partners $name]
+      }
+      foreach other $nets {
+        if {$other ne $name} {
+          lappend list $other
+        }
+      }
+      if {[llength $nets] == 1 || $others ne ""} {
+        lappend list "?"
+      }
+      if {$obstruction && $own_blockages > 0} {
+        lappend list obstruction
+      }
+      dict set partners $name [lsort -unique $list]
+    }
+  }
+  close $report
+  return $partners
+}
+
 # M5 shapes of the held nets within 2 um of a pin of the repaired nets, as
 # {x0 y0 x1 y1} widened by the M5 spacing
 proc trunk_m5_held {held repair} {
@@ -320,6 +364,13 @@ proc trunk_repair {} {
     incr forced
   }
   puts "Trunk repair: $forced trunk nets marked by the router's check"
+  # The marks of the last round's reverted trunk nets are this round's to set
+  foreach net $trunk {
+    set property [odb::dbIntProperty_find $net trunk_reverted]
+    if {$property ne "NULL" && $property ne ""} {
+      odb::dbProperty_destroy $property
+    }
+  }
   if {[dict size $offenders] == 0} {
     return
   }
@@ -454,12 +505,18 @@ proc trunk_repair {} {
     odb::dbObstruction_destroy $blockage
   }
 
-  # A net that a marker names together with another net or an instance, or
-  # that the router left without a wire, gets its old wire back. A marker
-  # against the repair's own blockages alone is no fault of the layout once
-  # they are gone. A net keeps its new wire only where that has fewer
-  # shapes off M5 and M6 than the old one.
+  # A net that a marker names together with a trunk net, a supply, an
+  # instance or no other net, or that the router left without a wire, gets
+  # its old wire back. A marker against the repair's own blockages alone is
+  # no fault of the layout once they are gone. A net keeps its new wire only
+  # where that has fewer shapes off M5 and M6 than the old one.
   set real [trunk_repair_markers $report $obstructions]
+  set partners [trunk_repair_partners $report $obstructions]
+  set is_held [dict create]
+  foreach net $held {
+    dict set is_held [string map {\\ {}} [$net getName]] $net
+  }
+  set to_free [dict create]
   set kept 0
   set reverted 0
   foreach net $repair {
@@ -474,9 +531,24 @@ proc trunk_repair {} {
     set reason ""
     if {[$net getWire] eq "NULL"} {
       set reason "no new wire"
-    } elseif {[dict exists $real $name]} {
-      set reason "[dict get $real $name] markers that stand without the blockages"
     } else {
+      # A new wire whose markers that stand name only held signal nets
+      # beside it is kept, and those nets lose their wires, for the
+      # rerouting session to route them around it. In the closure run the
+      # new wire of clknet_0_core_clk_regs met other held nets in each of
+      # nine rounds, since each round freed only the last round's.
+      set beside {}
+      if {[dict exists $real $name]} {
+        foreach partner [dict get $partners $name] {
+          if {![dict exists $is_held $partner]} {
+            set reason "[dict get $real $name] markers that stand without the blockages, one against $partner"
+            break
+          }
+          lappend beside [dict get $is_held $partner]
+        }
+      }
+    }
+    if {$reason eq ""} {
       set new_count [trunk_off_layers $net $stub]
       if {[dict exists $marked [$net getName]]} {
         if {$new_count > $old_count} {
@@ -492,9 +564,20 @@ proc trunk_repair {} {
       }
       $old attach $net
       puts "Trunk repair: [$net getName] keeps its old wire: $reason"
+      # A marked net that keeps its old wire is left to stand in the next
+      # check round, which marks the other trunk net of a marker alone
+      if {[dict exists $marked [$net getName]]} {
+        odb::dbIntProperty_create $net trunk_reverted 1
+      }
       incr reverted
     } else {
       odb::dbWire_destroy $old
+      foreach other $beside {
+        dict set to_free [$other getName] $other
+      }
+      if {[llength $beside] > 0} {
+        puts "Trunk repair: [$net getName] takes its new wire, beside [llength $beside] held signal nets"
+      }
       incr kept
     }
   }
@@ -508,6 +591,14 @@ proc trunk_repair {} {
     set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
     $guide setIsJumper $jumper
     $guide setIsConnectedToTerm $term
+  }
+  dict for {other_name other} $to_free {
+    if {[$other getWire] eq "NULL"} {
+      utl::error FLW 974 "Trunk repair: held net $other_name has no wire back"
+    }
+    odb::dbWire_destroy [$other getWire]
+    puts "Trunk repair: $other_name loses its wire, beside a new trunk wire, to be routed again"
+    incr freed
   }
 
   set after_offenders [trunk_offenders $trunk $stub]
@@ -750,6 +841,7 @@ proc trunk_check {} {
     }
     set trunk_names [lsort -unique $trunk_names]
     if {[llength $trunk_names] >= 2} {
+      set trunk_marker_nets {}
       foreach name $trunk_names {
         set net [$block findNet $name]
         if {$net eq "NULL"} {
@@ -758,6 +850,24 @@ proc trunk_check {} {
         if {$net eq "NULL"} {
           utl::error FLW 988 "Trunk check: net $name of a marker is not in the block"
         }
+        lappend trunk_marker_nets $net
+      }
+      # A trunk net that the last repair round could not route again keeps
+      # its wire, and the others route around it. In the closure run the
+      # repair took a new wire for clknet_leaf_236_core_clk beside the old
+      # one of clknet_leaf_237_core_clk, whose new wire it had refused, and
+      # the same corner-spacing error came back in three check rounds.
+      set standing {}
+      foreach net $trunk_marker_nets {
+        set property [odb::dbIntProperty_find $net trunk_reverted]
+        if {$property eq "NULL" || $property eq ""} {
+          lappend standing $net
+        }
+      }
+      if {[llength $standing] == 0} {
+        set standing $trunk_marker_nets
+      }
+      foreach net $standing {
         set property [odb::dbIntProperty_find $net trunk_force]
         if {$property eq "NULL" || $property eq ""} {
           odb::dbIntProperty_create $net trunk_force 1
