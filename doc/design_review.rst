@@ -141,8 +141,8 @@ change after the freeze of commit ``35829d4`` has its reason here.
    * - F4
      - The RTL change re-synthesizes the block. The outline hook derived the outline from the netlist and gave a 192.78 by 128.52 um die for the new one. On the new placement the trunk repair left a short between two trunk nets, which the router's check found and the check rounds skipped, it stalled at 8 trunk shapes off M5 and M6 on 4 nets, and a rerouted signal net ended in a corner-spacing error away from the trunk.
      - High
-     - The frozen outline is typed into ``flow/config.mk`` (``DIE_AREA``, ``CORE_AREA``). The check rounds mark both trunk nets of a marker between two of them and route them again in a repair round, and free the signal nets of markers beside rerouted nets. The repair rounds take their windows from a list. Open: 4 shapes on one net.
-     - The closure run (``runs/closure_route.rst``): a fresh clone to GDS with no hand work, then the ECO again with the fixed check rounds; LVS clean. Open: audit 4 clock-layer shapes, and one corner-spacing error between two trunk nets in sign-off's routing check (``signoff/pending``)
+     - The frozen outline is typed into ``flow/config.mk`` (``DIE_AREA``, ``CORE_AREA``). The check rounds mark both trunk nets of a marker between two of them and route them again in a repair round, and free the signal nets of markers beside rerouted nets. The repair rounds take their windows from a list, and keep a new trunk wire whose remaining markers name only held signal nets, which then route again around it; a check round marks only the trunk net of a trunk-to-trunk marker whose partner kept its old wire.
+     - The clean run of ``0cb5361`` (``runs/closure_route.rst``, ``runs/release_1_0.rst``): ``make signoff`` from a fresh clone with an empty build folder, no hand work, ``SIGNOFF PASS``, 0 router violations, LVS clean, audit 0 on all three rules
 
 Known limitations
 -----------------

@@ -41,11 +41,12 @@ carry no derate, so apply the chip's derates to them. Their setup and hold
 at the inputs equal the block's for ideal input edges. Each output has one
 clock-to-output, the latest, which the model puts at its driver with the
 whole port net. At the 10 fF load that the constraints give an output, the
-model is therefore short of the block by up to 11.1 ps at SS and 15.3 ps
-at FF (``scan_out[6]``), and by up to 7.0 ps on ``disp_*``. The block's
-earliest clock-to-output lies up to 115.9 ps at SS and 70.5 ps at FF
-before the model's (``disp_valid``), which is one more reason to time hold
-flat.
+model is therefore short of the block by up to 9.9 ps at SS and 14.0 ps at
+FF (``scan_out[5]``), and by up to 1.7 ps on ``disp_*``. The block's
+earliest clock-to-output lies up to 139.5 ps at SS and 94.6 ps at FF
+before the model's (``desc_ready``), which is one more reason to time hold
+flat. These figures are from the views of the release 1.0 run
+(``runs/release_1_0.rst``).
 
 Pins and layers
 ---------------
@@ -64,12 +65,12 @@ Clocks and resets
 
 ``core_clk`` (850 MHz) and ``fab_clk`` (400 MHz) are asynchronous. The core
 clock's insertion delay inside the block is at most 350 ps, and its skew is
-specified at 80 ps. The closure run measures 231.8 to 286.2 ps at SS (skew
-54.3 ps) and 134.7 to 181.1 ps at FF (skew 46.4 ps) over all 9,880 sinks, with
-the project's clock check on its extracted parasitics
-(``runs/closure_route.rst``). Balance the transmit engine and the link layer
+specified at 80 ps. The release 1.0 run measures 231.8 to 286.2 ps at SS
+(skew 54.4 ps) and 134.7 to 181.1 ps at FF (skew 46.5 ps) over all 9,880
+sinks, with the project's clock check on its extracted parasitics
+(``runs/release_1_0.rst``). Balance the transmit engine and the link layer
 to the register mean, 257.8 ps from the clock pin at SS and 157.9 ps at FF.
-The SRAM clock pins lie 16.8 ps (SS) and 16.3 ps (FF) ahead of it on average.
+The SRAM clock pins lie 16.7 ps (SS) and 16.3 ps (FF) ahead of it on average.
 ``fab_clk`` reaches its 91 registers in 85.1 to 93.8 ps at SS and 49.3 to
 54.5 ps at FF.
 
@@ -110,8 +111,9 @@ registers.
 The outside driver is taken as ``BUFx4_ASAP7_75t_L`` and the load as 10 fF.
 
 Hold at the inputs is timed with a minimum input delay of 0 from the mean
-register clock arrival. In the closure run's sign-off
-(``runs/closure_route.rst``) the worst hold slack at FF is +9.9 ps, and the worst setup slack at SS is +39.7 ps.
+register clock arrival. In the release 1.0 run's sign-off
+(``runs/release_1_0.rst``) the worst hold slack at FF is +9.9 ps, and the
+worst setup slack at SS is +41.8 ps.
 Time hold flat at the top, with the block's netlist and SPEF, rather than
 on the timing model alone, and give every ``desc_*``, ``crd_return`` and
 ``ack_*`` input at least 10 ps of hold margin from outside.
@@ -145,7 +147,7 @@ pitch. Join it from above M9.
 The IR-drop limit of 3% per rail is the block's share. It takes 1.5 mW per
 ``fakeram_256x128`` and 0.9 mW per ``fakeregfile_128x64``, as the SRAMs have
 no power view, and is measured with feed points on the block's M9 supply
-pins. The closure run's sign-off reads 2.21% (15.5 mV) of static drop and 67.9 mW of
+pins. The release 1.0 run's sign-off reads 2.21% (15.5 mV) of static drop and 67.9 mW of
 power in ``test=workload`` at TT, both estimates for that reason.
 
 What rests on the typical-only SRAM views, derated by 10% at every corner, is

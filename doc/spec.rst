@@ -704,9 +704,10 @@ settings. At ``NUM_TC`` = 4 the queue synthesizes to 18,776 cells in place of
 size. ``NUM_TC`` is therefore 4. The rate does not depend on it, and the
 fairness bound of the two-level round-robin shrinks with it.
 
-The closure run's final database (``runs/closure_route.rst``, ``make
-instance-count``) holds 53,543 placed instances against the planned 50,000.
-Filler cells are not counted.
+The final database of release 1.0, the clean ``make signoff`` of commit
+``0cb5361`` (``runs/release_1_0.rst``, ``make instance-count``), holds 53,543
+placed instances against the planned 50,000, 7% over. Filler cells are not
+counted.
 
 .. list-table::
    :header-rows: 1

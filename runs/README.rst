@@ -227,3 +227,21 @@ file named in the last column.
      - 1 router violation (corner spacing between two trunk nets); LVS clean; deck clean; audit clock layers 4
      - 7,629 (sign-off's ``cell_area_um2``)
      - ``closure_route.rst``
+   * - Closure run, repair that keeps a new trunk wire beside held signal nets (``6dd4096``), trial on the ``full16`` database
+     - One repair round, rerouting and three check rounds by hand, then final report, GDS, views, own checks and ``signoff run``
+     - +41.8
+     - 0
+     - +9.9 (sign-off)
+     - 0
+     - 0 router violations; LVS clean; deck clean; ``SIGNOFF PASS``; audit 0
+     - 7,629 (sign-off's ``cell_area_um2``)
+     - ``closure_route.rst``
+   * - Release 1.0: ``make signoff`` from a fresh clone of ``0cb5361`` with an empty build folder, then ``signoff run --release``
+     - Synthesis to the views, own checks and ``signoff run``
+     - +41.8
+     - 0
+     - +9.9 (sign-off)
+     - 0
+     - 0 router violations; LVS clean; deck clean; ``SIGNOFF PASS``; audit 0 on all three rules
+     - 7,629 (sign-off's ``cell_area_um2``)
+     - ``release_1_0.rst``

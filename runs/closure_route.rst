@@ -182,6 +182,130 @@ last digit, since only clock and signal wires moved. The run's own
 ``signoff/pending`` still listed the M2 row, so its verdict line reads FAIL
 with a stale row; with the two open items listed it is ``SIGNOFF OPEN``.
 
+Repair beside held signal nets
+------------------------------
+
+Both open items came from the repair's rule that a new trunk wire with any
+marker that stands is dropped. The new wire of ``clknet_0_core_clk_regs``
+reached M5 within the stub distance at every window size, but each time it
+ran into one to three held signal nets at other pins of the net (a Metal
+Spacing on M3 and a Short on M4 with ``u_queue.u_store_ram_1_0.rd_data[19]``
+and ``_01490_`` at (128.7, 60.3) um, a Metal Spacing on M5 with ``net5041``
+at (148.7, 63.3) um). The repair freed the nets of one round's markers in the
+next round, where the new windows gave a new route and new neighbours. The
+two leaf nets were marked together by each check round; the repair refused
+the new wire of ``clknet_leaf_237_core_clk`` (one shape off M5 and M6) and
+took the new wire of ``clknet_leaf_236_core_clk``, which it had routed
+beside the other's new wire, not its old one, so the marker came back.
+
+Changes (commit ``6dd4096``): a new trunk wire whose markers that stand name
+only held signal nets is kept, and those signal nets lose their wires in the
+same round, for the rerouting session after it. A marker with a trunk net, a
+supply, an instance or the net alone still drops the new wire. A marked
+trunk net that keeps its old wire is flagged (property ``trunk_reverted``),
+and the next check round marks only the other trunk net of such a marker, so
+that the repair routes it against the one that stands. The ECO runs up to
+five check rounds, since the two-step mark takes three.
+
+A trial ran the repair round with 0.80 um windows, its rerouting session and
+the check rounds from the final database of ``build/signoff/full16``, with
+those scripts, in a scratch build folder:
+
+.. code-block:: text
+
+   Trunk repair: clknet_0_core_clk_regs takes its new wire, beside 3 held signal nets
+   Trunk repair: after: 0 shapes off M5 and M6 on 0 of 389 trunk nets
+   Trunk reroute: 0 markers, 0 nets without a wire
+   Trunk check: 731 markers on the block, 0 signal nets freed beside the trunk, 0 keep-out boxes, 2 trunk nets marked
+   Trunk repair: clknet_leaf_237_core_clk keeps its old wire: 1 shapes off M5 and M6 against 0
+   Trunk check: 731 markers on the block, 0 signal nets freed beside the trunk, 0 keep-out boxes, 1 trunk nets marked
+   Trunk check: 730 markers on the block, 0 signal nets freed beside the trunk, 0 keep-out boxes, 0 trunk nets marked
+
+(The router's whole-block check counted 730 to 742 markers on each
+database of this design that it read, here none beside the trunk; what they
+are was not read further, and sign-off's routing check passed on this
+database.) The trial's database then went through the
+final report, the GDS, the views, the own checks and ``signoff run``
+(``build/signoff/full17``):
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 788 s
+   PASS  lvs          7 of 7 items passed, 99 s
+   PASS  drc          3 of 3 items passed, 1321 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS hwamei_voq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   audit: clock layers: 0 trunk shapes off M5/M6 outside via stacks, on 0 nets
+   audit: PASS: padding 0, clock_layers 0, m7_reservation 0
+
+Setup was +41.8 ps at SS and hold +9.9 ps at FF; the clock figures, SLVT
+share and instance count equal the run before. The trial's rounds were run by
+hand in the order that ``make eco`` runs them, but not as one ``make eco``,
+so the clean run below is the record.
+
+Clean run of 0cb5361
+--------------------
+
+``make signoff`` ran from a fresh clone of commit ``0cb5361`` (the repair of
+``6dd4096`` with ``signoff/pending`` emptied) in ``/work/rel1`` with an empty
+build folder, the locked limits beside it and 8 threads, in 2 hours 19
+minutes: synthesis to the routed database in 57 minutes, the ECO with its
+repair and check rounds, final report and GDS in 46, the views and their
+check in about 5, the own checks in about 8 and ``signoff run`` in 19. No
+stage needed hand work.
+
+The repair reached 0 shapes off M5 and M6 in its third round; the new rule
+kept eight new trunk wires in the first round and freed the 16 signal nets
+beside them, which the rerouting session routed with 0 markers. The check
+rounds went as in the trial:
+
+.. code-block:: text
+
+   Trunk repair: before: 111 shapes off M5 and M6 on 36 of 389 trunk nets
+   Trunk repair: clknet_0_core_clk_regs takes its new wire, beside 3 held signal nets
+   Trunk repair: after: 3 shapes off M5 and M6 on 3 of 389 trunk nets
+   Trunk repair: after: 2 shapes off M5 and M6 on 2 of 389 trunk nets
+   Trunk repair: after: 0 shapes off M5 and M6 on 0 of 389 trunk nets
+   Trunk check: 736 markers on the block, 4 signal nets freed beside the trunk, 6 keep-out boxes, 2 trunk nets marked
+   Trunk repair: clknet_leaf_237_core_clk keeps its old wire: 1 shapes off M5 and M6 against 0
+   Trunk check: 731 markers on the block, 0 signal nets freed beside the trunk, 0 keep-out boxes, 1 trunk nets marked
+   Trunk check: 730 markers on the block, 0 signal nets freed beside the trunk, 0 keep-out boxes, 0 trunk nets marked
+
+The sign-off lines (``build/signoff/hwamei_voq`` of that build):
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 98 s
+   PASS  lvs          7 of 7 items passed, 132 s
+   PASS  routing      6 of 6 items passed, 698 s
+   PASS  ir           2 of 2 items passed, 837 s
+   PASS  drc          3 of 3 items passed, 1028 s
+           note: the deck ran on 52 of the die's 260 windows; --seed draws others
+   PASS  mutants      2 of 2 items passed, 1122 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS hwamei_voq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+and the own checks, all passing:
+
+.. code-block:: text
+
+   audit: clock layers: 0 trunk shapes off M5/M6 outside via stacks, on 0 nets
+   audit: PASS: padding 0, clock_layers 0, m7_reservation 0
+   audit: PASS: the abstract keeps every reserved M7 track free
+   clock_tree: PASS at slow
+   clock_tree: PASS at fast
+   vt_share: PASS: SLVT is 11.74% of the standard cells (limit 28%)
+   utilization: 52.83% (target 52%)
+   scan_shift: PASS: 16 chains shift, longest 658 flops
+   xprop: PASS: no control output is unknown after the minimum resets
+   reset_starts: PASS: hreadyout high and hresp low through the fabric reset from all 200 starts
+   instance count: Placed instances                 53543 (planned about 50,000)
+   check-views: PASS
+
+Timing, power, IR drop and cell area equal the trial's to within 0.02 ps and
+0.001 mW, since the two differ only in a few clock and signal wires. The
+release run on this build is recorded in ``release_1_0.rst``.
+
 Figures
 -------
 
@@ -190,56 +314,67 @@ Figures
 
    * - Figure
      - Eighth run
-     - Closure run
+     - Closure ECO (``full16``)
+     - Clean run of ``0cb5361``
    * - Setup WNS at SS (sign-off)
      - +36.9 ps
      - +39.7 ps
+     - +41.8 ps
    * - Setup TNS
+     - 0
      - 0
      - 0
    * - Hold WNS at FF (sign-off)
      - +5.0 ps
      - +9.9 ps
+     - +9.9 ps
    * - DRC
      - clean, 0 router violations
-     - deck clean, 1 router violation (corner spacing; 2 before the window list)
+     - deck clean, 1 router violation (corner spacing)
+     - deck clean, 0 router violations, LVS clean
    * - Audit (padding, clock layers, M7 reservation)
      - 0, 0, 0
-     - 0, 4, 0 (8 before the window list)
+     - 0, 4, 0
+     - 0, 0, 0
    * - ``core_clk`` insertion delay at SS
      - 216.5 to 286.1 ps
+     - 231.8 to 286.2 ps
      - 231.8 to 286.2 ps
    * - ``core_clk`` skew at SS and FF
      - 69.6 ps, 55.3 ps
      - 54.3 ps, 46.4 ps
+     - 54.4 ps, 46.5 ps
    * - Cell area (sign-off)
      - 7,561.4 um2
+     - 7,629.0 um2
      - 7,629.0 um2
    * - Placed instances
      - 53,398
      - 53,543
+     - 53,543
    * - Utilization, floorplan and routed
      - 52.63%, 55.33%
      - 52.83%, 55.63%
+     - 52.83%, 55.63%
    * - SLVT share
      - 6.57%
+     - 11.74%
      - 11.74%
 
 The own checks gave scan shift through all 16 chains (longest 658 flops),
 no unknown control output in the four-state runs, 200 of 200 random starts
 of the fabric reset passing (``make reset-starts``), and ``make check-views``
-passing, in both ECO runs. The audit failed on the clock layers alone.
+passing, in all three ECO runs. The audit failed on the clock layers in the
+two ECO runs before the clean run, and passed in the clean run.
 
 What was not run
 ----------------
 
-A whole ``make signoff`` from a fresh clone of the commit that holds every
-fix, and ``signoff run --release``, were not run: the clock-layer rule is
-still missed, and the release waits for its fix. The ECO of this run started
-from the fresh clone's routed database rather than from its own routing,
-which ``make`` rebuilds identically at a fixed thread count.
-
-``runs/route.png`` (signal layers M2 to M7) and ``runs/layout.png`` (macros,
-units and the ``core_clk`` trunk, ``make layout-picture``) are drawn from this
-last run's final database; the eighth run's pictures are replaced. The 18
-figures that sign-off wrote are in ``runs/signoff.csv``.
+The two ECO runs before the clean run started from the first fresh clone's
+routed database rather than from their own routing. The clean run of
+``0cb5361`` ran every stage. ``runs/route.png`` (signal layers M2 to M7) and
+``runs/layout.png`` (macros, units and the ``core_clk`` trunk, ``make
+layout-picture``) are drawn from the clean run's final database. The figures
+that sign-off records are in ``runs/signoff.csv``; the clean run's lie within
+the record's 2% of them (its ``record`` check passed), so the file was not
+renewed.

@@ -1,0 +1,177 @@
+Release 1.0
+===========
+
+Release 1.0 of ``hwamei_voq`` is commit ``0cb5361``, tagged ``v1.0``.
+
+The run
+-------
+
+The commit was cloned afresh into ``/work/rel1``, beside the locked limits,
+with an empty build folder, and ``make signoff`` ran there on 8 threads:
+synthesis, floorplan, placement, clock tree, global routing, the clock trunk
+pass, detailed routing, the ECO with the trunk repair and check rounds, the
+final report and GDS, the hand-off views with ``make check-views``, the own
+checks and ``signoff run``. It took 2 hours 19 minutes (``real 138m35s``) and
+needed no hand work. Then ``signoff run signoff/hwamei_voq.toml --release``
+ran on the same build, with its own output folder.
+
+On the way: no global-routing overflow, 0 detailed-routing violations, worst
+setup slack +42.5 ps and hold +3.1 ps after routing, 72 hold buffers in the
+ECO, and 0 trunk shapes off M5 and M6 after the third repair round. The
+repair and check rounds are in ``closure_route.rst`` (Clean run of 0cb5361).
+
+Verdict lines
+-------------
+
+``make signoff`` (``build/signoff/hwamei_voq``):
+
+.. code-block:: text
+
+   record       20 of 20 items passed
+   figures: bench_accept_pct=100 bench_dispatch_pct=100 bench_ack_fold_pct=94.788 bench_idle_latency_cycles=10 bench_ack_fold_pct_one_bank=15.372 synth_cells=45654 die_area_um2=24155 core_area_um2=22804 cell_area_um2=7629 wire_length_um=4.4752e+05 power_mw=67.948 period_ns=1.176 setup_slack_ns=0.041754 hold_slack_ns=0.009883 timed_endpoints=44272 exceptions=32 excepted_endpoints=4922 max_delays_ns=13.676
+   SIGNOFF PASS hwamei_voq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   make exit 0
+
+``signoff run signoff/hwamei_voq.toml --release`` (``build/signoff/release``):
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 563 s
+   PASS  lvs          7 of 7 items passed, 116 s
+   PASS  drc          3 of 3 items passed, 859 s
+           note: the deck ran on 52 of the die's 260 windows; --seed draws others
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS hwamei_voq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff exit 0
+
+Its ``report.json`` reads verdict ``PASS`` with ``release`` true and no
+check left unrun. It took 15 minutes 36 seconds.
+
+Figures against the targets
+---------------------------
+
+Figures on SRAM paths, power and IR drop rest on the typical-only macro views
+and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Release 1.0
+     - Source
+   * - Setup at SS, ``func``
+     - WNS >= 0
+     - +41.8 ps, TNS 0
+     - ``signoff`` slack
+   * - Hold at FF
+     - WNS >= 0
+     - +9.9 ps
+     - ``signoff`` slack
+   * - ``core_clk`` insertion delay, every sink
+     - <= 350 ps
+     - 231.8 to 286.2 ps at SS, 134.7 to 181.1 ps at FF
+     - ``make clock-report``
+   * - ``core_clk`` skew, every sink
+     - <= 80 ps
+     - 54.4 ps at SS, 46.5 ps at FF
+     - ``make clock-report``
+   * - Register mean clock arrival
+     - none
+     - 257.8 ps at SS, 157.9 ps at FF
+     - ``make clock-report``
+   * - SLVT share of the standard cells
+     - <= 28%
+     - 11.74%
+     - ``make vt-share``
+   * - Die, frozen outline
+     - 190.35 x 126.90 um
+     - 24,155.4 um2
+     - ``signoff`` goals
+   * - Utilization
+     - 52%
+     - 52.83% on the floorplan, 55.63% after routing
+     - ``make utilization``
+   * - Placed instances
+     - about 50,000
+     - 53,543
+     - ``make instance-count``
+   * - Product-rule audit
+     - 0
+     - padding 0, clock layers 0, M7 reservation 0; the abstract keeps every reserved M7 track free
+     - ``make audit``
+   * - Static IR drop
+     - <= 3% per rail
+     - 2.21% (15.5 mV) on VDD, 1.66% (11.6 mV) on VSS (estimates)
+     - ``signoff`` ir
+   * - Power, ``test=workload`` at TT
+     - none
+     - 67.9 mW, 1.39 mW of it leakage (estimate)
+     - ``signoff`` power
+   * - Routing, LVS, DRC
+     - clean
+     - 0 router violations, 0 of 49,672 signal nets open; LVS clean by traced connectivity (the kit has no LVS deck); no deck marker outside the rules that stock blocks break
+     - ``signoff`` routing, lvs, drc
+   * - Sustained accept and dispatch rate
+     - >= 99.9%
+     - 100%, 100%
+     - ``signoff`` bench
+   * - Acknowledgments folded
+     - none
+     - 94.8% (random groups), 15.4% (one bank)
+     - ``signoff`` bench
+   * - Idle latency
+     - <= 14 cycles
+     - 10
+     - ``signoff`` bench
+   * - Coverage
+     - >= 90% lines and branches
+     - 99.7%, 99.6%
+     - ``signoff`` coverage
+   * - Mutants
+     - 85% of 30, 70% of 20
+     - 28 of 30, 20 of 20
+     - ``signoff`` mutants
+
+Own scripts
+-----------
+
+All passed in the run (``make own-checks`` and ``make check-views``, run by
+``make signoff``):
+
+.. code-block:: text
+
+   audit: PASS: padding 0, clock_layers 0, m7_reservation 0
+   audit: PASS: the abstract keeps every reserved M7 track free
+   clock_tree: PASS at slow
+   clock_tree: PASS at fast
+   vt_share: PASS: SLVT is 11.74% of the standard cells (limit 28%)
+   utilization: PASS
+   scan_shift: PASS: 16 chains shift, longest 658 flops
+   xprop: PASS: no control output is unknown after the minimum resets
+   reset_starts: PASS: hreadyout high and hresp low through the fabric reset from all 200 starts
+   own-checks: PASS
+   check_views_timing: PASS at slow
+   check_views_timing: PASS at fast
+   check-views: PASS
+
+Figures that differ from the closure ECO (``build/signoff/full16``): setup
++41.8 ps (+39.7), skew 54.4 and 46.5 ps (54.3 and 46.4), 0 router violations
+(1), audit clock layers 0 (4). The rest are equal.
+
+What was not run
+----------------
+
+- Sign-off's DRC deck ran on 52 of the die's 260 windows, which it chose;
+  the other windows were not run by the deck. Sign-off's routing check and
+  LVS read the whole block.
+- Sign-off's ``equiv`` and ``rtl`` checks compared with ``scan_en`` at 0
+  only and left the 16 ``scan_out`` outputs out, and 3 of 31,510 compare
+  points of its ``rtl`` check rest on 20,000 random cycles rather than a
+  proof (its notes). The scan chains are shifted by the own scan check.
+- No timing at the chip level: the block is one flat level, and the views
+  were checked against the block alone (``doc/integration.rst``).
+- ``runs/signoff.csv`` was not renewed: the run's ``record`` check found its
+  figures within 2% of the file's, which come from the closure ECO.
+- ``make model`` (the Murphi models) is outside CI and ``make signoff`` and
+  was not run here.

@@ -14,37 +14,35 @@ OpenROAD-flow-scripts at 850 MHz (SS, 0.63 V, 100 C).
 The ten SRAM macros are outlined and named, the standard cells are coloured by
 unit, and the `core_clk` trunk is drawn on M5 (black) and M6 (red).
 
-**Status:** not signed off. The closure run of the RTL with the AHB reset fix
-and the five-deep fold FIFOs (`runs/closure_route.rst`) passes every
-sign-off check but routing, where one corner-spacing error between two trunk
-nets stands, and the project's audit finds 4 trunk shapes off M5 and M6 on
-one clock net, so one of the three product rules is missed. Both stand in
-`signoff/pending`. Release 1.0 waits for these fixes and for a `make signoff`
-from a fresh clone.
+**Status:** release 1.0, commit `0cb5361`, tagged `v1.0`. `make signoff`
+from a fresh clone of that commit with an empty build folder ended
+`SIGNOFF PASS`, and `signoff run signoff/hwamei_voq.toml --release` on the
+same build ended `SIGNOFF PASS` too (`runs/release_1_0.rst`). Every own script passed,
+with the product-rule audit at zero on all three rules.
 
 ## Targets and results
 
-Measured figures come from the closure run (`runs/closure_route.rst`, sign-off run
-`build/signoff/full16`) with extracted parasitics, unless noted. Figures on SRAM
-paths, power and IR drop rest on the typical-only macro views and are
-estimates.
+Measured figures come from the release run, the clean `make signoff` of
+commit `0cb5361` (`runs/release_1_0.rst`, `runs/closure_route.rst`), with
+extracted parasitics, unless noted. Figures on SRAM paths, power and IR drop
+rest on the typical-only macro views and are estimates.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
-| Core clock setup at SS, `func`, 5% derates | WNS >= 0 | +39.7 ps | `signoff` slack |
+| Core clock setup at SS, `func`, 5% derates | WNS >= 0 | +41.8 ps | `signoff` slack |
 | Hold at FF | WNS >= 0 | +9.9 ps | `signoff` slack |
 | Fabric clock, scan shift | 2500 ps, 10 ns | met | `signoff` slack |
 | Core clock insertion delay | <= 350 ps | 231.8 to 286.2 ps at SS, 134.7 to 181.1 ps at FF | `make clock-report` |
-| Core clock skew, every sink | <= 80 ps | 54.3 ps at SS, 46.4 ps at FF | `make clock-report` |
+| Core clock skew, every sink | <= 80 ps | 54.4 ps at SS, 46.5 ps at FF | `make clock-report` |
 | Clock pin slew at TT | <= 60 ps | met | `signoff` clocks |
 | SLVT share of the standard cells | <= 28% | 11.74% | `make vt-share` |
 | Outline, 3:2 | die 190.35 x 126.90 um, frozen | 24,155.4 um2 | `signoff` goals |
 | Utilization | 52% when the outline was frozen | 52.8% on the floorplan, 55.6% after routing | `make utilization` |
 | Placed instances | about 50,000 | 53,543 (`doc/spec.rst`, Size) | `make instance-count` |
-| Product-rule audit | 0 violations | padding 0, M7 reservation 0, clock layers 4 (missed) | `make audit` |
+| Product-rule audit | 0 violations | padding 0, clock layers 0, M7 reservation 0 | `make audit` |
 | Static IR drop | <= 3% per rail | 2.21% (15.5 mV), an estimate on the SRAM power given for them | `signoff` ir |
 | Power, `test=workload` at TT | none | 67.9 mW, 1.39 mW of it leakage, an estimate for the same reason | `signoff` power |
-| DRC, LVS | clean | DRC: no deck marker outside the rules that stock blocks break; routing: 1 corner-spacing error (missed); LVS clean, by traced connectivity, since the kit has no LVS deck | `signoff` drc, routing, lvs |
+| DRC, LVS | clean | DRC: no deck marker outside the rules that stock blocks break, on the windows that the deck ran; routing: 0 violations, 0 opens; LVS clean, by traced connectivity, since the kit has no LVS deck | `signoff` drc, routing, lvs |
 | Sustained accept and dispatch rate | >= 99.9% | 100% and 100% | `signoff` bench, `test=workload` |
 | Acknowledgments folded at full rate | none | 94.8% (random groups), 15.4% (one bank) | `test=workload`, `test=feedback` |
 | Idle latency | <= 14 cycles | 10 | `signoff` bench, `test=idle` |
@@ -60,12 +58,13 @@ fabric reset from any power-up state (row F1, limitation L1), the sustained
 workload is drawn at random with an acknowledgment for every packet and
 reports the fold share (F2), the counter mutant on bit 17 of
 `CNT_ACK_DROP_FULL` is caught (F3), and the flow carries the RTL change with
-the frozen outline (F4). The check rounds after the trunk repair now also
-route again both trunk nets of a marker between two of them, which cleared
-the short that failed LVS in the first closure run, and the signal nets of
-markers beside rerouted nets; the repair rounds change their windows from
-round to round, which took the clock-layer shapes from 8 on 4 nets to 4 on
-one.
+the frozen outline from a clean checkout with no hand work (F4). For F4 the
+clock trunk repair was extended: check rounds route again the trunk nets of
+a marker between two of them, one at a time where one cannot be rerouted,
+and free the signal nets of markers beside rerouted nets; repair rounds
+change their windows from round to round, and keep a new trunk wire whose
+remaining markers name only signal nets, which then route again around it
+(`runs/closure_route.rst`).
 
 Open, with their reasons in `doc/design_review.rst`:
 
@@ -78,12 +77,10 @@ Open, with their reasons in `doc/design_review.rst`:
 - The router's blind spot beside held special wires: the trunk repair and
   the rerouting sessions route with every other net held, and the router's
   check of the whole block afterwards is what finds their errors.
+- Sign-off's DRC deck ran on 52 of the die's 260 windows, as it chooses
+  them; the other windows were not run by the deck.
 
-Missed, in `signoff/pending` with their causes in `runs/closure_route.rst`:
-the clock-layer product rule, with 4 trunk shapes off M5 and M6 on
-`clknet_0_core_clk_regs`, whose repair runs into held signal nets at every
-window size, and one corner-spacing error between two trunk leaf nets in
-sign-off's routing check.
+Nothing stands in `signoff/pending`.
 
 Sign-off found these checks not applicable, with the reasons it printed:
 
@@ -148,18 +145,19 @@ Verilog, KLayout with its Python module (`$PYTHON_EXE`), rumur (for
 | `make ci` | The test command: sign-off's lock, design, bench, coverage and mutants checks, the flow through placement, `signoff run --early` on the placed database, the floorplan check and the own checks' bad cases |
 | `make bench` | The testbench on the RTL, through `signoff` |
 | `make place`, `make route`, `make final` | The flow to each stage (results in `build/flow/`); routing includes the clock trunk pass (`flow/trunk.tcl`) between global and detailed routing |
-| `make eco` | The ECO on the routed database: hold and setup repair, and the nets of any router marker; then the clock trunk repair (`flow/trunk_repair.tcl`, `flow/trunk_reroute.tcl`), which routes again the trunk nets with shapes off M5 and M6, and up to three rounds of the router's check of the whole block (`flow/trunk_check.tcl`) with the rerouting of the signal nets that it finds beside the trunk |
+| `make eco` | The ECO on the routed database: hold and setup repair, and the nets of any router marker; then the clock trunk repair (`flow/trunk_repair.tcl`, `flow/trunk_reroute.tcl`), which routes again the trunk nets with shapes off M5 and M6, and up to five rounds of the router's check of the whole block (`flow/trunk_check.tcl`) with the rerouting of the signal nets that it finds beside the trunk |
 | `make views` | The hand-off views in `build/views/`: GDS, LEF abstract, Liberty and SPEF at SS and FF, netlist, and standalone SDC for `func` and `shift`; then `make check-views` |
 | `make layout-picture` | A picture of the hand-off database (macros, cells by unit, the `core_clk` trunk on M5 and M6) in `build/flow/reports/asap7/hwamei_voq/eco/layout.png` |
 | `make signoff` | The whole flow from a clean checkout, the views, the own checks and `signoff run` |
+| `signoff run signoff/hwamei_voq.toml --release` | The release bars on a built folder, after `make signoff`; nothing may be open |
 | `make model` | The Murphi models (outside CI) |
 
 CI (`.ci/run`) calls `make ci`. The function checks run beside the flow
 through detailed placement. A run from a fresh clone with an empty `HOME` took
 about 20 minutes on this machine with a routing run beside it. From a fresh
-clone, the flow to the hand-off views took 2 hours 15 minutes on 8 threads
-for the closure RTL (`runs/closure_route.rst`), and `signoff run` takes
-about 17 minutes more.
+clone, `make signoff` (the flow, the hand-off views, the own checks and
+`signoff run`) took 2 hours 19 minutes on 8 threads for release 1.0
+(`runs/release_1_0.rst`).
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the
 committed files by `make`. The flow reads its inputs (`flow/`,
