@@ -162,9 +162,13 @@ Figures that differ from the closure ECO (``build/signoff/full16``): setup
 What was not run
 ----------------
 
-- Sign-off's DRC deck ran on 52 of the die's 260 windows, which it chose;
-  the other windows were not run by the deck. Sign-off's routing check and
-  LVS read the whole block.
+- Sign-off's DRC deck runs on 52 of the die's 260 windows, which it draws.
+  After the release run, ``signoff run --only drc --seed N`` ran on the same
+  build for seeds 2 to 27 (26 more draws of 52 windows), and every draw
+  passed. The draws overlap: by where each window's shapes lie, an
+  approximate count, the 27 draws reach about 190 distinct windows of the
+  260. The windows outside them were not run by the deck. Sign-off's routing
+  check and LVS read the whole block.
 - Sign-off's ``equiv`` and ``rtl`` checks compared with ``scan_en`` at 0
   only and left the 16 ``scan_out`` outputs out, and 3 of 31,510 compare
   points of its ``rtl`` check rest on 20,000 random cycles rather than a

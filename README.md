@@ -77,8 +77,10 @@ Open, with their reasons in `doc/design_review.rst`:
 - The router's blind spot beside held special wires: the trunk repair and
   the rerouting sessions route with every other net held, and the router's
   check of the whole block afterwards is what finds their errors.
-- Sign-off's DRC deck ran on 52 of the die's 260 windows, as it chooses
-  them; the other windows were not run by the deck.
+- Sign-off's DRC deck runs on 52 of the die's 260 windows, as it draws
+  them. 27 draws on the release build (the release run and seeds 2 to 27)
+  all passed and reach about 190 distinct windows by an approximate count;
+  the rest were not run by the deck (`runs/release_1_0.rst`).
 
 Nothing stands in `signoff/pending`.
 
