@@ -1,12 +1,13 @@
 # Hwamei-VOQ build
 
 SHELL        := /bin/bash
-CONFIG       := signoff/hwamei_voq.toml
+include flow/level.mk
+CONFIG       := signoff/$(LEVEL).toml
 SIGNOFF      := signoff
-SIGNOFF_JOBS ?= 8
-OUT          := build/signoff
+SIGNOFF_JOBS ?= $(LEVEL_THREADS)
+OUT          := $(BUILD)/signoff
 
-.PHONY: all bench function early ci ci-function ci-flow ci-selftest signoff clean help
+.PHONY: all bench function early ci ci-function ci-flow ci-grade ci-selftest signoff clean help
 
 all: views
 
@@ -18,6 +19,8 @@ help:
 	@echo "make ci        the CI sequence"
 	@echo "make signoff   the whole flow and the whole sign-off"
 	@echo "make model     the Murphi models (outside CI)"
+	@echo "LEVEL=hwamei_voq_950 with any of these builds and signs off the 950 MHz grade"
+	@echo "               in build/hwamei_voq_950 (default LEVEL=hwamei_voq, 850 MHz, in build)"
 
 include flow/flow.mk
 -include model/model.mk
@@ -42,8 +45,11 @@ early:
 ci-selftest:
 	$(MAKE) --no-print-directory own-checks-selftest
 
-# Run the CI sequence. The function checks and the flow run side by side.
+# Run the CI sequence. The function checks and the flows of both levels run
+# side by side.
 CI_JOBS ?= 6
+CI_GRADE = hwamei_voq_950
+CI_GRADE_JOBS ?= 3
 ci-function:
 	@echo "ci: sign-off function checks"
 	$(MAKE) --no-print-directory function SIGNOFF_JOBS=$(CI_JOBS)
@@ -53,10 +59,18 @@ ci-flow:
 	@echo "ci: flow through placement"
 	$(MAKE) --no-print-directory -j 1 flow-ci
 
+# The grade's bench at its period, then its flow through placement
+ci-grade:
+	@echo "ci: $(CI_GRADE) configuration, bench and flow through placement"
+	$(SIGNOFF) validate signoff/$(CI_GRADE).toml
+	$(MAKE) --no-print-directory bench LEVEL=$(CI_GRADE) SIGNOFF_JOBS=$(CI_GRADE_JOBS)
+	$(MAKE) --no-print-directory -j 1 flow-ci LEVEL=$(CI_GRADE) NUM_CORES=$(CI_GRADE_JOBS)
+
 ci:
-	$(MAKE) --no-print-directory -j 2 --output-sync=recurse ci-function ci-flow
-	@echo "ci: early sign-off on the placed database"
+	$(MAKE) --no-print-directory -j 3 --output-sync=recurse ci-function ci-flow ci-grade
+	@echo "ci: early sign-off on the placed database of each level"
 	$(MAKE) --no-print-directory early SIGNOFF_JOBS=$(CI_JOBS)
+	$(MAKE) --no-print-directory early LEVEL=$(CI_GRADE) SIGNOFF_JOBS=$(CI_JOBS)
 	@echo "ci: own checks on their bad cases"
 	$(MAKE) --no-print-directory ci-selftest
 	@echo "ci: done"
@@ -67,4 +81,4 @@ signoff: views
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS)
 
 clean:
-	rm -rf build/flow build/signoff build/model
+	rm -rf $(BUILD)/flow $(BUILD)/checks $(BUILD)/views build/signoff/$(LEVEL) build/model

@@ -2,8 +2,14 @@
 
 source /opt/signoff/sdc.tcl
 
-# Core clock, 850 MHz
-set core_period 1176
+# Core clock, 850 MHz (1176 ps). The speed grade hwamei_voq_950 runs it at
+# 950 MHz and gives its period in CORE_PERIOD_PS, from the grade's flow
+# settings (flow/levels/hwamei_voq_950.mk) and its sign-off configuration.
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+  set core_period $::env(CORE_PERIOD_PS)
+} else {
+  set core_period 1176
+}
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 35 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]

@@ -144,6 +144,49 @@ change after the freeze of commit ``35829d4`` has its reason here.
      - The frozen outline is typed into ``flow/config.mk`` (``DIE_AREA``, ``CORE_AREA``). The check rounds mark both trunk nets of a marker between two of them and route them again in a repair round, and free the signal nets of markers beside rerouted nets. The repair rounds take their windows from a list, and keep a new trunk wire whose remaining markers name only held signal nets, which then route again around it; a check round marks only the trunk net of a trunk-to-trunk marker whose partner kept its old wire.
      - The clean run of ``0cb5361`` (``runs/closure_route.rst``, ``runs/release_1_0.rst``): ``make signoff`` from a fresh clone with an empty build folder, no hand work, ``SIGNOFF PASS``, 0 router violations, LVS clean, audit 0 on all three rules
 
+Review of the 950 MHz speed grade
+---------------------------------
+
+The speed grade ``hwamei_voq_950`` is the same RTL, outline, pins and product
+rules with ``core_clk`` at 1052 ps. Its plan was reviewed against the
+requirements, the locked limits of both levels and the documents of release
+1.0. The rows below give each finding and the run or test that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Release 1.0 signed off at +41.8 ps with extracted parasitics, so every ``core_clk`` check starts near -82 ps at 1052 ps. A closure list taken from the placed database (worst -59 ps) would fall about 23 ps short at the first routed run, and need not hold the routed worst path.
+     - High
+     - The closure plan starts from release 1.0's routed database timed at 1052 ps with sign-off's extraction and derates. The placed figures are only a first guide.
+     - ``runs/grade_950.rst`` (Start): ``signoff run --only timing`` on release 1.0's database at 1052 ps, -82.2 ps with 1,172 of 21,925 endpoints failing, and the worst paths by class from ``scripts/path_classes.tcl``
+   * - G2
+     - The chip balances the transmit engine and the link layer to 1.0's register mean clock arrival (257.8 ps at SS, 157.9 ps at FF) with 10 ps of input hold margin. A grade whose tree moves the mean 20 ps later at SS and 12 ps at FF still meets 350 ps of insertion delay but misses hold by 2 ps at FF on the unchanged chip.
+     - High
+     - The register mean of either level stays within 10 ps of 1.0's at SS and FF.
+     - ``make clock-report`` holds the mean to 257.8 and 157.9 ps within 10 ps at each corner (``CLOCK_REGISTER_MEAN_PS``), for both levels; its bad case fails on a mean 43.5 ps off
+   * - G3
+     - A retiming for 1052 ps grows the netlist beyond the 46 um2 left at 52.8%, so the 850 MHz level fails its floorplan check and its released netlist, timing models and GDS change.
+     - High
+     - The grade closes on 1.0's RTL, and an RTL change is allowed only where reports show that implementation cannot close a path, behind a parameter that the 850 MHz level leaves at its 1.0 value. The grade keeps the frozen outline and reports its utilization instead of holding it to the 52% band.
+     - ``make netlist-release``: the synthesized netlist of either level, without its source-location attributes, has the digest of release 1.0's; the clean ``make signoff`` of the 850 MHz level at release 1.1 (``runs/release_1_1.rst``)
+   * - G4
+     - Setup into the SRAMs was taken to have more than 600 ps to spare, but the free-list read register into the store macros' write address and enable had +90.8 ps at 850 MHz on release 1.0's routed database, and -33.2 ps at 1052 ps.
+     - Medium
+     - The store write address is the first macro path to go, and the run records list it with its slack and fix.
+     - ``runs/grade_950.rst``: the ``into_sram`` class in each table of worst paths
+   * - G5
+     - The locked ``tb/pending`` holds the single row ``*``, so a change that makes ``test=idle`` print 11 cycles could be listed as pending and land with ``SIGNOFF OPEN``.
+     - Medium
+     - The row stays, so that a failing run is kept as a listed miss rather than removed. A bench row in either pending list is a miss that blocks release 1.1 and stands in the README.
+     - ``signoff run ... --release`` of both levels, which allows no open row (``runs/release_1_1.rst``)
+
 Known limitations
 -----------------
 

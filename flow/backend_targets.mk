@@ -81,7 +81,7 @@ eco: final
 # per corner, netlist, and SDC per mode. Each Liberty view and its SPEF are
 # written in a session with their corner alone, then each mode's SDC in a
 # session with both corners. The views are checked last.
-VIEWS_DIR ?= $(CURDIR)/build/views
+VIEWS_DIR ?= $(CURDIR)/$(BUILD)/views
 VIEW_RESULTS ?= $(ECO_RESULTS)
 VIEW_ARGS = FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/scripts/views.tcl VIEWS_DIR=$(VIEWS_DIR) \
 	VIEW_ODB=$(VIEW_RESULTS)/6_final.odb

@@ -6,6 +6,9 @@ export PLATFORM = asap7
 
 export PROJECT_DIR ?= $(abspath $(dir $(DESIGN_CONFIG))..)
 export HOOKS_DIR = $(PROJECT_DIR)/flow/hooks
+# Level of the block (flow/level.mk); a speed grade's settings come last
+LEVEL ?= hwamei_voq
+LEVEL_SETTINGS = $(if $(filter hwamei_voq,$(LEVEL)),,$(PROJECT_DIR)/flow/levels/$(LEVEL).mk)
 
 # Synthesis
 export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(shell jq -r '.files[]' $(PROJECT_DIR)/design.json))
@@ -71,9 +74,9 @@ export MAX_ROUTING_LAYER = M7
 
 # Stages rerun when their hooks, the settings or the SDC change
 STAGE_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(or $(FLOW_VARIANT),base)
-$(STAGE_RESULTS)/1_1_yosys_canonicalize.rtlil: $(PROJECT_DIR)/flow/config.mk
+$(STAGE_RESULTS)/1_1_yosys_canonicalize.rtlil: $(PROJECT_DIR)/flow/config.mk $(LEVEL_SETTINGS)
 $(STAGE_RESULTS)/1_synth.odb: $(wildcard $(PROJECT_DIR)/constraints/*.sdc)
-$(STAGE_RESULTS)/2_1_floorplan.odb: $(sort $(DESIGN_CONFIG) $(PROJECT_DIR)/flow/config.mk) $(HOOKS_DIR)/outline.tcl \
+$(STAGE_RESULTS)/2_1_floorplan.odb: $(sort $(DESIGN_CONFIG) $(PROJECT_DIR)/flow/config.mk) $(LEVEL_SETTINGS) $(HOOKS_DIR)/outline.tcl \
   $(HOOKS_DIR)/scan_swap.tcl $(HOOKS_DIR)/scan_cells.tcl
 $(STAGE_RESULTS)/2_2_floorplan_macro.odb: $(HOOKS_DIR)/macros.tcl
 $(STAGE_RESULTS)/2_4_floorplan_pdn.odb: $(HOOKS_DIR)/pdn.tcl $(HOOKS_DIR)/post_pdn.tcl \
@@ -87,3 +90,8 @@ $(STAGE_RESULTS)/3_5_place_dp.odb: $(HOOKS_DIR)/padding.tcl
 
 # Clock tree, routing and final stages
 include $(PROJECT_DIR)/flow/backend.mk
+
+# A speed grade's settings replace the ones above
+ifneq ($(LEVEL_SETTINGS),)
+include $(LEVEL_SETTINGS)
+endif

@@ -1,6 +1,7 @@
 # Flow targets for the block
 
-FLOW_WORK ?= $(CURDIR)/build/flow
+include $(dir $(lastword $(MAKEFILE_LIST)))level.mk
+FLOW_WORK ?= $(CURDIR)/$(BUILD)/flow
 # The flow reads its inputs from a mirror that changes only where their
 # content does (scripts/sync_inputs.sh), so stages are redone by content
 FLOW_INPUTS ?= $(FLOW_WORK)/inputs
@@ -9,7 +10,7 @@ FLOW_CONFIG ?= $(FLOW_INPUTS)/flow/config.mk
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/hwamei_voq/base
 FLOW_LOGS = $(FLOW_WORK)/logs/asap7/hwamei_voq/base
 FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/hwamei_voq/base
-NUM_CORES ?= 8
+NUM_CORES ?= $(LEVEL_THREADS)
 
 # DFFHQx4 has no scan twin. The platform sets DONT_USE_CELLS itself, so the
 # list is passed on the command line, where it wins.
@@ -18,7 +19,7 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*
 ORFS = scripts/sync_inputs.sh $(FLOW_INPUTS) $(FLOW_INPUT_PATHS) && \
 	$(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) \
-	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_ARGS)
+	NUM_CORES=$(NUM_CORES) LEVEL=$(LEVEL) DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_ARGS)
 
 .PHONY: synth floorplan place flow-ci check-floorplan check-floorplan-selftest place-report
 
@@ -36,8 +37,8 @@ place: synth
 # Padding can only be judged on a legal placement.
 flow-ci: synth
 	$(ORFS) place
-	$(MAKE) --no-print-directory -f flow/flow.mk check-floorplan
-	$(MAKE) --no-print-directory -f flow/flow.mk check-floorplan-selftest
+	$(MAKE) --no-print-directory -f flow/flow.mk check-floorplan LEVEL=$(LEVEL)
+	$(MAKE) --no-print-directory -f flow/flow.mk check-floorplan-selftest LEVEL=$(LEVEL)
 
 # The check's last line is its verdict, so a crash part way fails too
 CHECK_ODB ?= $(FLOW_RESULTS)/3_place.odb
@@ -55,7 +56,7 @@ check-floorplan-selftest:
 	mkdir -p $(dir $(SELFTEST_ODB))
 	BAD_INPUT=$(CHECK_ODB) BAD_OUTPUT=$(SELFTEST_ODB) \
 		openroad -no_init -threads 1 -exit tests/cases/floorplan_wrong_edge.tcl
-	if $(MAKE) --no-print-directory -f flow/flow.mk check-floorplan CHECK_ODB=$(SELFTEST_ODB) \
+	if $(MAKE) --no-print-directory -f flow/flow.mk check-floorplan LEVEL=$(LEVEL) CHECK_ODB=$(SELFTEST_ODB) \
 		CHECK_SDC=$(CHECK_SDC) CHECK_LOG=check_floorplan_selftest; then \
 		echo "floorplan check selftest: FAIL, the bad case passed"; exit 1; fi
 	grep -q "floorplan check: pin_sides FAIL" $(FLOW_LOGS)/check_floorplan_selftest.log

@@ -1,7 +1,8 @@
 Release 1.0
 ===========
 
-Release 1.0 of ``hwamei_voq`` is commit ``0cb5361``, tagged ``v1.0``.
+Release 1.0 of ``hwamei_voq`` is commit ``0cb5361``. Releases are named by
+commit, since a clone need not carry tags.
 
 The run
 -------
@@ -132,6 +133,97 @@ and are estimates.
      - 85% of 30, 70% of 20
      - 28 of 30, 20 of 20
      - ``signoff`` mutants
+
+Worst paths by class
+--------------------
+
+The worst paths of each class on the release database, as sign-off timed it
+(its layout, extracted parasitics, Liberty and constraints, read again by
+``scripts/path_classes.tcl`` from ``build/signoff/hwamei_voq``). Each line
+gives the slack, the cells between launch and capture (depth), the capture
+clock's latency less the launch clock's (skew, ``port`` where one end is a
+port) and the start and end points. The classes are register to register,
+from inputs, to outputs, clock-gate enables, into the SRAMs and out of them.
+
+Setup at SS in ``func``:
+
+.. code-block:: text
+
+   PATH register     41.8 ps  depth 16  skew  -46.1 ps  u_queue.chase_entry[0]$_DFF_P_/QN -> u_queue.g_voq[30].head[6]$_DFFE_PP_/D
+   PATH register     46.8 ps  depth 16  skew  -44.1 ps  u_queue.chase_entry[0]$_DFF_P_/QN -> u_queue.g_voq[31].head[6]$_DFFE_PP_/D
+   PATH register     60.3 ps  depth 15  skew  -45.9 ps  u_queue.chase_entry[0]$_DFF_P_/QN -> u_queue.g_voq[30].second[6]$_DFF_P_/D
+   PATH input       299.3 ps  depth  4  skew   port ps  desc_valid -> u_ingress.u_cg_port.u_icg_split10/ENA
+   PATH input       302.9 ps  depth  4  skew   port ps  desc_valid -> u_ingress.u_cg_port.u_icg_split8/ENA
+   PATH input       318.6 ps  depth  4  skew   port ps  desc_valid -> u_ingress.u_cg_port.u_icg_split11/ENA
+   PATH output      154.7 ps  depth  5  skew   port ps  u_rst_sync_core.u_sync.q$_DFF_P_/QN -> disp_valid
+   PATH output      238.9 ps  depth  2  skew   port ps  u_dispatch.disp_data[0]$_DFF_P_/QN -> disp_data[0]
+   PATH output      250.4 ps  depth  5  skew   port ps  u_rst_sync_core.u_sync.q$_DFF_P_/QN -> desc_ready
+   PATH gate         72.9 ps  depth 16  skew  -82.2 ps  u_ingress.skid_count[1]$_SDFF_PP0_/QN -> u_feedback.g_bank[0].u_fold_bank.g_slot[4].u_cg_slot.u_icg/ENA
+   PATH gate         74.6 ps  depth 16  skew  -82.6 ps  u_ingress.skid_count[1]$_SDFF_PP0_/QN -> u_feedback.g_bank[0].u_fold_bank.g_slot[4].u_cg_slot.u_icg_split1/ENA
+   PATH gate         76.8 ps  depth 16  skew  -79.1 ps  u_ingress.skid_count[1]$_SDFF_PP0_/QN -> u_feedback.g_bank[0].u_fold_bank.g_slot[4].u_cg_slot.u_icg_split3/ENA
+   PATH into_sram    90.8 ps  depth 14  skew  -44.9 ps  u_queue.free_read[0]$_SDFFE_PP0P_/QN -> u_queue.u_store_ram_0_0.u_macro/wen_in
+   PATH into_sram    95.3 ps  depth 16  skew  -51.6 ps  u_queue.free_read[1]$_SDFFE_PP0P_/QN -> u_queue.u_store_ram_1_1.u_macro/waddr_in[4]
+   PATH into_sram    97.7 ps  depth 14  skew  -33.4 ps  u_queue.free_read[0]$_SDFFE_PP0P_/QN -> u_queue.u_store_ram_1_2.u_macro/waddr_in[3]
+   PATH from_sram   281.7 ps  depth 14  skew  -31.9 ps  u_lookup.u_est_ram_1.u_macro/rdata_out[23] -> u_lookup.u_est_ram_1.u_macro/wdata_in[23]
+   PATH from_sram   296.7 ps  depth 14  skew  -31.0 ps  u_lookup.u_est_ram_0.u_macro/rdata_out[41] -> u_lookup.u_est_ram_0.u_macro/wdata_in[45]
+   PATH from_sram   301.5 ps  depth 14  skew  -31.0 ps  u_lookup.u_est_ram_0.u_macro/rdata_out[30] -> u_lookup.u_est_ram_0.u_macro/wdata_in[28]
+   worst slack max 41.8
+
+Hold at FF in ``func``:
+
+.. code-block:: text
+
+   PATH register      9.9 ps  depth  1  skew  +29.8 ps  u_select.cost_desc[101]$_DFF_P_/QN -> u_select.pick_desc[101]$_DFF_P_/D
+   PATH register     10.0 ps  depth  0  skew  +25.2 ps  u_queue.g_next[151].next_entry[1]$_DFF_P_/QN -> u_queue.g_next[157].next_entry[3]$_DFF_P_/SI
+   PATH register     10.0 ps  depth  0  skew  +29.2 ps  u_queue.g_next[17].next_entry[1]$_DFF_P_/QN -> u_queue.g_next[20].next_entry[6]$_DFF_P_/SI
+   PATH input         9.9 ps  depth  3  skew   port ps  haddr[5] -> u_ahb.br_addr[5]$_DFF_P_/D
+   PATH input        10.0 ps  depth  3  skew   port ps  haddr[6] -> u_ahb.br_addr[6]$_DFF_P_/D
+   PATH input        10.2 ps  depth  2  skew   port ps  desc_data[119] -> u_ingress.port_desc[119]$_DFF_P_/D
+   PATH output       47.6 ps  depth  2  skew   port ps  u_dispatch.disp_data[101]$_DFF_P_/QN -> disp_data[101]
+   PATH output       47.6 ps  depth  2  skew   port ps  u_dispatch.disp_data[140]$_DFF_P_/QN -> disp_data[140]
+   PATH output       47.7 ps  depth  2  skew   port ps  u_dispatch.disp_data[105]$_DFF_P_/QN -> disp_data[105]
+   PATH gate         35.6 ps  depth  2  skew   port ps  desc_valid -> u_ingress.u_cg_port.u_icg/ENA
+   PATH gate         37.0 ps  depth  2  skew   port ps  ack_valid -> u_feedback.u_cg_ack.u_icg_split1/ENA
+   PATH gate         37.4 ps  depth  2  skew   port ps  ack_valid -> u_feedback.u_cg_ack.u_icg/ENA
+   PATH into_sram    10.1 ps  depth  1  skew   -2.9 ps  u_select.enq_word[18]$_DFF_P_/QN -> u_queue.u_store_ram_0_0.u_macro/wdata_in[18]
+   PATH into_sram    10.1 ps  depth  1  skew   -5.1 ps  u_select.enq_word[24]$_DFF_P_/QN -> u_queue.u_store_ram_0_0.u_macro/wdata_in[24]
+   PATH into_sram    10.4 ps  depth  3  skew  +16.1 ps  u_csr.gen_route[3].word[2]$_SDFF_PP0_/QN -> u_lookup.u_route_ram_0.u_macro/wd_in[98]
+   PATH from_sram   147.2 ps  depth  0  skew  +44.6 ps  u_lookup.u_route_ram_0.u_macro/rd_out[13] -> u_lookup.sel_route[13]$_DFF_P_/D
+   PATH from_sram   147.4 ps  depth  0  skew  +44.6 ps  u_lookup.u_route_ram_0.u_macro/rd_out[14] -> u_lookup.sel_route[14]$_DFF_P_/D
+   PATH from_sram   147.5 ps  depth  0  skew  +44.6 ps  u_lookup.u_route_ram_0.u_macro/rd_out[9] -> u_lookup.sel_route[9]$_DFF_P_/D
+   worst slack min 9.9
+
+Hold at FF in ``shift``:
+
+.. code-block:: text
+
+   PATH register      9.9 ps  depth  1  skew  +29.8 ps  u_select.cost_desc[101]$_DFF_P_/QN -> u_select.pick_desc[101]$_DFF_P_/D
+   PATH register     10.0 ps  depth  0  skew  +25.2 ps  u_queue.g_next[151].next_entry[1]$_DFF_P_/QN -> u_queue.g_next[157].next_entry[3]$_DFF_P_/SI
+   PATH register     10.0 ps  depth  0  skew  +29.2 ps  u_queue.g_next[17].next_entry[1]$_DFF_P_/QN -> u_queue.g_next[20].next_entry[6]$_DFF_P_/SI
+   PATH input         9.9 ps  depth  3  skew   port ps  haddr[5] -> u_ahb.br_addr[5]$_DFF_P_/D
+   PATH input        10.0 ps  depth  3  skew   port ps  haddr[6] -> u_ahb.br_addr[6]$_DFF_P_/D
+   PATH input        10.2 ps  depth  2  skew   port ps  desc_data[119] -> u_ingress.port_desc[119]$_DFF_P_/D
+   PATH output       47.6 ps  depth  2  skew   port ps  u_dispatch.disp_data[101]$_DFF_P_/QN -> disp_data[101]
+   PATH output       47.6 ps  depth  2  skew   port ps  u_dispatch.disp_data[140]$_DFF_P_/QN -> disp_data[140]
+   PATH output       47.7 ps  depth  2  skew   port ps  u_dispatch.disp_data[105]$_DFF_P_/QN -> disp_data[105]
+   PATH gate         35.6 ps  depth  2  skew   port ps  desc_valid -> u_ingress.u_cg_port.u_icg/ENA
+   PATH gate         37.0 ps  depth  2  skew   port ps  ack_valid -> u_feedback.u_cg_ack.u_icg_split1/ENA
+   PATH gate         37.4 ps  depth  2  skew   port ps  ack_valid -> u_feedback.u_cg_ack.u_icg/ENA
+   PATH into_sram    10.1 ps  depth  1  skew   -2.9 ps  u_select.enq_word[18]$_DFF_P_/QN -> u_queue.u_store_ram_0_0.u_macro/wdata_in[18]
+   PATH into_sram    10.1 ps  depth  1  skew   -5.1 ps  u_select.enq_word[24]$_DFF_P_/QN -> u_queue.u_store_ram_0_0.u_macro/wdata_in[24]
+   PATH into_sram    10.4 ps  depth  3  skew  +16.1 ps  u_csr.gen_route[3].word[2]$_SDFF_PP0_/QN -> u_lookup.u_route_ram_0.u_macro/wd_in[98]
+   PATH from_sram   147.2 ps  depth  0  skew  +44.6 ps  u_lookup.u_route_ram_0.u_macro/rd_out[13] -> u_lookup.sel_route[13]$_DFF_P_/D
+   PATH from_sram   147.4 ps  depth  0  skew  +44.6 ps  u_lookup.u_route_ram_0.u_macro/rd_out[14] -> u_lookup.sel_route[14]$_DFF_P_/D
+   PATH from_sram   147.5 ps  depth  0  skew  +44.6 ps  u_lookup.u_route_ram_0.u_macro/rd_out[9] -> u_lookup.sel_route[9]$_DFF_P_/D
+   worst slack min 9.9
+
+The worst setup path runs from the chase register into the VOQ head
+registers through the 256-way next-pointer read, 16 cells deep. Its launch
+register is clocked from the ungated register branch and its capture
+registers behind a VOQ clock gate, 46 ps earlier. Hold in ``shift`` equals
+hold in ``func``, since the data inputs of the scan flops are still timed
+for hold with ``scan_en`` high, and the worst of them sit at the ECO's 10 ps
+margin.
 
 Own scripts
 -----------

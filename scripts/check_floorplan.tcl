@@ -30,7 +30,12 @@ proc microns {value} {
 
 # Targets of the floorplan
 set target_utilization 52.0
+# A speed grade keeps the frozen outline and reports its utilization
+# (FLOORPLAN_UTIL_TOLERANCE empty) instead of holding it to the band
 set utilization_tolerance 1.0
+if {[info exists ::env(FLOORPLAN_UTIL_TOLERANCE)]} {
+  set utilization_tolerance $::env(FLOORPLAN_UTIL_TOLERANCE)
+}
 set target_aspect 1.5
 set min_edge_gap 14.0
 set min_layer M2
@@ -75,9 +80,14 @@ foreach inst [$floorplan getInsts] {
 set core [$floorplan getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-judge utilization [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
-  [format "%.2f%% (cells %.1f um2, macros %.1f um2, core %.1f um2)" \
-    $utilization $cell_area $macro_area $core_area]
+set utilization_detail [format "%.2f%% (cells %.1f um2, macros %.1f um2, core %.1f um2)" \
+  $utilization $cell_area $macro_area $core_area]
+if {$utilization_tolerance eq ""} {
+  puts "floorplan check: utilization REPORT $utilization_detail, not held to the band"
+} else {
+  judge utilization [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
+    $utilization_detail
+}
 judge scan_swap [expr {$plain_flops == 0}] "$plain_flops flops without scan"
 odb::dbDatabase_destroy $floorplan_db
 

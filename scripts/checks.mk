@@ -1,7 +1,7 @@
 # Own checks beside sign-off
 
-FLOW_RESULTS ?= build/flow/results/asap7/hwamei_voq/base
-CHECKS_WORK ?= build/checks
+FLOW_RESULTS ?= $(BUILD)/flow/results/asap7/hwamei_voq/base
+CHECKS_WORK ?= $(BUILD)/checks
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 CHECK_THREADS ?= 4
 OPENROAD_RUN = openroad -no_init -threads $(CHECK_THREADS) -exit
@@ -9,12 +9,12 @@ OPENROAD_RUN = openroad -no_init -threads $(CHECK_THREADS) -exit
 # Inputs from the flow
 CHECK_FLOORPLAN_DB ?= $(FLOW_RESULTS)/2_floorplan.odb
 # The hand-off is the ECO's result
-CHECK_RESULTS ?= build/flow/results/asap7/hwamei_voq/eco
+CHECK_RESULTS ?= $(BUILD)/flow/results/asap7/hwamei_voq/eco
 CHECK_FINAL_DB ?= $(CHECK_RESULTS)/6_final.odb
 CHECK_SDC ?= $(CHECK_RESULTS)/6_final.sdc
 CHECK_SPEF ?= $(CHECK_RESULTS)/6_final.spef
 CHECK_NETLIST ?= $(CHECK_RESULTS)/6_final.v
-CHECK_ABSTRACT ?= build/views/hwamei_voq.lef
+CHECK_ABSTRACT ?= $(BUILD)/views/hwamei_voq.lef
 
 # Kit views
 CHECK_LIB_NAMES = AO_%_nldm_211120.lib.gz INVBUF_%_nldm_220122.lib.gz \
@@ -35,10 +35,23 @@ CHECK_MACRO_MODELS ?= sim/fakeram_256x128.v sim/fakeregfile_128x64.v
 # Limits from the specification
 CHECK_CLOCKS ?= core_clk fab_clk
 CHECK_MACROS ?= 10
-CHECK_UTIL_TOLERANCE ?= 1
+# The speed grade keeps the frozen outline and reports its utilization
+CHECK_UTIL_TOLERANCE ?= $(if $(filter hwamei_voq,$(LEVEL)),1,)
+# Register mean of core_clk in release 1.0, to which the chip is balanced
+CHECK_REGISTER_MEAN_slow ?= 257.8
+CHECK_REGISTER_MEAN_fast ?= 157.9
+CHECK_REGISTER_MEAN_TOLERANCE ?= 10
+# The 850 MHz level's abstract, against which the grade's is compared
+CHECK_REFERENCE_ABSTRACT ?= build/views/hwamei_voq.lef
 CHECK_ASPECT_TOLERANCE ?= 0.01
 
-OWN_CHECKS = audit clock-report vt-share utilization scan-sim xprop xprop-netlist instance-count reset-starts
+# Release 1.0's synthesized netlist (commit 0cb5361), without its
+# source-location attributes. Both levels synthesize the same RTL with the
+# same settings, so both must give it.
+RELEASE_NETLIST_SHA256 ?= 985f753733d9a6448c1c4d31f0921e8a0aeae4c1648830965036dbf9f9040d1d
+
+OWN_CHECKS = audit clock-report vt-share utilization scan-sim xprop xprop-netlist instance-count reset-starts \
+  netlist-release $(if $(filter hwamei_voq,$(LEVEL)),,compare-abstracts)
 
 .PHONY: own-checks own-checks-selftest $(OWN_CHECKS) audit-abstract
 
@@ -61,12 +74,24 @@ audit-abstract: | $(CHECKS_WORK)
 clock-report: | $(CHECKS_WORK)
 	set -o pipefail; result=0; for corner in slow fast; do \
 	  if [ $$corner = slow ]; then libs="$(CHECK_SLOW_LIBS)"; else libs="$(CHECK_FAST_LIBS)"; fi; \
+	  if [ $$corner = slow ]; then mean=$(CHECK_REGISTER_MEAN_slow); else mean=$(CHECK_REGISTER_MEAN_fast); fi; \
+	  CLOCK_REGISTER_MEAN_PS=$$mean CLOCK_REGISTER_MEAN_TOLERANCE_PS=$(CHECK_REGISTER_MEAN_TOLERANCE) \
 	  CLOCK_CORNER=$$corner CLOCK_LIBS="$$libs" CLOCK_DB=$(CHECK_FINAL_DB) \
 	    CLOCK_SDC=$(CHECK_SDC) CLOCK_SPEF=$(CHECK_SPEF) CLOCK_RC_TCL=$(PLATFORM_DIR)/setRC.tcl \
 	    CLOCK_NAMES="$(CHECK_CLOCKS)" CLOCK_MACROS=$(CHECK_MACROS) \
 	    $(OPENROAD_RUN) scripts/clock_tree.tcl 2>&1 | tee $(CHECKS_WORK)/clock_$$corner.log; \
 	  status=$$?; if [ $$status -gt $$result ]; then result=$$status; fi; \
 	done; exit $$result
+
+# The synthesized netlist against release 1.0's
+netlist-release: | $(CHECKS_WORK)
+	set -o pipefail; scripts/netlist_digest.sh $(FLOW_RESULTS)/1_2_yosys.v $(RELEASE_NETLIST_SHA256) \
+	  2>&1 | tee $(CHECKS_WORK)/netlist_release.log
+
+# The grade's abstract against the 850 MHz level's, pin for pin
+compare-abstracts: | $(CHECKS_WORK)
+	set -o pipefail; $(PYTHON_EXE) scripts/compare_abstracts.py $(CHECK_REFERENCE_ABSTRACT) \
+	  $(CHECK_ABSTRACT) M7 2>&1 | tee $(CHECKS_WORK)/compare_abstracts.log
 
 # Threshold flavours of the routed design
 vt-share: | $(CHECKS_WORK)
@@ -145,7 +170,7 @@ own-checks-selftest:
 	$(call expect_exit,1,audit,AUDIT_DB=$(SELFTEST_DEF) AUDIT_LEFS="$(SELFTEST_LEFS)" AUDIT_LIBS="$(SELFTEST_LIBS)" AUDIT_CLOCKS=core_clk $(OPENROAD_RUN) scripts/audit_rules.tcl,FAIL: padding 6. clock_layers 1. m7_reservation 4)
 	$(call expect_exit,1,audit_abstract,AUDIT_DB=$(SELFTEST_DEF) AUDIT_LEFS="$(SELFTEST_LEFS)" AUDIT_ABSTRACT=tests/cases/bad_block_abstract.lef $(OPENROAD_RUN) scripts/audit_rules.tcl,FAIL: 2 shapes of the abstract)
 	$(call expect_exit,2,audit_missing,AUDIT_DB=$(SELFTEST_WORK)/missing.odb $(OPENROAD_RUN) scripts/audit_rules.tcl,cannot run)
-	$(call expect_exit,1,clock_tree,CLOCK_DB=$(SELFTEST_DEF) CLOCK_LEFS="$(SELFTEST_LEFS)" CLOCK_LIBS="$(SELFTEST_LIBS)" CLOCK_SDC=tests/cases/bad_block.sdc CLOCK_RC_TCL=$(PLATFORM_DIR)/setRC.tcl CLOCK_NAMES=core_clk $(OPENROAD_RUN) scripts/clock_tree.tcl,FAIL at slow: core_clk insertion .* skew)
+	$(call expect_exit,1,clock_tree,CLOCK_DB=$(SELFTEST_DEF) CLOCK_LEFS="$(SELFTEST_LEFS)" CLOCK_LIBS="$(SELFTEST_LIBS)" CLOCK_SDC=tests/cases/bad_block.sdc CLOCK_RC_TCL=$(PLATFORM_DIR)/setRC.tcl CLOCK_NAMES=core_clk CLOCK_REGISTER_MEAN_PS=257.8 $(OPENROAD_RUN) scripts/clock_tree.tcl,FAIL at slow: core_clk insertion .* skew .* register mean)
 	$(call expect_exit,2,clock_tree_missing,CLOCK_DB=$(SELFTEST_DEF) CLOCK_LEFS="$(SELFTEST_LEFS)" CLOCK_LIBS="$(SELFTEST_LIBS)" CLOCK_NAMES=core_clk $(OPENROAD_RUN) scripts/clock_tree.tcl,cannot run: SDC)
 	$(call expect_exit,1,vt_share,VT_DB=$(SELFTEST_DEF) VT_LEFS="$(SELFTEST_LEFS)" $(OPENROAD_RUN) scripts/vt_share.tcl,FAIL: SLVT is 68)
 	$(call expect_exit,2,vt_share_missing,VT_DB=$(SELFTEST_WORK)/missing.odb $(OPENROAD_RUN) scripts/vt_share.tcl,cannot run)
@@ -166,6 +191,10 @@ own-checks-selftest:
 	$(call expect_exit,2,xprop_missing,XPROP_DESIGN=$(SELFTEST_WORK)/missing.json tclsh scripts/xprop.tcl,cannot run)
 	$(call expect_exit,1,reset_starts,scripts/reset_starts.sh --rtl tests/cases/voq_ahb_unbounded_hold.sv $(SELFTEST_WORK)/reset_starts,FAIL: [1-9][0-9]* of 200 starts failed)
 	$(call expect_exit,2,reset_starts_missing,scripts/reset_starts.sh --rtl $(SELFTEST_WORK)/missing.sv $(SELFTEST_WORK)/reset_starts_missing,cannot run)
+	$(call expect_exit,1,netlist_release,scripts/netlist_digest.sh tests/cases/scan_bad.v $(RELEASE_NETLIST_SHA256),FAIL: the digest is not the released)
+	$(call expect_exit,2,netlist_release_missing,scripts/netlist_digest.sh $(SELFTEST_WORK)/missing.v $(RELEASE_NETLIST_SHA256),cannot run)
+	$(call expect_exit,1,compare_abstracts,$(PYTHON_EXE) scripts/compare_abstracts.py tests/cases/abstracts/reference.lef tests/cases/abstracts/moved.lef M7,FAIL: 2 differences)
+	$(call expect_exit,2,compare_abstracts_unparsed,$(PYTHON_EXE) scripts/compare_abstracts.py tests/cases/abstracts/reference.lef tests/cases/abstracts/unparsed.lef M7,cannot run: .*unparsed line)
 	$(call expect_exit,2,instance_count_missing,COUNT_DB=$(SELFTEST_WORK)/missing.odb $(OPENROAD_RUN) scripts/instance_count.tcl,cannot run)
 	@echo "selftest: PASS: every check failed where it must"
 
@@ -174,7 +203,7 @@ own-checks-selftest:
 # Read the abstract, the GDS, the netlist, each corner's SPEF and Liberty
 # and each mode's SDC the way the chip will read them. Every part runs and
 # keeps its log, and any failure fails the target.
-CHECK_VIEWS ?= build/views
+CHECK_VIEWS ?= $(BUILD)/views
 CHECK_VIEWS_WORK ?= $(CHECKS_WORK)/views
 CHECK_VIEWS_DEF ?= $(CHECK_RESULTS)/6_final.def
 CHECK_TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef

@@ -38,6 +38,10 @@ set limited [env_or CLOCK_LIMITED core_clk]
 set max_insertion [env_or CLOCK_MAX_INSERTION_PS 350]
 set max_skew [env_or CLOCK_MAX_SKEW_PS 80]
 set expected_macros [env_or CLOCK_MACROS ""]
+# The chip balances its neighbours to this register mean of the limited
+# clock, so a level whose tree moves it further misses their hold margin
+set target_register_mean [env_or CLOCK_REGISTER_MEAN_PS ""]
+set register_mean_tolerance [env_or CLOCK_REGISTER_MEAN_TOLERANCE_PS 10]
 
 # Read Liberty of this corner
 set libs [env_or CLOCK_LIBS ""]
@@ -204,6 +208,16 @@ foreach name $clock_names {
   }
   if {$skew > $max_skew} {
     lappend failures [format "%s skew %.1f ps above %s" $name $skew $max_skew]
+  }
+  if {$target_register_mean ne "" && [llength $registers] > 0} {
+    set register_mean [mean $registers]
+    set offset [expr {$register_mean - $target_register_mean}]
+    puts [format "  register mean    %.1f ps, %+.1f ps from the target %s ps (limit %s)" \
+      $register_mean $offset $target_register_mean $register_mean_tolerance]
+    if {abs($offset) > $register_mean_tolerance} {
+      lappend failures [format "%s register mean %.1f ps is %+.1f ps from %s" \
+        $name $register_mean $offset $target_register_mean]
+    }
   }
   if {$expected_macros ne "" && [dict size $macro_cells] != $expected_macros} {
     lappend failures "$name reaches [dict size $macro_cells] macros, not $expected_macros"

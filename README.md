@@ -14,7 +14,7 @@ OpenROAD-flow-scripts at 850 MHz (SS, 0.63 V, 100 C).
 The ten SRAM macros are outlined and named, the standard cells are coloured by
 unit, and the `core_clk` trunk is drawn on M5 (black) and M6 (red).
 
-**Status:** release 1.0, commit `0cb5361`, tagged `v1.0`. `make signoff`
+**Status:** release 1.0 is commit `0cb5361`. `make signoff`
 from a fresh clone of that commit with an empty build folder ended
 `SIGNOFF PASS`, and `signoff run signoff/hwamei_voq.toml --release` on the
 same build ended `SIGNOFF PASS` too (`runs/release_1_0.rst`). Every own script passed,
