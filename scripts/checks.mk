@@ -193,6 +193,7 @@ own-checks-selftest:
 	$(call expect_exit,2,reset_starts_missing,scripts/reset_starts.sh --rtl $(SELFTEST_WORK)/missing.sv $(SELFTEST_WORK)/reset_starts_missing,cannot run)
 	$(call expect_exit,1,netlist_release,scripts/netlist_digest.sh tests/cases/scan_bad.v $(RELEASE_NETLIST_SHA256),FAIL: the digest is not the released)
 	$(call expect_exit,2,netlist_release_missing,scripts/netlist_digest.sh $(SELFTEST_WORK)/missing.v $(RELEASE_NETLIST_SHA256),cannot run)
+	$(call expect_exit,2,path_classes_missing,PATHS_RUN=$(SELFTEST_WORK)/missing $(OPENROAD_RUN) scripts/path_classes.tcl,cannot run: no sign-off timing session)
 	$(call expect_exit,1,compare_abstracts,$(PYTHON_EXE) scripts/compare_abstracts.py tests/cases/abstracts/reference.lef tests/cases/abstracts/moved.lef M7,FAIL: 2 differences)
 	$(call expect_exit,2,compare_abstracts_unparsed,$(PYTHON_EXE) scripts/compare_abstracts.py tests/cases/abstracts/reference.lef tests/cases/abstracts/unparsed.lef M7,cannot run: .*unparsed line)
 	$(call expect_exit,2,instance_count_missing,COUNT_DB=$(SELFTEST_WORK)/missing.odb $(OPENROAD_RUN) scripts/instance_count.tcl,cannot run)

@@ -113,7 +113,7 @@ fail (`make own-checks-selftest`):
 | Script | Target |
 | --- | --- |
 | `audit_rules.tcl` | Product rules on the routed database (padding, clock layers, M7 reservation, clock wire length by layer), and the M7 tracks of the LEF abstract |
-| `clock_tree.tcl` | Clock insertion delay and skew over every sink at SS and FF |
+| `clock_tree.tcl` | Clock insertion delay and skew over every sink at SS and FF, and the register mean within 10 ps of release 1.0's (257.8 ps at SS, 157.9 ps at FF) |
 | `vt_share.tcl` | SLVT share of the standard cells |
 | `utilization.tcl` | Utilization and aspect ratio at the floorplan, utilization after routing |
 | `scan_shift.tcl` | A shift through every scan chain of the final netlist |
@@ -121,6 +121,9 @@ fail (`make own-checks-selftest`):
 | `check_floorplan.tcl` | Floorplan and scan targets of the placed design, in CI |
 | `reset_starts.sh` | The fabric reset on a one-slave bus from 200 random start states: `hreadyout` high and `hresp` low until `fab_rst_n` rises (`make reset-starts`) |
 | `instance_count.tcl` | Placed instances of the hand-off database by kind (`make instance-count`) |
+| `netlist_digest.sh` | The synthesized netlist, without its source-location attributes, against release 1.0's digest (`make netlist-release`) |
+| `compare_abstracts.py` | The grade's LEF abstract against the 850 MHz level's: outline, pins, pin layers and positions, and the M7 obstructions (`make compare-abstracts LEVEL=hwamei_voq_950`) |
+| `path_classes.tcl` | The worst paths of each class (register to register, inputs, outputs, clock-gate enables, into and out of the SRAMs) with depth and clock skew, read from a sign-off run's own inputs; a report, with no verdict |
 | `check_views.tcl`, `check_views_gds.py`, `check_views_timing.tcl` | The hand-off views: the abstract's pins against the netlist and the pin edges, the GDS's top cell against the die, the netlist, SPEF and SDC read standalone, and each timing model against the block at its corner (`make check-views`, also run by `make views`) |
 
 ## Documents
@@ -151,6 +154,7 @@ Verilog, KLayout with its Python module (`$PYTHON_EXE`), rumur (for
 | `make views` | The hand-off views in `build/views/`: GDS, LEF abstract, Liberty and SPEF at SS and FF, netlist, and standalone SDC for `func` and `shift`; then `make check-views` |
 | `make layout-picture` | A picture of the hand-off database (macros, cells by unit, the `core_clk` trunk on M5 and M6) in `build/flow/reports/asap7/hwamei_voq/eco/layout.png` |
 | `make signoff` | The whole flow from a clean checkout, the views, the own checks and `signoff run` |
+| `make ... LEVEL=hwamei_voq_950` | Any target above for the 950 MHz grade, in `build/hwamei_voq_950/`, with the grade's settings (`flow/levels/hwamei_voq_950.mk`) and configuration (`signoff/hwamei_voq_950.toml`) |
 | `signoff run signoff/hwamei_voq.toml --release` | The release bars on a built folder, after `make signoff`; nothing may be open |
 | `make model` | The Murphi models (outside CI) |
 
