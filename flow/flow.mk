@@ -32,6 +32,14 @@ floorplan: synth
 place: synth
 	$(ORFS) place
 
+# Pins of release 1.0, which the grade keeps, from that release's final
+# database in the 850 MHz level's build
+RELEASE_DB ?= build/flow/results/asap7/hwamei_voq/eco/6_final.odb
+.PHONY: release-pins
+release-pins:
+	PINS_DB=$(RELEASE_DB) PINS_OUT=flow/levels/release_1_0_pins.tcl \
+		openroad -no_init -threads 1 -exit scripts/write_pins.tcl
+
 # CI runs the flow through detailed placement, which includes the checks
 # after global placement, and then the floorplan check and its bad case.
 # Padding can only be judged on a legal placement.

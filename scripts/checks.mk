@@ -41,8 +41,10 @@ CHECK_UTIL_TOLERANCE ?= $(if $(filter hwamei_voq,$(LEVEL)),1,)
 CHECK_REGISTER_MEAN_slow ?= 257.8
 CHECK_REGISTER_MEAN_fast ?= 157.9
 CHECK_REGISTER_MEAN_TOLERANCE ?= 10
-# The 850 MHz level's abstract, against which the grade's is compared
+# The 850 MHz level's abstract, against which the grade's is compared, and
+# the reserved M7 tracks: origin and pitch (um) of the track grid, every third
 CHECK_REFERENCE_ABSTRACT ?= build/views/hwamei_voq.lef
+CHECK_M7_TRACKS = 0.016 0.064 3
 CHECK_ASPECT_TOLERANCE ?= 0.01
 
 # Release 1.0's synthesized netlist (commit 0cb5361), without its
@@ -91,7 +93,7 @@ netlist-release: | $(CHECKS_WORK)
 # The grade's abstract against the 850 MHz level's, pin for pin
 compare-abstracts: | $(CHECKS_WORK)
 	set -o pipefail; $(PYTHON_EXE) scripts/compare_abstracts.py $(CHECK_REFERENCE_ABSTRACT) \
-	  $(CHECK_ABSTRACT) M7 2>&1 | tee $(CHECKS_WORK)/compare_abstracts.log
+	  $(CHECK_ABSTRACT) M7 vertical $(CHECK_M7_TRACKS) 2>&1 | tee $(CHECKS_WORK)/compare_abstracts.log
 
 # Threshold flavours of the routed design
 vt-share: | $(CHECKS_WORK)
@@ -194,8 +196,8 @@ own-checks-selftest:
 	$(call expect_exit,1,netlist_release,scripts/netlist_digest.sh tests/cases/scan_bad.v $(RELEASE_NETLIST_SHA256),FAIL: the digest is not the released)
 	$(call expect_exit,2,netlist_release_missing,scripts/netlist_digest.sh $(SELFTEST_WORK)/missing.v $(RELEASE_NETLIST_SHA256),cannot run)
 	$(call expect_exit,2,path_classes_missing,PATHS_RUN=$(SELFTEST_WORK)/missing $(OPENROAD_RUN) scripts/path_classes.tcl,cannot run: no sign-off timing session)
-	$(call expect_exit,1,compare_abstracts,$(PYTHON_EXE) scripts/compare_abstracts.py tests/cases/abstracts/reference.lef tests/cases/abstracts/moved.lef M7,FAIL: 2 differences)
-	$(call expect_exit,2,compare_abstracts_unparsed,$(PYTHON_EXE) scripts/compare_abstracts.py tests/cases/abstracts/reference.lef tests/cases/abstracts/unparsed.lef M7,cannot run: .*unparsed line)
+	$(call expect_exit,1,compare_abstracts,$(PYTHON_EXE) scripts/compare_abstracts.py tests/cases/abstracts/reference.lef tests/cases/abstracts/moved.lef M7 vertical 0.25 0.5 2,reserved M7 track at 1.25 is free in the reference)
+	$(call expect_exit,2,compare_abstracts_unparsed,$(PYTHON_EXE) scripts/compare_abstracts.py tests/cases/abstracts/reference.lef tests/cases/abstracts/unparsed.lef M7 vertical 0.25 0.5 2,cannot run: .*unparsed line)
 	$(call expect_exit,2,instance_count_missing,COUNT_DB=$(SELFTEST_WORK)/missing.odb $(OPENROAD_RUN) scripts/instance_count.tcl,cannot run)
 	@echo "selftest: PASS: every check failed where it must"
 

@@ -77,10 +77,17 @@ def parse(path):
 
 
 def main():
-    if len(sys.argv) != 4:
-        print("abstracts: cannot run: usage compare_abstracts.py REFERENCE.lef OTHER.lef OBS_LAYER")
+    usage = ("usage compare_abstracts.py REFERENCE.lef OTHER.lef LAYER vertical|horizontal "
+             "TRACK_ORIGIN TRACK_STEP EVERY")
+    if len(sys.argv) != 8 or sys.argv[4] not in ("vertical", "horizontal"):
+        print(f"abstracts: cannot run: {usage}")
         return 2
-    reference_path, other_path, obs_layer = sys.argv[1:]
+    reference_path, other_path, obs_layer, direction = sys.argv[1:5]
+    try:
+        origin, step, every = float(sys.argv[5]), float(sys.argv[6]), int(sys.argv[7])
+    except ValueError:
+        print(f"abstracts: cannot run: {usage}")
+        return 2
     try:
         reference = parse(reference_path)
         other = parse(other_path)
@@ -116,25 +123,43 @@ def main():
         failures.append(f"{moved - 10} more pins with other shapes")
     if sorted(obstructions) != sorted(other_obstructions):
         failures.append(f"obstruction layers {sorted(other_obstructions)}, not {sorted(obstructions)}")
+    # The reserved layer's obstructions are the block's own wires there, so
+    # they differ wherever the routing does. What a chip routed over the
+    # reference relies on is each reserved track that the reference leaves
+    # free: it must stay free in the other abstract.
     reserved = sorted(obstructions.get(obs_layer, []))
     other_reserved = sorted(other_obstructions.get(obs_layer, []))
-    if not reserved:
-        failures.append(f"the reference has no {obs_layer} obstruction")
-    elif reserved != other_reserved:
-        missing = len(set(reserved) - set(other_reserved))
-        added = len(set(other_reserved) - set(reserved))
-        failures.append(f"{obs_layer} obstructions differ: {missing} missing, {added} added")
+    axis = 0 if direction == "vertical" else 1
+    length = float(size[axis])
+    tracks = [origin + index * step for index in range(0, int((length - origin) / step) + 1, every)]
+
+    def free_tracks(boxes):
+        return {round(track, 4) for track in tracks
+                if not any(box[axis] < track < box[axis + 2] for box in boxes)}
+
+    free = free_tracks(reserved)
+    other_free = free_tracks(other_reserved)
+    if not reserved or not free:
+        failures.append(f"the reference has no {obs_layer} obstruction or no free reserved track")
+    blocked = sorted(free - other_free)
+    for track in blocked[:10]:
+        failures.append(f"reserved {obs_layer} track at {track} is free in the reference, not in the other")
+    if len(blocked) > 10:
+        failures.append(f"{len(blocked) - 10} more reserved {obs_layer} tracks blocked in the other")
+    same = len(set(reserved) & set(other_reserved))
 
     shapes = sum(len(pin["shapes"]) for pin in pins.values())
-    print(f"abstracts: {len(pins)} pins with {shapes} shapes, "
-          f"{len(reserved)} {obs_layer} obstructions in the reference")
+    print(f"abstracts: {len(pins)} pins with {shapes} shapes; {obs_layer}: "
+          f"{len(reserved)} obstructions in the reference, {len(other_reserved)} in the other, "
+          f"{same} alike; {len(free)} of {len(tracks)} reserved tracks free in the reference, "
+          f"{len(other_free)} in the other")
     if failures:
         for failure in failures:
             print(f"abstracts: {failure}")
         print(f"abstracts: FAIL: {len(failures)} differences")
         return 1
-    print("abstracts: PASS: outline, pins, pin layers and positions and the "
-          f"{obs_layer} obstructions are equal")
+    print("abstracts: PASS: outline, pins, pin layers and positions are equal, and every "
+          f"reserved {obs_layer} track free in the reference is free in the other")
     return 0
 
 

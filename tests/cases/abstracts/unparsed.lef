@@ -21,7 +21,6 @@ MACRO bad_block
   PIN disp_valid
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAMODEL OXIDE1 ;
     PORT
       LAYER M4 ;
         RECT  19.916 4.008 20 4.032 ;
@@ -31,8 +30,10 @@ MACRO bad_block
     LAYER M1 ;
      RECT  0 0 20 10 ;
     LAYER M7 ;
-     RECT  0 1.000 20 1.100 ;
-     RECT  0 5.000 20 5.100 ;
+     RECT  0 0 1.000 10 ;
+     RECT  2.000 0 3.000 10 ;
+     RECT  3.000 0 20 4.000 ;
+     RECT  3.000 6.000 20 10 ;
   END
 END bad_block
 

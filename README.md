@@ -147,7 +147,7 @@ Verilog, KLayout with its Python module (`$PYTHON_EXE`), rumur (for
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command: sign-off's lock, design, bench, coverage and mutants checks, the flow through placement, `signoff run --early` on the placed database, the floorplan check and the own checks' bad cases |
+| `make ci` | The test command: sign-off's lock, design, bench, coverage and mutants checks, the flow through placement, the grade's bench and flow through placement, `signoff run --early` on each level's placed database, the floorplan check and the own checks' bad cases |
 | `make bench` | The testbench on the RTL, through `signoff` |
 | `make place`, `make route`, `make final` | The flow to each stage (results in `build/flow/`); routing includes the clock trunk pass (`flow/trunk.tcl`) between global and detailed routing |
 | `make eco` | The ECO on the routed database: hold and setup repair, and the nets of any router marker; then the clock trunk repair (`flow/trunk_repair.tcl`, `flow/trunk_reroute.tcl`), which routes again the trunk nets with shapes off M5 and M6, and up to five rounds of the router's check of the whole block (`flow/trunk_check.tcl`) with the rerouting of the signal nets that it finds beside the trunk |
@@ -159,8 +159,12 @@ Verilog, KLayout with its Python module (`$PYTHON_EXE`), rumur (for
 | `make model` | The Murphi models (outside CI) |
 
 CI (`.ci/run`) calls `make ci`. The function checks run beside the flow
-through detailed placement. A run from a fresh clone with an empty `HOME` took
-about 20 minutes on this machine with a routing run beside it. From a fresh
+through detailed placement and beside the grade's part: its configuration
+is read, its bench runs at 1052 ps, and its flow runs through detailed
+placement with its floorplan check. `signoff run --early` then reads each
+level's placed database with that level's constraints. A run from a fresh
+clone with an empty `HOME` took 20 minutes 32 seconds on this machine with a
+routing run beside it. From a fresh
 clone, `make signoff` (the flow, the hand-off views, the own checks and
 `signoff run`) took 2 hours 19 minutes on 8 threads for release 1.0
 (`runs/release_1_0.rst`).
