@@ -136,6 +136,53 @@ netlist (``hwamei_voq.v``) when you generate patterns. Hold ``test_mode``
 high in shift and capture, so the resets bypass their synchronizers, and
 ``scan_en`` high to shift.
 
+The 950 MHz grade
+-----------------
+
+``hwamei_voq_950`` is the same block with ``core_clk`` at 950 MHz (1052 ps).
+It is a drop-in for release 1.0: the same RTL and netlist, the same outline,
+pins, pin layers and reserved M7 tracks, the same port budgets in ps and the
+same ``fab_clk`` and scan timing. ``make views LEVEL=hwamei_voq_950`` writes
+its views into ``build/hwamei_voq_950/views/`` under the same names, and
+``make compare-abstracts LEVEL=hwamei_voq_950`` holds its abstract to 1.0's:
+every pin on the same layer at the same place, and every reserved M7 track
+that is free in 1.0's abstract free in the grade's. The block's other M7
+shapes are its own wires and differ from 1.0's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Grade, run 1
+   * - ``core_clk`` insertion delay at SS
+     - 231.8 to 286.2 ps
+     - 224.7 to 292.9 ps
+   * - ``core_clk`` insertion delay at FF
+     - 134.7 to 181.1 ps
+     - 131.2 to 184.9 ps
+   * - Skew over every sink, SS and FF
+     - 54.4 ps, 46.5 ps
+     - 68.2 ps, 53.7 ps
+   * - Register mean at SS and FF
+     - 257.8 ps, 157.9 ps
+     - 261.1 ps, 159.5 ps
+   * - Static IR drop, VDD and VSS
+     - 2.21%, 1.66%
+     - 2.47%, 1.78%
+   * - Power in ``test=workload`` at TT
+     - 67.9 mW
+     - 75.5 mW
+
+Both register means lie within 10 ps of 1.0's, which the project's clock
+check holds, so a chip balanced to release 1.0 keeps its balance and its
+10 ps of input hold margin with the grade. The IR drop and power of the
+grade take 1.68 mW per ``fakeram_256x128`` and 1.01 mW per
+``fakeregfile_128x64``, 1.0's figures scaled by the clock ratio, and are
+estimates. Run 1 placed its pins by timing and moved 257 of them, so its
+abstract is not pin for pin equal to 1.0's and it is not a hand-off. The
+grade now places every pin where 1.0 has it (``runs/grade_950.rst``).
+
 Power
 -----
 

@@ -1,9 +1,9 @@
-950 MHz grade, first run
-========================
+950 MHz grade
+=============
 
 The speed grade ``hwamei_voq_950`` closes release 1.0's RTL with ``core_clk``
 at 1052 ps. This record gives where closure starts, the plan for each class
-of failing path, and the first run.
+of failing path, and the runs.
 
 Start: release 1.0 at 1052 ps
 -----------------------------
@@ -109,4 +109,105 @@ same too. The tree and its repair then ran at 1052 ps:
    worst slack min 7.2
 
 Global routing found 1,855 endpoints under the 20 ps margin and resized 192
-cells (157 of them to a faster threshold).
+cells (157 of them to a faster threshold). Detailed routing ended with no
+violation, and the flow's final report read +10.7 ps of setup at SS and
++3.0 ps of hold at FF. The ECO found 5 setup and 47 hold endpoints under its
+margins, resized one cell and added 47 hold buffers, and the trunk repair
+cleared 132 trunk shapes off M5 and M6 in three rounds.
+
+Sign-off of run 1 (``build/signoff/g950_run1``) passed ``slack`` in every
+mode and corner. The worst paths by class, setup at SS in ``func``:
+
+.. code-block:: text
+
+   PATH register     23.3 ps  depth 11  skew  -70.3 ps  u_dispatch.pick_voq[0]$_SDFF_PP1_/QN -> u_queue.g_free[4].free_word[1]$_DFF_P_/D
+   PATH register     23.5 ps  depth 11  skew  -69.4 ps  u_dispatch.pick_voq[0]$_SDFF_PP1_/QN -> u_queue.g_free[6].free_word[1]$_DFF_P_/D
+   PATH register     27.8 ps  depth 13  skew  -65.5 ps  u_queue.free_read[0]$_SDFFE_PP0P_/QN -> u_queue.g_next[144].next_entry[2]$_DFF_P_/D
+   PATH input       181.2 ps  depth  3  skew   port ps  desc_valid -> u_ingress.u_cg_port.u_icg_split12/ENA
+   PATH input       181.5 ps  depth  3  skew   port ps  desc_valid -> u_ingress.u_cg_port.u_icg_split8/ENA
+   PATH input       182.1 ps  depth  3  skew   port ps  desc_valid -> u_ingress.u_cg_port.u_icg_split7/ENA
+   PATH output       92.4 ps  depth  5  skew   port ps  u_rst_sync_core.u_sync.q$_DFF_P_/QN -> disp_valid
+   PATH output      121.0 ps  depth  2  skew   port ps  u_dispatch.disp_data[34]$_DFF_P_/QN -> disp_data[34]
+   PATH output      124.4 ps  depth  2  skew   port ps  u_dispatch.disp_data[48]$_DFF_P_/QN -> disp_data[48]
+   PATH gate         45.3 ps  depth 14  skew  -79.8 ps  u_csr.sw_target$_SDFFE_PP0P_/QN -> u_feedback.g_bank[1].u_fold_bank.g_slot[3].u_cg_slot.u_icg_split1/ENA
+   PATH gate         45.7 ps  depth 14  skew  -80.3 ps  u_csr.sw_target$_SDFFE_PP0P_/QN -> u_feedback.g_bank[1].u_fold_bank.g_slot[3].u_cg_slot.u_icg_split2/ENA
+   PATH gate         46.7 ps  depth 14  skew  -78.4 ps  u_csr.sw_target$_SDFFE_PP0P_/QN -> u_feedback.g_bank[1].u_fold_bank.g_slot[3].u_cg_slot.u_icg/ENA
+   PATH into_sram    25.6 ps  depth 12  skew  -80.8 ps  u_queue.free_read[0]$_SDFFE_PP0P_/QN -> u_queue.u_store_ram_0_0.u_macro/waddr_in[2]
+   PATH into_sram    29.3 ps  depth 15  skew  -83.0 ps  u_queue.free_read[1]$_SDFFE_PP0P_/QN -> u_queue.u_store_ram_1_0.u_macro/waddr_in[1]
+   PATH into_sram    31.6 ps  depth 13  skew  -72.7 ps  u_queue.free_read[0]$_SDFFE_PP0P_/QN -> u_queue.u_store_ram_1_0.u_macro/waddr_in[2]
+   PATH from_sram   133.6 ps  depth 11  skew  -40.7 ps  u_lookup.u_est_ram_1.u_macro/rdata_out[6] -> u_feedback.g_bank[1].u_fold_bank.last_data[6]$_DFF_P_/D
+   PATH from_sram   139.6 ps  depth 11  skew  -33.9 ps  u_lookup.u_est_ram_1.u_macro/rdata_out[6] -> u_lookup.u_est_ram_1.u_macro/wdata_in[6]
+   PATH from_sram   170.7 ps  depth 11  skew  -33.9 ps  u_lookup.u_est_ram_1.u_macro/rdata_out[6] -> u_lookup.u_est_ram_1.u_macro/wdata_in[7]
+   worst slack max 23.3
+
+Hold at FF in ``func`` (``shift`` gives the same lines):
+
+.. code-block:: text
+
+   PATH register      9.0 ps  depth  1  skew  +34.2 ps  u_queue.g_next[24].next_entry[5]$_DFF_P_/QN -> u_queue.g_next[40].next_entry[5]$_DFF_P_/SI
+   PATH register      9.9 ps  depth  0  skew  +26.5 ps  u_queue.g_next[54].next_entry[4]$_DFF_P_/QN -> u_queue.g_next[59].next_entry[2]$_DFF_P_/SI
+   PATH register      9.9 ps  depth  0  skew  +26.3 ps  u_lookup.lookup_desc[52]$_DFF_P_/QN -> u_ingress.skid_desc_1[23]$_DFF_P_/SI
+   PATH input         7.4 ps  depth  3  skew   port ps  scan_in[14] -> u_queue.g_free[175].free_word[1]$_DFF_P_/SI
+   PATH input         8.0 ps  depth  2  skew   port ps  desc_data[40] -> u_ingress.port_desc[40]$_DFF_P_/D
+   PATH input         8.5 ps  depth  2  skew   port ps  crd_return[7] -> u_dispatch.crd_return_r[7]$_SDFF_PP0_/D
+   PATH output       41.5 ps  depth  2  skew   port ps  u_dispatch.disp_data[106]$_DFF_P_/QN -> disp_data[106]
+   PATH output       41.6 ps  depth  2  skew   port ps  u_dispatch.disp_data[104]$_DFF_P_/QN -> disp_data[104]
+   PATH output       41.8 ps  depth  2  skew   port ps  u_dispatch.disp_data[102]$_DFF_P_/QN -> disp_data[102]
+   PATH gate         32.6 ps  depth  1  skew   port ps  desc_valid -> u_ingress.u_cg_port.u_icg_split11/ENA
+   PATH gate         36.9 ps  depth  2  skew   port ps  ack_valid -> u_feedback.u_cg_ack.u_icg_split1/ENA
+   PATH gate         37.1 ps  depth  2  skew   port ps  ack_valid -> u_feedback.u_cg_ack.u_icg/ENA
+   PATH into_sram    10.4 ps  depth  1  skew   -2.6 ps  u_select.enq_word[122]$_DFF_P_/QN -> u_queue.u_store_ram_0_1.u_macro/wdata_in[58]
+   PATH into_sram    10.7 ps  depth  2  skew   +8.2 ps  u_csr.gen_route[7].word[14]$_SDFF_PP0_/QN -> u_lookup.u_route_ram_1.u_macro/wd_in[110]
+   PATH into_sram    11.3 ps  depth  2  skew  +13.5 ps  u_csr.gen_route[2].word[3]$_SDFF_PP0_/QN -> u_lookup.u_route_ram_0.u_macro/wd_in[67]
+   PATH from_sram   149.6 ps  depth  0  skew  +42.4 ps  u_lookup.u_route_ram_0.u_macro/rd_out[35] -> u_lookup.sel_route[35]$_DFF_P_/D
+   PATH from_sram   149.7 ps  depth  0  skew  +42.4 ps  u_lookup.u_route_ram_0.u_macro/rd_out[37] -> u_lookup.sel_route[37]$_DFF_P_/D
+   PATH from_sram   150.0 ps  depth  0  skew  +42.4 ps  u_lookup.u_route_ram_0.u_macro/rd_out[41] -> u_lookup.sel_route[41]$_DFF_P_/D
+   worst slack min 7.4
+
+The named paths of the plan, timed on the same run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Release 1.0 at 1052 ps
+     - Run 1
+   * - Chase register into the VOQ state
+     - -82.2 ps
+     - +31.2 ps
+   * - Chase register's own loop
+     - -41.3 ps
+     - +93.6 ps
+   * - Skid counter into the fold-slot gates
+     - -51.1 ps
+     - +77.2 ps
+   * - Free-list read register into the store (G4)
+     - -33.2 ps
+     - +25.6 ps (``waddr_in[2]`` of ``u_store_ram_0_0``)
+   * - Dispatcher's pick into the next-pointer gates
+     - not among the worst
+     - +48.2 ps
+
+The plan's classes closed by repair alone, without the clock moves that it
+held in reserve. Release 1.0's database is not a fair start for the chase
+loop: at 850 MHz the repair stops once a path has its 20 ps margin, so the
+256-way read was left at the sizes and thresholds that 1176 ps needed. At
+1052 ps the same repair sized and swapped it to +93.6 ps. The worst path of
+the grade now runs from the dispatcher's pick to the free-list words, with
+70 ps of clock skew against it (the pick register on the ungated branch, the
+free words behind their clock gate).
+
+Run 1 failed as a drop-in. ``make compare-abstracts`` found 257 of the 472
+signal pins in other places than in release 1.0's abstract. The floorplan
+stage repairs setup before placement (``unbuffer,sizeup,swap,vt_swap``), and
+at 1052 ps it swapped 107 cells to other thresholds. The placement that
+follows differs, and the pin placer puts each pin near its cells. A pin
+placement that follows timing cannot keep 1.0's pins, so the grade now
+places every pin where release 1.0 has it (``flow/levels/release_1_0_pins.tcl``,
+written by ``scripts/write_pins.tcl`` from 1.0's final database). Sourced on
+run 1's placement, it reproduced all 472 pins. The comparison's first form
+also failed on the M7 obstructions, which are the block's own M7 wires and
+differ wherever the routing does. Only 71 of them were alike. What a chip
+routed over the block relies on is the reservation, so the comparison now
+holds every reserved track that is free in 1.0's abstract to be free in the
+grade's (992 of 992 were).
