@@ -3,7 +3,9 @@ Runs
 
 Each row is one run of the flow on the committed scripts of its time. WNS and
 TNS are setup at SS, 0.63 V, 100 C in ``func`` with 5% derates (10% on the
-typical-only SRAM views, so every figure on an SRAM path is an estimate).
+typical-only SRAM views, so every figure on an SRAM path is an estimate), at
+a core period of 1176 ps for ``hwamei_voq`` and 1052 ps for the grade
+``hwamei_voq_950``.
 Placement figures use placement parasitics and ideal clocks. Hold is at FF
 once the tree is built. A record of each run that decided something is in the
 file named in the last column.
@@ -245,3 +247,21 @@ file named in the last column.
      - 0 router violations; LVS clean; deck clean; ``SIGNOFF PASS``; audit 0 on all three rules
      - 7,629 (sign-off's ``cell_area_um2``)
      - ``release_1_0.rst``
+   * - Grade ``hwamei_voq_950``: release 1.0's routed database timed at 1052 ps (``signoff run --only timing``)
+     - Timing only
+     - -82.2
+     - -16,552
+     - +9.9 (sign-off)
+     - not run
+     - not run
+     - 7,629
+     - ``grade_950.rst``
+   * - Grade run 1: the period alone, on the scripts of ``0dc6366``
+     - Synthesis to the views, own checks and ``signoff run``
+     - +23.3
+     - 0
+     - +7.4 (sign-off)
+     - 0
+     - 0 router violations; LVS clean; deck clean; ``SIGNOFF FAIL`` on record alone; audit 0; abstract comparison fails on 257 pins
+     - 7,646 (sign-off's ``cell_area_um2``)
+     - ``grade_950.rst``

@@ -41,9 +41,9 @@ CHECK_UTIL_TOLERANCE ?= $(if $(filter hwamei_voq,$(LEVEL)),1,)
 CHECK_REGISTER_MEAN_slow ?= 257.8
 CHECK_REGISTER_MEAN_fast ?= 157.9
 CHECK_REGISTER_MEAN_TOLERANCE ?= 10
-# The 850 MHz level's abstract, against which the grade's is compared, and
-# the reserved M7 tracks: origin and pitch (um) of the track grid, every third
-CHECK_REFERENCE_ABSTRACT ?= build/views/hwamei_voq.lef
+# Release 1.0's abstract, against which each level's is compared, and the
+# reserved M7 tracks: origin and pitch (um) of the track grid, every third
+CHECK_REFERENCE_ABSTRACT ?= flow/levels/release_1_0.lef
 CHECK_M7_TRACKS = 0.016 0.064 3
 CHECK_ASPECT_TOLERANCE ?= 0.01
 
@@ -53,7 +53,7 @@ CHECK_ASPECT_TOLERANCE ?= 0.01
 RELEASE_NETLIST_SHA256 ?= 985f753733d9a6448c1c4d31f0921e8a0aeae4c1648830965036dbf9f9040d1d
 
 OWN_CHECKS = audit clock-report vt-share utilization scan-sim xprop xprop-netlist instance-count reset-starts \
-  netlist-release $(if $(filter hwamei_voq,$(LEVEL)),,compare-abstracts)
+  netlist-release compare-abstracts
 
 .PHONY: own-checks own-checks-selftest $(OWN_CHECKS) audit-abstract
 
@@ -90,7 +90,7 @@ netlist-release: | $(CHECKS_WORK)
 	set -o pipefail; scripts/netlist_digest.sh $(FLOW_RESULTS)/1_2_yosys.v $(RELEASE_NETLIST_SHA256) \
 	  2>&1 | tee $(CHECKS_WORK)/netlist_release.log
 
-# The grade's abstract against the 850 MHz level's, pin for pin
+# The abstract against release 1.0's, pin for pin
 compare-abstracts: | $(CHECKS_WORK)
 	set -o pipefail; $(PYTHON_EXE) scripts/compare_abstracts.py $(CHECK_REFERENCE_ABSTRACT) \
 	  $(CHECK_ABSTRACT) M7 vertical $(CHECK_M7_TRACKS) 2>&1 | tee $(CHECKS_WORK)/compare_abstracts.log

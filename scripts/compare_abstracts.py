@@ -21,6 +21,8 @@ def parse(path):
     section = None
     for number, line in enumerate(lines, 1):
         words = line.rstrip(";").split()
+        if words and words[0].startswith("#"):
+            continue
         if not words or words[0] in ("VERSION", "BUSBITCHARS", "DIVIDERCHAR", "UNITS",
                                      "DATABASE", "FOREIGN", "CLASS", "ORIGIN",
                                      "SYMMETRY", "SITE", "LIBRARY"):

@@ -145,7 +145,7 @@ fail (`make own-checks-selftest`):
 | `reset_starts.sh` | The fabric reset on a one-slave bus from 200 random start states: `hreadyout` high and `hresp` low until `fab_rst_n` rises (`make reset-starts`) |
 | `instance_count.tcl` | Placed instances of the hand-off database by kind (`make instance-count`) |
 | `netlist_digest.sh` | The synthesized netlist, without its source-location attributes, against release 1.0's digest (`make netlist-release`) |
-| `compare_abstracts.py` | The grade's LEF abstract against the 850 MHz level's: outline, pins, pin layers and positions, and the M7 obstructions (`make compare-abstracts LEVEL=hwamei_voq_950`) |
+| `compare_abstracts.py` | The level's LEF abstract against release 1.0's (`flow/levels/release_1_0.lef`): outline, pins, pin layers and positions, and every reserved M7 track that 1.0 leaves free (`make compare-abstracts`) |
 | `path_classes.tcl` | The worst paths of each class (register to register, inputs, outputs, clock-gate enables, into and out of the SRAMs) with depth and clock skew, read from a sign-off run's own inputs; a report, with no verdict |
 | `check_views.tcl`, `check_views_gds.py`, `check_views_timing.tcl` | The hand-off views: the abstract's pins against the netlist and the pin edges, the GDS's top cell against the die, the netlist, SPEF and SDC read standalone, and each timing model against the block at its corner (`make check-views`, also run by `make views`) |
 
