@@ -144,9 +144,10 @@ It is a drop-in for release 1.0: the same RTL and netlist, the same outline,
 pins, pin layers and reserved M7 tracks, the same port budgets in ps and the
 same ``fab_clk`` and scan timing. ``make views LEVEL=hwamei_voq_950`` writes
 its views into ``build/hwamei_voq_950/views/`` under the same names, and
-``make compare-abstracts LEVEL=hwamei_voq_950`` holds its abstract to 1.0's:
-every pin on the same layer at the same place, and every reserved M7 track
-that is free in 1.0's abstract free in the grade's. The block's other M7
+``make compare-abstracts LEVEL=hwamei_voq_950`` holds its abstract to
+release 1.0's (``flow/levels/release_1_0.lef``): every pin on the same layer
+at the same place, and every reserved M7 track that is free in 1.0's
+abstract free in the grade's. The block's other M7
 shapes are its own wires and differ from 1.0's.
 
 .. list-table::

@@ -6,10 +6,10 @@ cts: synth
 	$(ORFS) cts
 
 route: trunk-pass
-	$(ORFS) route
+	$(ORFS_HEAVY) route
 
 final: trunk-pass
-	$(ORFS) finish
+	$(ORFS_HEAVY) finish
 
 # The clock trunk pass (flow/trunk.tcl) runs in a session of its own on the
 # globally routed database and writes it back with the trunk held. A stamp
@@ -20,7 +20,7 @@ TRUNK_STAMP = $(FLOW_RESULTS)/5_1_grt.trunk
 trunk-pass: synth
 	$(ORFS) $(FLOW_RESULTS)/5_1_grt.odb
 	if [ ! -f $(TRUNK_STAMP) ] || [ $(FLOW_RESULTS)/5_1_grt.odb -nt $(TRUNK_STAMP) ]; then \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/trunk.tcl RUN_LOG_NAME_STEM=5_1_trunk && \
+	  $(ORFS_HEAVY) run RUN_SCRIPT=$(CURDIR)/flow/trunk.tcl RUN_LOG_NAME_STEM=5_1_trunk && \
 	  tail -n 1 $(FLOW_LOGS)/5_1_trunk.log | grep -q "^Trunk: wrote" && touch $(TRUNK_STAMP); \
 	fi
 	test -f $(TRUNK_STAMP) && test ! $(FLOW_RESULTS)/5_1_grt.odb -nt $(TRUNK_STAMP)
@@ -48,30 +48,30 @@ ECO_LOGS = $(FLOW_WORK)/logs/asap7/hwamei_voq/eco
 eco: final
 	mkdir -p $(ECO_RESULTS)
 	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc $(FLOW_RESULTS)/6_final.spef $(ECO_RESULTS)/
-	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco \
+	$(ORFS_HEAVY) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco \
 		ECO_DRC_REPORT=$(FLOW_REPORTS)/5_route_drc.rpt
 	@tail -n 1 $(ECO_LOGS)/eco.log | grep -q "^ECO: wrote"
 	for round in $$(seq 1 $(TRUNK_REPAIR_ROUNDS)); do \
-	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/trunk_repair.tcl \
+	  $(ORFS_HEAVY) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/trunk_repair.tcl \
 	    RUN_LOG_NAME_STEM=trunk_repair_$$round TRUNK_REPAIR_ROUND=$$round || exit 1; \
 	  tail -n 1 $(ECO_LOGS)/trunk_repair_$$round.log | grep -q "^Trunk repair: wrote" || exit 1; \
-	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/trunk_reroute.tcl \
+	  $(ORFS_HEAVY) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/trunk_reroute.tcl \
 	    RUN_LOG_NAME_STEM=trunk_reroute_$$round TRUNK_REPAIR_ROUND=$$round || exit 1; \
 	  tail -n 1 $(ECO_LOGS)/trunk_reroute_$$round.log | grep -q "^Trunk reroute: wrote" || exit 1; \
 	  grep -Eq "^Trunk repair: (before: 0 shapes|after: 0 shapes)" \
 	    $(ECO_LOGS)/trunk_repair_$$round.log && break; \
 	done; true
 	for round in $$(seq 1 $(TRUNK_CHECK_ROUNDS)); do \
-	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/trunk_check.tcl \
+	  $(ORFS_HEAVY) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/trunk_check.tcl \
 	    RUN_LOG_NAME_STEM=trunk_check_$$round TRUNK_CHECK_ROUND=$$round || exit 1; \
 	  tail -n 1 $(ECO_LOGS)/trunk_check_$$round.log | grep -q "^Trunk check: wrote" || exit 1; \
 	  grep -Eq "^Trunk check: .* 0 signal nets freed .* 0 trunk nets marked" $(ECO_LOGS)/trunk_check_$$round.log && break; \
 	  if ! grep -Eq "^Trunk check: .* 0 trunk nets marked" $(ECO_LOGS)/trunk_check_$$round.log; then \
-	    $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/trunk_repair.tcl \
+	    $(ORFS_HEAVY) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/trunk_repair.tcl \
 	      RUN_LOG_NAME_STEM=trunk_repair_check_$$round TRUNK_REPAIR_ROUND=check_$$round || exit 1; \
 	    tail -n 1 $(ECO_LOGS)/trunk_repair_check_$$round.log | grep -q "^Trunk repair: wrote" || exit 1; \
 	  fi; \
-	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/trunk_reroute.tcl \
+	  $(ORFS_HEAVY) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/trunk_reroute.tcl \
 	    RUN_LOG_NAME_STEM=trunk_reroute_check_$$round TRUNK_REPAIR_ROUND=check_$$round || exit 1; \
 	  tail -n 1 $(ECO_LOGS)/trunk_reroute_check_$$round.log | grep -q "^Trunk reroute: wrote" || exit 1; \
 	done; true

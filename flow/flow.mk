@@ -16,10 +16,18 @@ NUM_CORES ?= $(LEVEL_THREADS)
 # list is passed on the command line, where it wins.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*
 
-ORFS = scripts/sync_inputs.sh $(FLOW_INPUTS) $(FLOW_INPUT_PATHS) && \
-	$(MAKE) --no-print-directory -C $(FLOW_HOME) \
+ORFS_ARGS = --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) \
 	NUM_CORES=$(NUM_CORES) LEVEL=$(LEVEL) DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_ARGS)
+ORFS = scripts/sync_inputs.sh $(FLOW_INPUTS) $(FLOW_INPUT_PATHS) && $(MAKE) $(ORFS_ARGS)
+
+# Sessions that take 15 to 25 GB (the trunk pass, detailed routing and the
+# ECO's sessions) hold a lock that every build on the machine shares. Two
+# builds side by side otherwise ran their check rounds together, reached
+# 45 GB of the machine's 47, and one of them was killed.
+HEAVY_LOCK ?= /tmp/hwamei_voq.heavy.lock
+ORFS_HEAVY = scripts/sync_inputs.sh $(FLOW_INPUTS) $(FLOW_INPUT_PATHS) && \
+	flock $(HEAVY_LOCK) $(MAKE) $(ORFS_ARGS)
 
 .PHONY: synth floorplan place flow-ci check-floorplan check-floorplan-selftest place-report
 

@@ -211,3 +211,33 @@ differ wherever the routing does. Only 71 of them were alike. What a chip
 routed over the block relies on is the reservation, so the comparison now
 holds every reserved track that is free in 1.0's abstract to be free in the
 grade's (992 of 992 were).
+
+Run 2: release 1.0's pins
+-------------------------
+
+Run 2 is run 1 with the pins placed where release 1.0 has them, on the
+scripts of ``d780cb6`` and 7 threads (the grade's count). The pin stage
+read:
+
+.. code-block:: text
+
+   Pins: 472 pins placed where release 1.0 has them
+
+The floorplan and the placement before the pins are those of run 1. The
+tree and its repair, global routing and the ECO read:
+
+.. code-block:: text
+
+   [INFO RSZ-0094] Found 309 endpoints with setup violations.
+   [INFO RSZ-0051] Resized 67 instances: 16 up, 0 up match, 0 down, 51 VT
+   worst slack max 22.4
+   worst slack min 8.0
+   (global routing) [INFO RSZ-0051] Resized 155 instances: 27 up, 0 up match, 0 down, 128 VT
+   (ECO) [INFO RSZ-0094] Found 1 endpoints with setup violations.
+   (ECO) [INFO RSZ-0032] Inserted 76 hold buffers.
+
+Detailed routing ended with no violation in 40 minutes, beside the 850 MHz
+level's clean run. The flow's final report read +19.5 ps of setup and
++3.4 ps of hold before the ECO, and +24.4 ps and +10.0 ps after it. The
+trunk repair cleared 143 trunk shapes off M5 and M6 in three rounds, and two
+check rounds ended with no trunk net marked.

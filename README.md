@@ -192,6 +192,18 @@ clone, `make signoff` (the flow, the hand-off views, the own checks and
 `signoff run`) took 2 hours 19 minutes on 8 threads for release 1.0
 (`runs/release_1_0.rst`).
 
+The two levels can be built side by side, each in its own folder. The
+850 MHz level runs on 8 threads and the grade on 7, so together they fit the
+machine's 15 cores (`LEVEL_THREADS` in `flow/level.mk`; a run repeats exactly
+only at the same count). Memory is the limit: side by side, the two builds'
+detailed routing and ECO sessions took up to 43.8 GB of the machine's 47,
+and their check rounds 45.2 GB, at which the kernel ended the 850 MHz
+level's check round. The
+sessions that take 15 GB or more (the trunk pass, detailed routing and the
+ECO's sessions) therefore hold a lock that every build on the machine shares
+(`HEAVY_LOCK`), so one waits for the other there. Two builds have not yet run
+side by side with the lock.
+
 `build/` may be a link to a cache folder. Every result is rebuilt from the
 committed files by `make`. The flow reads its inputs (`flow/`,
 `constraints/`, `rtl/`, `design.json`) from a mirror in
