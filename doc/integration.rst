@@ -155,34 +155,36 @@ shapes are its own wires and differ from 1.0's.
 
    * - Figure
      - Release 1.0
-     - Grade, run 1
+     - Grade, run 2
    * - ``core_clk`` insertion delay at SS
      - 231.8 to 286.2 ps
-     - 224.7 to 292.9 ps
+     - 221.3 to 279.9 ps
    * - ``core_clk`` insertion delay at FF
      - 134.7 to 181.1 ps
-     - 131.2 to 184.9 ps
+     - 129.6 to 172.2 ps
    * - Skew over every sink, SS and FF
      - 54.4 ps, 46.5 ps
-     - 68.2 ps, 53.7 ps
+     - 58.6 ps, 42.6 ps
    * - Register mean at SS and FF
      - 257.8 ps, 157.9 ps
-     - 261.1 ps, 159.5 ps
+     - 256.6 ps, 156.4 ps
    * - Static IR drop, VDD and VSS
      - 2.21%, 1.66%
-     - 2.47%, 1.78%
+     - 2.31%, 1.77%
    * - Power in ``test=workload`` at TT
      - 67.9 mW
-     - 75.5 mW
+     - 75.4 mW
 
 Both register means lie within 10 ps of 1.0's, which the project's clock
 check holds, so a chip balanced to release 1.0 keeps its balance and its
 10 ps of input hold margin with the grade. The IR drop and power of the
 grade take 1.68 mW per ``fakeram_256x128`` and 1.01 mW per
 ``fakeregfile_128x64``, 1.0's figures scaled by the clock ratio, and are
-estimates. Run 1 placed its pins by timing and moved 257 of them, so its
-abstract is not pin for pin equal to 1.0's and it is not a hand-off. The
-grade now places every pin where 1.0 has it (``runs/grade_950.rst``).
+estimates. The figures are from the grade's run 2 (``runs/grade_950.rst``),
+whose abstract is pin for pin equal to 1.0's and keeps all 992 reserved M7
+tracks free. The grade's first run placed its pins by timing and moved 257
+of them, so every pin is now placed where release 1.0 has it. The grade's
+views become a hand-off with release 1.1.
 
 Power
 -----

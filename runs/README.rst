@@ -265,3 +265,12 @@ file named in the last column.
      - 0 router violations; LVS clean; deck clean; ``SIGNOFF FAIL`` on record alone; audit 0; abstract comparison fails on 257 pins
      - 7,646 (sign-off's ``cell_area_um2``)
      - ``grade_950.rst``
+   * - Grade run 2: release 1.0's pins, on the scripts of ``d780cb6``
+     - Synthesis to the views, own checks and ``signoff run --record``
+     - +24.4
+     - 0
+     - +10.0 (sign-off)
+     - 0
+     - 0 router violations; LVS clean; deck clean; ``SIGNOFF PASS``; audit 0; abstract equal to 1.0's
+     - 7,633 (sign-off's ``cell_area_um2``)
+     - ``grade_950.rst``

@@ -241,3 +241,124 @@ level's clean run. The flow's final report read +19.5 ps of setup and
 +3.4 ps of hold before the ECO, and +24.4 ps and +10.0 ps after it. The
 trunk repair cleared 143 trunk shapes off M5 and M6 in three rounds, and two
 check rounds ended with no trunk net marked.
+
+Sign-off of run 2 (``build/signoff/g950_run2``) passed ``slack`` in every
+mode and corner. The worst paths by class, setup at SS in ``func``:
+
+.. code-block:: text
+
+   PATH register     24.4 ps  depth 16  skew  -60.8 ps  u_queue.free_read[1]$_SDFFE_PP0P_/QN -> u_queue.g_next[65].next_entry[1]$_DFF_P_/D
+   PATH register     27.4 ps  depth 16  skew  -53.6 ps  u_queue.free_read[1]$_SDFFE_PP0P_/QN -> u_queue.g_next[77].next_entry[1]$_DFF_P_/D
+   PATH register     27.9 ps  depth 16  skew  -53.3 ps  u_queue.free_read[1]$_SDFFE_PP0P_/QN -> u_queue.g_next[76].next_entry[1]$_DFF_P_/D
+   PATH input       173.5 ps  depth  3  skew   port ps  desc_valid -> u_ingress.u_cg_port.u_icg_split8/ENA
+   PATH input       176.9 ps  depth  3  skew   port ps  desc_valid -> u_ingress.u_cg_port.u_icg_split7/ENA
+   PATH input       180.5 ps  depth  3  skew   port ps  desc_valid -> u_ingress.u_cg_port.u_icg_split10/ENA
+   PATH output       62.3 ps  depth  5  skew   port ps  u_rst_sync_core.u_sync.q$_DFF_P_/QN -> disp_valid
+   PATH output      149.3 ps  depth  5  skew   port ps  u_rst_sync_core.u_sync.q$_DFF_P_/QN -> desc_ready
+   PATH output      155.5 ps  depth  2  skew   port ps  u_dispatch.disp_data[4]$_DFF_P_/QN -> disp_data[4]
+   PATH gate         28.6 ps  depth 15  skew  -63.2 ps  u_dispatch.pick_voq[0]$_SDFF_PP1_/QN -> u_queue.g_next[175].u_cg_next.u_icg/ENA
+   PATH gate         30.0 ps  depth 15  skew  -64.1 ps  u_dispatch.pick_voq[0]$_SDFF_PP1_/QN -> u_queue.g_next[211].u_cg_next.u_icg/ENA
+   PATH gate         31.6 ps  depth 15  skew  -65.2 ps  u_dispatch.pick_voq[0]$_SDFF_PP1_/QN -> u_queue.g_next[206].u_cg_next.u_icg/ENA
+   PATH into_sram    31.1 ps  depth 15  skew  -71.3 ps  u_queue.free_read[1]$_SDFFE_PP0P_/QN -> u_queue.u_store_ram_0_0.u_macro/waddr_in[1]
+   PATH into_sram    34.3 ps  depth 15  skew  -55.6 ps  u_csr.fold_shift[1]$_SDFF_PP1_/QN -> u_lookup.u_est_ram_1.u_macro/wdata_in[21]
+   PATH into_sram    36.5 ps  depth 17  skew  -55.6 ps  u_csr.fold_shift[1]$_SDFF_PP1_/QN -> u_lookup.u_est_ram_1.u_macro/wdata_in[54]
+   PATH from_sram   175.5 ps  depth 13  skew  -31.8 ps  u_lookup.u_est_ram_0.u_macro/rdata_out[58] -> u_lookup.u_est_ram_0.u_macro/wdata_in[62]
+   PATH from_sram   179.5 ps  depth 13  skew  -31.8 ps  u_lookup.u_est_ram_0.u_macro/rdata_out[58] -> u_lookup.u_est_ram_0.u_macro/wdata_in[63]
+   PATH from_sram   183.0 ps  depth 14  skew  -32.3 ps  u_lookup.u_est_ram_1.u_macro/rdata_out[11] -> u_lookup.u_est_ram_1.u_macro/wdata_in[15]
+   worst slack max 24.4
+
+Hold at FF in ``func`` (``shift`` gives the same lines):
+
+.. code-block:: text
+
+   PATH register     10.0 ps  depth  0  skew  +23.2 ps  u_queue.g_free[11].free_word[5]$_DFF_P_/QN -> u_queue.g_free[9].free_word[3]$_DFF_P_/SI
+   PATH register     10.1 ps  depth  1  skew  +30.8 ps  u_lookup.lookup_desc[108]$_DFF_P_/QN -> u_lookup.sel_desc[108]$_DFF_P_/D
+   PATH register     10.1 ps  depth  0  skew  +29.7 ps  u_queue.g_next[152].next_entry[2]$_DFF_P_/QN -> u_queue.g_next[166].next_entry[0]$_DFF_P_/SI
+   PATH input        10.0 ps  depth  3  skew   port ps  hwdata[29] -> u_ahb.br_wdata[29]$_DFF_P_/D
+   PATH input        10.6 ps  depth  2  skew   port ps  crd_return[2] -> u_dispatch.crd_return_r[2]$_SDFF_PP0_/D
+   PATH input        10.7 ps  depth  3  skew   port ps  desc_data[51] -> u_ingress.port_desc[51]$_DFF_P_/D
+   PATH output       43.4 ps  depth  2  skew   port ps  u_dispatch.disp_data[111]$_DFF_P_/QN -> disp_data[111]
+   PATH output       43.6 ps  depth  2  skew   port ps  u_dispatch.disp_data[125]$_DFF_P_/QN -> disp_data[125]
+   PATH output       43.9 ps  depth  2  skew   port ps  u_dispatch.disp_data[116]$_DFF_P_/QN -> disp_data[116]
+   PATH gate         39.8 ps  depth  2  skew   port ps  ack_valid -> u_feedback.u_cg_ack.u_icg_split1/ENA
+   PATH gate         39.8 ps  depth  1  skew   port ps  desc_valid -> u_ingress.u_cg_port.u_icg_split9/ENA
+   PATH gate         39.9 ps  depth  1  skew  +26.9 ps  u_select.cost_valid$_SDFF_PP0_/QN -> u_select.u_cg_pick.u_icg_split19/ENA
+   PATH into_sram    10.1 ps  depth  1  skew   +0.6 ps  u_select.enq_word[98]$_DFF_P_/QN -> u_queue.u_store_ram_0_1.u_macro/wdata_in[34]
+   PATH into_sram    10.1 ps  depth  1  skew   +0.3 ps  u_select.enq_word[105]$_DFF_P_/QN -> u_queue.u_store_ram_0_1.u_macro/wdata_in[41]
+   PATH into_sram    10.1 ps  depth  1  skew   +0.6 ps  u_select.enq_word[127]$_DFF_P_/QN -> u_queue.u_store_ram_0_1.u_macro/wdata_in[63]
+   PATH from_sram   142.0 ps  depth  0  skew  +54.5 ps  u_lookup.u_route_ram_1.u_macro/rd_out[100] -> u_lookup.sel_route[228]$_DFF_P_/D
+   PATH from_sram   143.4 ps  depth  0  skew  +54.6 ps  u_lookup.u_route_ram_1.u_macro/rd_out[104] -> u_lookup.sel_route[232]$_DFF_P_/D
+   PATH from_sram   143.4 ps  depth  0  skew  +48.2 ps  u_lookup.u_route_ram_1.u_macro/rd_out[15] -> u_lookup.sel_route[143]$_DFF_P_/D
+   worst slack min 10.0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path or figure
+     - Release 1.0 at 1052 ps
+     - Run 1
+     - Run 2
+   * - Worst setup at SS, ``func``
+     - -82.2 ps (1,172 endpoints)
+     - +23.3 ps
+     - +24.4 ps
+   * - Worst hold at FF, ``func`` and ``shift``
+     - +9.9 ps
+     - +7.4 ps
+     - +10.0 ps
+   * - Chase register into the VOQ state
+     - -82.2 ps
+     - +31.2 ps
+     - +49.9 ps
+   * - Chase register's own loop
+     - -41.3 ps
+     - +93.6 ps
+     - +81.5 ps
+   * - Skid counter into the fold-slot gates
+     - -51.1 ps
+     - +77.2 ps
+     - +56.4 ps
+   * - Free-list read register into the store (G4)
+     - -33.2 ps
+     - +25.6 ps
+     - +31.1 ps (``waddr_in[1]`` of ``u_store_ram_0_0``)
+   * - Dispatcher's pick into the next-pointer gates
+     - not among the worst
+     - +48.2 ps
+     - +28.6 ps
+   * - SLVT share
+     - 11.74%
+     - 12.31%
+     - 12.24%
+   * - Register mean at SS and FF
+     - 257.8 ps, 157.9 ps
+     - 261.1 ps, 159.5 ps
+     - 256.6 ps, 156.4 ps
+   * - Abstract against release 1.0's
+     - (the reference)
+     - 257 pins elsewhere
+     - equal pins, 992 of 992 reserved tracks free
+
+The worst path of run 2 runs from the free-list read register into the
+next-pointer words, 16 cells deep with 61 ps of clock skew against it. Every
+own check passed on run 2: the audit at zero on all three rules, the clock
+check at both corners, SLVT 12.24%, 16 chains shifting, the four-state runs,
+200 of 200 reset starts, the netlist digest of release 1.0, the abstract
+comparison and ``make check-views``.
+
+The placed and routed grade of run 2 is drawn in ``layout_950.png`` (macros,
+cells by unit and the ``core_clk`` trunk on M5 and M6).
+
+What was not run
+----------------
+
+- Run 2 ran in the working build, on 7 threads, and its sign-off ran with
+  ``--record`` to write the grade's rows into ``runs/signoff.csv``, so its
+  ``record`` check was not judged. A clean ``make signoff`` of the grade from
+  a fresh clone, and ``--release`` on it, are still to run for release 1.1.
+- Sign-off's DRC deck ran on the 52 windows that it drew, of the die's 260.
+- No RTL change was tried, since none was needed, and the clock moves that
+  the plan held in reserve (an earlier clock for the skid counter and the
+  free-list read register) were not built.
+- Hold at FF stands at the ECO's 10 ps margin, not above it. The chip's own
+  input hold margin of 10 ps is kept by the register mean, not by this figure.

@@ -17,3 +17,21 @@ hwamei_voq,setup_slack_ns,0.039741
 hwamei_voq,synth_cells,45654
 hwamei_voq,timed_endpoints,44272
 hwamei_voq,wire_length_um,447520
+hwamei_voq_950,bench_accept_pct,100
+hwamei_voq_950,bench_ack_fold_pct,95.365
+hwamei_voq_950,bench_ack_fold_pct_one_bank,16.039
+hwamei_voq_950,bench_dispatch_pct,100
+hwamei_voq_950,bench_idle_latency_cycles,10
+hwamei_voq_950,cell_area_um2,7632.97
+hwamei_voq_950,core_area_um2,22803.6
+hwamei_voq_950,die_area_um2,24155.4
+hwamei_voq_950,excepted_endpoints,4916
+hwamei_voq_950,exceptions,32
+hwamei_voq_950,hold_slack_ns,0.010012
+hwamei_voq_950,max_delays_ns,13.552
+hwamei_voq_950,period_ns,1.052
+hwamei_voq_950,power_mw,75.4133
+hwamei_voq_950,setup_slack_ns,0.024449
+hwamei_voq_950,synth_cells,45654
+hwamei_voq_950,timed_endpoints,44234
+hwamei_voq_950,wire_length_um,448526

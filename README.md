@@ -27,34 +27,34 @@ the 950 MHz grade, is not made yet (see Closed and open).
 
 The `hwamei_voq` column comes from release 1.0's run, the clean `make signoff` of
 commit `0cb5361` (`runs/release_1_0.rst`). The `hwamei_voq_950` column comes from
-the grade's run 1 on the scripts of commit `0dc6366` (`runs/grade_950.rst`), which is not a drop-in (its pins moved); run 2 keeps 1.0's pins.
+the grade's run 2 on the scripts of commit `d780cb6` (`runs/grade_950.rst`, `build/signoff/g950_run2`), not yet a clean release run.
 Figures are on extracted parasitics unless noted. Figures on SRAM paths, power
 and IR drop rest on the typical-only macro views and are estimates.
 
 | Target | Limit | `hwamei_voq`, 850 MHz | `hwamei_voq_950`, 950 MHz | Source |
 | --- | --- | --- | --- | --- |
-| Core clock setup at SS, `func`, 5% derates | WNS >= 0 at 1176 ps; at 1052 ps for the grade | +41.8 ps | +23.3 ps | `signoff` slack |
-| Hold at FF | WNS >= 0 | +9.9 ps | +7.4 ps | `signoff` slack |
+| Core clock setup at SS, `func`, 5% derates | WNS >= 0 at 1176 ps; at 1052 ps for the grade | +41.8 ps | +24.4 ps | `signoff` slack |
+| Hold at FF | WNS >= 0 | +9.9 ps | +10.0 ps | `signoff` slack |
 | Fabric clock, scan shift | 2500 ps, 10 ns | met | met | `signoff` slack |
-| Core clock insertion delay | <= 350 ps | 231.8 to 286.2 ps at SS, 134.7 to 181.1 ps at FF | 224.7 to 292.9 ps at SS, 131.2 to 184.9 ps at FF | `make clock-report` |
-| Core clock skew, every sink | <= 80 ps | 54.4 ps at SS, 46.5 ps at FF | 68.2 ps at SS, 53.7 ps at FF | `make clock-report` |
-| Register mean clock arrival | within 10 ps of 1.0's 257.8 ps (SS) and 157.9 ps (FF) | 257.8 ps at SS, 157.9 ps at FF | 261.1 ps (+3.3) at SS, 159.5 ps (+1.6) at FF | `make clock-report` |
-| Clock pin slew at TT | <= 60 ps | met | met (35.8 ps) | `signoff` clocks |
-| SLVT share of the standard cells | <= 28% | 11.74% | 12.31% | `make vt-share` |
+| Core clock insertion delay | <= 350 ps | 231.8 to 286.2 ps at SS, 134.7 to 181.1 ps at FF | 221.3 to 279.9 ps at SS, 129.6 to 172.2 ps at FF | `make clock-report` |
+| Core clock skew, every sink | <= 80 ps | 54.4 ps at SS, 46.5 ps at FF | 58.6 ps at SS, 42.6 ps at FF | `make clock-report` |
+| Register mean clock arrival | within 10 ps of 1.0's 257.8 ps (SS) and 157.9 ps (FF) | 257.8 ps at SS, 157.9 ps at FF | 256.6 ps (-1.2) at SS, 156.4 ps (-1.5) at FF | `make clock-report` |
+| Clock pin slew at TT | <= 60 ps | met | met (43.6 ps) | `signoff` clocks |
+| SLVT share of the standard cells | <= 28% | 11.74% | 12.24% | `make vt-share` |
 | Outline, 3:2 | die 190.35 x 126.90 um, frozen | 24,155.4 um2 | 24,155.4 um2 | `signoff` goals |
-| Utilization | 52% when the outline was frozen; reported for the grade | 52.8% on the floorplan, 55.6% after routing | 52.8% on the floorplan, 55.7% after routing | `make utilization` |
-| Placed instances | about 50,000 | 53,543 (`doc/spec.rst`, Size) | 53,626 | `make instance-count` |
+| Utilization | 52% when the outline was frozen; reported for the grade | 52.8% on the floorplan, 55.6% after routing | 52.8% on the floorplan, 55.7% after routing (reported) | `make utilization` |
+| Placed instances | about 50,000 | 53,543 (`doc/spec.rst`, Size) | 53,549 | `make instance-count` |
 | Product-rule audit | 0 violations | padding 0, clock layers 0, M7 reservation 0 | padding 0, clock layers 0, M7 reservation 0 | `make audit` |
-| Abstract against release 1.0's | pin for pin equal, reserved M7 tracks free | (the reference) | fails: 257 of 472 pins elsewhere; 992 of 992 reserved tracks free | `make compare-abstracts` |
-| Static IR drop | <= 3% per rail | 2.21% (15.5 mV), an estimate on the SRAM power given for them | 2.47% (17.3 mV) on 1.68 and 1.01 mW per SRAM, an estimate | `signoff` ir |
-| Power, `test=workload` at TT | none | 67.9 mW, 1.39 mW of it leakage, an estimate for the same reason | 75.5 mW, 1.40 mW of it leakage, an estimate | `signoff` power |
-| DRC, LVS | clean | DRC: no deck marker outside the rules that stock blocks break, on the windows that the deck ran; routing: 0 violations, 0 opens; LVS clean, by traced connectivity, since the kit has no LVS deck | routing: 0 violations; LVS clean; DRC clean on the windows that the deck ran | `signoff` drc, routing, lvs |
+| Abstract against release 1.0's | pin for pin equal, reserved M7 tracks free | (the reference) | equal pins; 992 of 992 reserved tracks free | `make compare-abstracts` |
+| Static IR drop | <= 3% per rail | 2.21% (15.5 mV), an estimate on the SRAM power given for them | 2.31% (16.1 mV) on 1.68 and 1.01 mW per SRAM, an estimate | `signoff` ir |
+| Power, `test=workload` at TT | none | 67.9 mW, 1.39 mW of it leakage, an estimate for the same reason | 75.4 mW, 1.40 mW of it leakage, an estimate | `signoff` power |
+| DRC, LVS | clean | DRC: no deck marker outside the rules that stock blocks break, on the windows that the deck ran; routing: 0 violations, 0 opens; LVS clean, by traced connectivity, since the kit has no LVS deck | DRC: no deck marker outside the rules that stock blocks break, on the windows that the deck ran; routing: 0 violations; LVS clean | `signoff` drc, routing, lvs |
 | Sustained accept and dispatch rate | >= 99.9% | 100% and 100% | 100% and 100% | `signoff` bench, `test=workload` |
 | Acknowledgments folded at full rate | none | 94.8% (random groups), 15.4% (one bank) | 95.4% (random groups), 16.0% (one bank) | `test=workload`, `test=feedback` |
 | Idle latency | <= 14 cycles | 10 | 10 | `signoff` bench, `test=idle` |
 | Coverage | >= 90% lines and branches | 99.7% and 99.6% | 99.7% and 99.6% | `signoff` coverage |
 | Mutants | 85% of 30, 70% of 20 control | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | `signoff` mutants |
-| Sign-off verdict | `SIGNOFF PASS` | `SIGNOFF PASS` | `SIGNOFF FAIL` on `record` alone (no row for the grade in `runs/signoff.csv` yet) | `signoff run` |
+| Sign-off verdict | `SIGNOFF PASS` | `SIGNOFF PASS` | `SIGNOFF PASS` (run with `--record`, so `record` was not judged) | `signoff run` |
 
 The block is one flat level, so there is no hierarchy to time flat.
 
@@ -91,19 +91,22 @@ Open, with their reasons in `doc/design_review.rst`:
 
 For the 950 MHz grade (`runs/grade_950.rst`):
 
-- Closed: timing at 1052 ps. Release 1.0's routed database starts at
-  -82.2 ps there (row G1). Repair at the grade's period closed every class of
-  the plan in run 1, with sign-off's extraction: setup +23.3 ps, hold
-  +7.4 ps, the register mean 3.3 ps (SS) and 1.6 ps (FF) from 1.0's (G2),
-  and the store write address at +25.6 ps (G4). No RTL change was needed,
-  and both levels synthesize release 1.0's netlist (G3).
-- Closed in the scripts, not yet in a signed-off run: run 1 moved 257 of
-  the 472 pins, so the grade now places its pins where release 1.0 has
-  them. Run 2 carries that change.
+- Closed: timing at 1052 ps, as a drop-in. Release 1.0's routed database
+  starts at -82.2 ps there (row G1). Repair at the grade's period closed
+  every class of the plan, and run 2 ended `SIGNOFF PASS` with setup
+  +24.4 ps and hold +10.0 ps, the register mean 1.2 ps (SS) and 1.5 ps (FF)
+  from 1.0's (G2), the store write address at +31.1 ps (G4), and an
+  abstract with 1.0's pins and free reserved M7 tracks. No RTL change was
+  needed, and both levels synthesize release 1.0's netlist (G3). Run 1 had
+  moved 257 pins, so the grade now places its pins where 1.0 has them.
 - Open: release 1.1. It needs a clean `make signoff` of each level from a
   fresh clone of the release commit, then `signoff run ... --release` on
-  each build, all four ending `SIGNOFF PASS` (G5), and a row of the grade in
-  `runs/signoff.csv`, which sign-off's `record` check wants.
+  each build, all four ending `SIGNOFF PASS` (G5). Run 2 ran in the working
+  build, not from a fresh clone. A clean `make signoff` of the 850 MHz
+  level on the scripts of `f6e31ed` reproduced release 1.0's routed figures
+  (the flow's final report before the ECO, +42.5 ps and +3.1 ps, equal to
+  1.0's), but its check round was ended by the kernel for lack of memory
+  beside run 2, and the lock on heavy sessions came after it.
 
 Nothing stands in `signoff/pending`.
 
