@@ -189,8 +189,8 @@ through detailed placement and beside the grade's part: its configuration
 is read, its bench runs at 1052 ps, and its flow runs through detailed
 placement with its floorplan check. `signoff run --early` then reads each
 level's placed database with that level's constraints. A run from a fresh
-clone with an empty `HOME` took 20 minutes 32 seconds on this machine with a
-routing run beside it. From a fresh
+clone of `5cf12d0` with an empty `HOME` took 21 minutes 47 seconds on this
+machine with an ECO run beside it. From a fresh
 clone, `make signoff` (the flow, the hand-off views, the own checks and
 `signoff run`) took 2 hours 19 minutes on 8 threads for release 1.0
 (`runs/release_1_0.rst`).
