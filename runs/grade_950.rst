@@ -356,7 +356,9 @@ What was not run
   ``--record`` to write the grade's rows into ``runs/signoff.csv``, so its
   ``record`` check was not judged. A clean ``make signoff`` of the grade from
   a fresh clone, and ``--release`` on it, are still to run for release 1.1.
-- Sign-off's DRC deck ran on the 52 windows that it drew, of the die's 260.
+- Sign-off's DRC deck ran on the 52 windows that it drew, of the die's 260,
+  and on four more draws (``--only drc --seed`` 2 to 5), all of which
+  passed. The windows outside them were not run by the deck.
 - No RTL change was tried, since none was needed, and the clock moves that
   the plan held in reserve (an earlier clock for the skid counter and the
   free-list read register) were not built.

@@ -102,11 +102,13 @@ For the 950 MHz grade (`runs/grade_950.rst`):
 - Open: release 1.1. It needs a clean `make signoff` of each level from a
   fresh clone of the release commit, then `signoff run ... --release` on
   each build, all four ending `SIGNOFF PASS` (G5). Run 2 ran in the working
-  build, not from a fresh clone. A clean `make signoff` of the 850 MHz
-  level on the scripts of `f6e31ed` reproduced release 1.0's routed figures
-  (the flow's final report before the ECO, +42.5 ps and +3.1 ps, equal to
-  1.0's), but its check round was ended by the kernel for lack of memory
-  beside run 2, and the lock on heavy sessions came after it.
+  build, not from a fresh clone. `make signoff` of the 850 MHz level from a
+  fresh clone of `f6e31ed` ended `SIGNOFF PASS` (29 passed) with every
+  figure of release 1.0 (setup 0.041754 ns, hold 0.009883 ns, 67.948 mW,
+  7,629 um2) and every own check passing, `netlist-release` and
+  `compare-abstracts` included. It is not a release run: its check round
+  was ended by the kernel for lack of memory beside run 2, and `make
+  signoff` was started again in the same folder, which redid the ECO.
 
 Nothing stands in `signoff/pending`.
 
