@@ -75,10 +75,14 @@ ci:
 	$(MAKE) --no-print-directory ci-selftest
 	@echo "ci: done"
 
-# Rebuild every result from the checkout, then the whole sign-off and the own checks
+# Rebuild every result from the checkout, then the whole sign-off and the own checks.
+# The check round (own checks and signoff run) holds the machine-wide heavy
+# lock, since two check rounds side by side reached 45 GB. A heavy session
+# that an own check would start inside it takes an inner lock instead of
+# waiting for the outer one.
 signoff: views
-	$(MAKE) --no-print-directory own-checks
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS)
+	flock $(HEAVY_LOCK) $(MAKE) --no-print-directory own-checks HEAVY_LOCK=$(HEAVY_LOCK).inner
+	flock $(HEAVY_LOCK) $(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS)
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/checks $(BUILD)/views build/signoff/$(LEVEL) build/model

@@ -206,8 +206,8 @@ and their check rounds 45.2 GB, at which the kernel ended the 850 MHz
 level's check round. The
 sessions that take 15 GB or more (the trunk pass, detailed routing and the
 ECO's sessions) therefore hold a lock that every build on the machine shares
-(`HEAVY_LOCK`), so one waits for the other there. Two builds have not yet run
-side by side with the lock.
+(`HEAVY_LOCK`), so one waits for the other there; so do `make signoff`'s own
+checks and its `signoff run`.
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the
 committed files by `make`. The flow reads its inputs (`flow/`,
