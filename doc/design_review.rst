@@ -175,7 +175,7 @@ requirements, the locked limits of both levels and the documents of release
      - A retiming for 1052 ps grows the netlist beyond the 46 um2 left at 52.8%, so the 850 MHz level fails its floorplan check and its released netlist, timing models and GDS change.
      - High
      - The grade closes on 1.0's RTL, and an RTL change is allowed only where reports show that implementation cannot close a path, behind a parameter that the 850 MHz level leaves at its 1.0 value. The grade keeps the frozen outline and reports its utilization instead of holding it to the 52% band.
-     - ``make netlist-release``: the synthesized netlist of either level, without its source-location attributes, has the digest of release 1.0's. ``make compare-abstracts``: either level's abstract has 1.0's pins and keeps 1.0's free reserved M7 tracks free. Both run in ``make signoff`` of each level; the clean run of the 850 MHz level for release 1.1 repeats 1.0's figures
+     - ``make netlist-release``: the synthesized netlist of either level, without its source-location attributes, has the digest of release 1.0's. ``make compare-abstracts``: either level's abstract has 1.0's pins and keeps 1.0's free reserved M7 tracks free. Both run in ``make signoff`` of each level. Release 1.1's clean run of the 850 MHz level (``runs/release_1_1.rst``) passed both and repeated 1.0's layout and every figure
    * - G4
      - Setup into the SRAMs was taken to have more than 600 ps to spare, but the free-list read register into the store macros' write address and enable had +90.8 ps at 850 MHz on release 1.0's routed database, and -33.2 ps at 1052 ps.
      - Medium
@@ -185,7 +185,7 @@ requirements, the locked limits of both levels and the documents of release
      - The locked ``tb/pending`` holds the single row ``*``, so a change that makes ``test=idle`` print 11 cycles could be listed as pending and land with ``SIGNOFF OPEN``.
      - Medium
      - The row stays, so that a failing run is kept as a listed miss rather than removed. A bench row in either pending list is a miss that blocks release 1.1 and stands in the README.
-     - ``signoff run ... --release`` of both levels for release 1.1, which allows no open row
+     - ``signoff run ... --release`` of both levels for release 1.1, which allows no open row: both ended ``SIGNOFF PASS`` on the clean builds of commit ``517cf85`` (``runs/release_1_1.rst``)
 
 Known limitations
 -----------------

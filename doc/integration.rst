@@ -154,8 +154,8 @@ shapes are its own wires and differ from 1.0's.
    :header-rows: 1
 
    * - Figure
-     - Release 1.0
-     - Grade, run 2
+     - Release 1.0 and 1.1, 850 MHz
+     - Grade, release 1.1
    * - ``core_clk`` insertion delay at SS
      - 231.8 to 286.2 ps
      - 221.3 to 279.9 ps
@@ -180,11 +180,12 @@ check holds, so a chip balanced to release 1.0 keeps its balance and its
 10 ps of input hold margin with the grade. The IR drop and power of the
 grade take 1.68 mW per ``fakeram_256x128`` and 1.01 mW per
 ``fakeregfile_128x64``, 1.0's figures scaled by the clock ratio, and are
-estimates. The figures are from the grade's run 2 (``runs/grade_950.rst``),
-whose abstract is pin for pin equal to 1.0's and keeps all 992 reserved M7
+estimates. The grade's figures are from release 1.1's run of commit
+``517cf85`` (``runs/release_1_1.rst``), equal to those of its run 2
+(``runs/grade_950.rst``). Its abstract is pin for pin equal to 1.0's and keeps all 992 reserved M7
 tracks free. The grade's first run placed its pins by timing and moved 257
 of them, so every pin is now placed where release 1.0 has it. The grade's
-views become a hand-off with release 1.1.
+views are a hand-off of release 1.1 (commit ``517cf85``).
 
 Power
 -----

@@ -274,3 +274,21 @@ file named in the last column.
      - 0 router violations; LVS clean; deck clean; ``SIGNOFF PASS``; audit 0; abstract equal to 1.0's
      - 7,633 (sign-off's ``cell_area_um2``)
      - ``grade_950.rst``
+   * - Release 1.1, 850 MHz level: ``make signoff`` from a fresh clone of ``517cf85`` with an empty build folder, then ``signoff run --release``
+     - Synthesis to the views, own checks and ``signoff run``
+     - +41.8
+     - 0
+     - +9.9 (sign-off)
+     - 0
+     - 0 router violations; LVS clean; deck clean; ``SIGNOFF PASS`` twice; audit 0; layout equal to release 1.0's
+     - 7,629 (sign-off's ``cell_area_um2``)
+     - ``release_1_1.rst``
+   * - Release 1.1, grade ``hwamei_voq_950``: ``make signoff LEVEL=hwamei_voq_950`` from a fresh clone of ``517cf85``, then ``signoff run --release``
+     - Synthesis to the views, own checks and ``signoff run``
+     - +24.4
+     - 0
+     - +10.0 (sign-off)
+     - 0
+     - 0 router violations; LVS clean; deck clean; ``SIGNOFF PASS`` twice; audit 0; abstract equal to 1.0's; layout equal to run 2's
+     - 7,633 (sign-off's ``cell_area_um2``)
+     - ``release_1_1.rst``

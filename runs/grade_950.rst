@@ -354,11 +354,15 @@ What was not run
 
 - Run 2 ran in the working build, on 7 threads, and its sign-off ran with
   ``--record`` to write the grade's rows into ``runs/signoff.csv``, so its
-  ``record`` check was not judged. A clean ``make signoff`` of the grade from
-  a fresh clone, and ``--release`` on it, are still to run for release 1.1.
+  ``record`` check was not judged there. The clean ``make signoff`` of the
+  grade from a fresh clone of ``517cf85``, and ``--release`` on it, ended
+  ``SIGNOFF PASS`` with ``record`` passing, on a layout equal to run 2's
+  (``release_1_1.rst``).
 - Sign-off's DRC deck ran on the 52 windows that it drew, of the die's 260,
-  and on four more draws (``--only drc --seed`` 2 to 5), all of which
-  passed. The windows outside them were not run by the deck.
+  and on 34 more draws (``--only drc --seed`` 2 to 5, then 6 to 35 during
+  the release runs), all of which passed. The distinct windows that they
+  reach were not counted, and the windows outside them were not run by the
+  deck.
 - No RTL change was tried, since none was needed, and the clock moves that
   the plan held in reserve (an earlier clock for the skid counter and the
   free-list read register) were not built.

@@ -16,18 +16,21 @@ core clock at 950 MHz, built from the same scripts with `LEVEL=hwamei_voq_950`.
 The ten SRAM macros are outlined and named, the standard cells are coloured by
 unit, and the `core_clk` trunk is drawn on M5 (black) and M6 (red).
 
-**Status:** release 1.0 is commit `0cb5361`. `make signoff` from a fresh
-clone of that commit with an empty build folder ended `SIGNOFF PASS`, and
-`signoff run signoff/hwamei_voq.toml --release` on the same build ended
-`SIGNOFF PASS` too (`runs/release_1_0.rst`). Every own script passed, with
-the product-rule audit at zero on all three rules. Release 1.1, which adds
-the 950 MHz grade, is not made yet (see Closed and open).
+**Status:** release 1.1 is commit `517cf85`, with both levels. From two fresh
+clones of that commit with empty build folders, `make signoff` (850 MHz) and
+`make signoff LEVEL=hwamei_voq_950` (950 MHz) each ended `SIGNOFF PASS`, and
+`signoff run ... --release` on each build ended `SIGNOFF PASS` too
+(`runs/release_1_1.rst`). Every own script passed on both levels, with the
+product-rule audit at zero on all three rules. The 850 MHz level's layout
+and figures equal release 1.0's (commit `0cb5361`, `runs/release_1_0.rst`).
 
 ## Targets and results
 
-The `hwamei_voq` column comes from release 1.0's run, the clean `make signoff` of
-commit `0cb5361` (`runs/release_1_0.rst`). The `hwamei_voq_950` column comes from
-the grade's run 2 on the scripts of commit `d780cb6` (`runs/grade_950.rst`, `build/signoff/g950_run2`), not yet a clean release run.
+Both columns come from release 1.1's runs, the clean `make signoff` of each
+level from a fresh clone of commit `517cf85` (`runs/release_1_1.rst`). The
+`hwamei_voq` figures equal those of release 1.0's run of `0cb5361`
+(`runs/release_1_0.rst`), and the `hwamei_voq_950` figures those of the
+grade's run 2 (`runs/grade_950.rst`).
 Figures are on extracted parasitics unless noted. Figures on SRAM paths, power
 and IR drop rest on the typical-only macro views and are estimates.
 
@@ -54,7 +57,7 @@ and IR drop rest on the typical-only macro views and are estimates.
 | Idle latency | <= 14 cycles | 10 | 10 | `signoff` bench, `test=idle` |
 | Coverage | >= 90% lines and branches | 99.7% and 99.6% | 99.7% and 99.6% | `signoff` coverage |
 | Mutants | 85% of 30, 70% of 20 control | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | `signoff` mutants |
-| Sign-off verdict | `SIGNOFF PASS` | `SIGNOFF PASS` | `SIGNOFF PASS` (run with `--record`, so `record` was not judged) | `signoff run` |
+| Sign-off verdict | `SIGNOFF PASS` | `SIGNOFF PASS`, and with `--release` | `SIGNOFF PASS`, and with `--release` | `signoff run` |
 
 The block is one flat level, so there is no hierarchy to time flat.
 
@@ -85,30 +88,27 @@ Open, with their reasons in `doc/design_review.rst`:
   the rerouting sessions route with every other net held, and the router's
   check of the whole block afterwards is what finds their errors.
 - Sign-off's DRC deck runs on 52 of the die's 260 windows, as it draws
-  them. 27 draws on the release build (the release run and seeds 2 to 27)
-  all passed and reach about 190 distinct windows by an approximate count;
-  the rest were not run by the deck (`runs/release_1_0.rst`).
+  them. For the 850 MHz level, 27 draws on release 1.0's build (its release
+  run and seeds 2 to 27) all passed and reach about 190 distinct windows by
+  an approximate count (`runs/release_1_0.rst`); release 1.1's layout of
+  that level equals 1.0's. For the grade, the release run and 34 more draws
+  (seeds 2 to 35, on run 2's build, whose layout equals the release's) all
+  passed; their distinct windows were not counted. The windows outside the
+  draws were not run by the deck.
 
-For the 950 MHz grade (`runs/grade_950.rst`):
+For the 950 MHz grade (`runs/grade_950.rst`, `runs/release_1_1.rst`):
 
 - Closed: timing at 1052 ps, as a drop-in. Release 1.0's routed database
   starts at -82.2 ps there (row G1). Repair at the grade's period closed
-  every class of the plan, and run 2 ended `SIGNOFF PASS` with setup
-  +24.4 ps and hold +10.0 ps, the register mean 1.2 ps (SS) and 1.5 ps (FF)
-  from 1.0's (G2), the store write address at +31.1 ps (G4), and an
-  abstract with 1.0's pins and free reserved M7 tracks. No RTL change was
-  needed, and both levels synthesize release 1.0's netlist (G3). Run 1 had
-  moved 257 pins, so the grade now places its pins where 1.0 has them.
-- Open: release 1.1. It needs a clean `make signoff` of each level from a
-  fresh clone of the release commit, then `signoff run ... --release` on
-  each build, all four ending `SIGNOFF PASS` (G5). Run 2 ran in the working
-  build, not from a fresh clone. `make signoff` of the 850 MHz level from a
-  fresh clone of `f6e31ed` ended `SIGNOFF PASS` (29 passed) with every
-  figure of release 1.0 (setup 0.041754 ns, hold 0.009883 ns, 67.948 mW,
-  7,629 um2) and every own check passing, `netlist-release` and
-  `compare-abstracts` included. It is not a release run: its check round
-  was ended by the kernel for lack of memory beside run 2, and `make
-  signoff` was started again in the same folder, which redid the ECO.
+  every class of the plan, with setup +24.4 ps and hold +10.0 ps, the
+  register mean 1.2 ps (SS) and 1.5 ps (FF) from 1.0's (G2), the store write
+  address at +31.1 ps (G4), and an abstract with 1.0's pins and free
+  reserved M7 tracks. No RTL change was needed, and both levels synthesize
+  release 1.0's netlist (G3). Run 1 had moved 257 pins, so the grade places
+  its pins where 1.0 has them.
+- Closed: release 1.1 (G5). `make signoff` of each level from a fresh clone
+  of `517cf85`, then `signoff run ... --release` on each build: all four
+  ended `SIGNOFF PASS`.
 
 Nothing stands in `signoff/pending`.
 
@@ -207,7 +207,11 @@ level's check round. The
 sessions that take 15 GB or more (the trunk pass, detailed routing and the
 ECO's sessions) therefore hold a lock that every build on the machine shares
 (`HEAVY_LOCK`), so one waits for the other there; so do `make signoff`'s own
-checks and its `signoff run`.
+checks and its `signoff run`. With the lock, release 1.1's two builds ran side by
+side in 4 h 57 min and 4 h 36 min, and the machine's memory in use peaked at
+42.8 GB, during the ECO's trunk check sessions, which take it from under
+10 GB to 40 GB or more for about two minutes each (`runs/release_1_1.rst`).
+A machine with less memory than 47 GB should build one level at a time.
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the
 committed files by `make`. The flow reads its inputs (`flow/`,
