@@ -100,8 +100,9 @@ Each release run's ``report.json`` reads verdict ``PASS`` with ``release``
 true and no check left unrun. The grade's ``record`` check passed against
 the rows that its run 2 wrote into ``runs/signoff.csv`` (``grade_950.rst``),
 and the 850 MHz level's against release 1.0's rows. All four runs end
-``SIGNOFF PASS``; nothing stands in ``signoff/pending``, ``tb/pending``
-holds only its locked row, and no bench row is open (row G5).
+``SIGNOFF PASS``. The project has no pending list (neither
+``signoff/pending`` nor ``tb/pending``), so no check and no bench row is
+open (row G5).
 
 The same layouts
 ----------------
@@ -115,8 +116,9 @@ The same layouts
 - The grade's final DEF and netlist equal those of its run 2 (scripts of
   ``d780cb6``, ``grade_950.rst``) in the same way, and ``strmcmp`` found
   the two GDS files equal. Its figures equal run 2's. The commits after
-  ``d780cb6`` changed the machine-wide lock, documents and own checks, not
-  the flow's settings.
+  ``d780cb6`` wrapped the flow's heavy steps and the check round in the
+  machine-wide lock and changed documents and own checks, not the flow's
+  settings.
 
 Figures against the targets
 ---------------------------
