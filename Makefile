@@ -7,7 +7,7 @@ SIGNOFF      := signoff
 SIGNOFF_JOBS ?= $(LEVEL_THREADS)
 OUT          := $(BUILD)/signoff
 
-.PHONY: all bench function early ci ci-function ci-flow ci-grade ci-selftest signoff clean help
+.PHONY: all bench function early ci ci-function ci-flow ci-grade ci-derivative ci-selftest signoff clean help
 
 all: views
 
@@ -20,7 +20,8 @@ help:
 	@echo "make signoff   the whole flow and the whole sign-off"
 	@echo "make model     the Murphi models (outside CI)"
 	@echo "LEVEL=hwamei_voq_950 with any of these builds and signs off the 950 MHz grade"
-	@echo "               in build/hwamei_voq_950 (default LEVEL=hwamei_voq, 850 MHz, in build)"
+	@echo "               in build/hwamei_voq_950, and LEVEL=hwamei_voq_tc8 the eight-class"
+	@echo "               derivative in build/hwamei_voq_tc8 (default LEVEL=hwamei_voq, 850 MHz, in build)"
 
 include flow/flow.mk
 -include model/model.mk
@@ -45,11 +46,14 @@ early:
 ci-selftest:
 	$(MAKE) --no-print-directory own-checks-selftest
 
-# Run the CI sequence. The function checks and the flows of both levels run
-# side by side.
-CI_JOBS ?= 6
+# Run the CI sequence. The function checks and the flows of the three
+# levels run side by side, on 4 + 5 + 3 + 3 threads of the machine's 15.
+CI_JOBS ?= 4
+CI_FLOW_JOBS ?= 5
 CI_GRADE = hwamei_voq_950
 CI_GRADE_JOBS ?= 3
+CI_DERIVATIVE = hwamei_voq_tc8
+CI_DERIVATIVE_JOBS ?= 3
 ci-function:
 	@echo "ci: sign-off function checks"
 	$(MAKE) --no-print-directory function SIGNOFF_JOBS=$(CI_JOBS)
@@ -57,7 +61,7 @@ ci-function:
 # The flow's own steps must not run in parallel, so the job server stops here
 ci-flow:
 	@echo "ci: flow through placement"
-	$(MAKE) --no-print-directory -j 1 flow-ci
+	$(MAKE) --no-print-directory -j 1 flow-ci NUM_CORES=$(CI_FLOW_JOBS)
 
 # The grade's bench at its period, then its flow through placement
 ci-grade:
@@ -66,11 +70,22 @@ ci-grade:
 	$(MAKE) --no-print-directory bench LEVEL=$(CI_GRADE) SIGNOFF_JOBS=$(CI_GRADE_JOBS)
 	$(MAKE) --no-print-directory -j 1 flow-ci LEVEL=$(CI_GRADE) NUM_CORES=$(CI_GRADE_JOBS)
 
+# The derivative's bench at eight classes, then its flow through placement
+ci-derivative:
+	@echo "ci: $(CI_DERIVATIVE) configuration, bench and flow through placement"
+	$(SIGNOFF) validate signoff/$(CI_DERIVATIVE).toml
+	$(MAKE) --no-print-directory bench LEVEL=$(CI_DERIVATIVE) SIGNOFF_JOBS=$(CI_DERIVATIVE_JOBS)
+	$(MAKE) --no-print-directory -j 1 flow-ci LEVEL=$(CI_DERIVATIVE) NUM_CORES=$(CI_DERIVATIVE_JOBS)
+
 ci:
-	$(MAKE) --no-print-directory -j 3 --output-sync=recurse ci-function ci-flow ci-grade
+	$(MAKE) --no-print-directory -j 4 --output-sync=recurse ci-function ci-flow ci-grade ci-derivative
+	@echo "ci: the released levels' netlists against release 1.0's"
+	$(MAKE) --no-print-directory netlist-release
+	$(MAKE) --no-print-directory netlist-release LEVEL=$(CI_GRADE)
 	@echo "ci: early sign-off on the placed database of each level"
 	$(MAKE) --no-print-directory early SIGNOFF_JOBS=$(CI_JOBS)
 	$(MAKE) --no-print-directory early LEVEL=$(CI_GRADE) SIGNOFF_JOBS=$(CI_JOBS)
+	$(MAKE) --no-print-directory early LEVEL=$(CI_DERIVATIVE) SIGNOFF_JOBS=$(CI_JOBS)
 	@echo "ci: own checks on their bad cases"
 	$(MAKE) --no-print-directory ci-selftest
 	@echo "ci: done"

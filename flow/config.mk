@@ -36,6 +36,11 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
+# VOQs of the level (8 VCs by NUM_TC classes), whose clock gates the
+# floorplan check counts, so that a build cannot fall back to another
+# class count unseen
+export FLOORPLAN_VOQS = 32
+
 # Floorplan
 export CORE_UTILIZATION_TARGET = 52
 export OUTLINE_ASPECT = 1.5

@@ -63,7 +63,7 @@ CHECK_LOG ?= check_floorplan
 check-floorplan:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
 		RUN_LOG_NAME_STEM=$(CHECK_LOG) CHECK_ODB=$(CHECK_ODB) CHECK_SDC=$(CHECK_SDC) \
-		CHECK_FLOORPLAN_ODB=$(FLOW_RESULTS)/2_1_floorplan.odb
+		CHECK_FLOORPLAN_ODB=$(FLOW_RESULTS)/2_1_floorplan.odb $(CHECK_FLOORPLAN_ARGS)
 	@tail -n 1 $(FLOW_LOGS)/$(CHECK_LOG).log | grep -qx "floorplan check: PASS"
 
 # The check must reject a placed design with a pin on the wrong edge
@@ -77,6 +77,11 @@ check-floorplan-selftest:
 		echo "floorplan check selftest: FAIL, the bad case passed"; exit 1; fi
 	grep -q "floorplan check: pin_sides FAIL" $(FLOW_LOGS)/check_floorplan_selftest.log
 	@echo "floorplan check selftest: PASS, the wrong edge was rejected"
+	if $(MAKE) --no-print-directory -f flow/flow.mk check-floorplan LEVEL=$(LEVEL) \
+		CHECK_FLOORPLAN_ARGS=FLOORPLAN_VOQS=16 CHECK_LOG=check_floorplan_selftest_voqs; then \
+		echo "floorplan check selftest: FAIL, a build of another class count passed"; exit 1; fi
+	grep -q "floorplan check: voq_clock_gates FAIL" $(FLOW_LOGS)/check_floorplan_selftest_voqs.log
+	@echo "floorplan check selftest: PASS, the VOQ clock gates of another class count were rejected"
 
 # Timing at the slow corner in functional mode, size, and the picture
 PYTHON_EXE ?= python3
@@ -85,5 +90,13 @@ place-report: place
 		REPORT_ODB=$(FLOW_RESULTS)/3_place.odb
 	@tail -n 1 $(FLOW_LOGS)/place_report.log | grep -q "^Placement report: written"
 	$(PYTHON_EXE) flow/place_image.py $(FLOW_REPORTS)/3_place_boxes.txt $(FLOW_REPORTS)/3_place.png
+
+# Worst placed paths by class at the slow corner in functional mode, with
+# the paths that grow with NUM_TC
+.PHONY: place-paths
+place-paths:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/path_classes.tcl RUN_LOG_NAME_STEM=place_paths \
+		PATHS_ODB=$(FLOW_RESULTS)/3_place.odb PATHS_SDC=$(CURDIR)/constraints/func.sdc
+	@tail -n 1 $(FLOW_LOGS)/place_paths.log | grep -q "^path_classes: done"
 
 include flow/backend_targets.mk

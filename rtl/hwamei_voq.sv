@@ -1,7 +1,14 @@
 // Hwamei-VOQ top
 
+// Traffic classes per VC. Releases 1.0 and 1.1 build 4; the eight-class
+// derivative hwamei_voq_tc8 defines HWAMEI_VOQ_NUM_TC as 8 in its design file
+// and flow settings, since the bench cannot override parameters.
+`ifndef HWAMEI_VOQ_NUM_TC
+`define HWAMEI_VOQ_NUM_TC 4
+`endif
+
 module hwamei_voq #(
-  parameter int          NUM_TC       = 4,
+  parameter int          NUM_TC       = `HWAMEI_VOQ_NUM_TC,
   parameter logic [63:0] LINK_BUFFERS = {8{8'd32}}
 ) (
   input  logic         core_clk,

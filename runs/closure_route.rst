@@ -247,7 +247,7 @@ Clean run of 0cb5361
 --------------------
 
 ``make signoff`` ran from a fresh clone of commit ``0cb5361`` (the repair of
-``6dd4096`` with ``signoff/pending`` emptied) in ``/work/rel1`` with an empty
+``6dd4096`` with ``signoff/pending`` emptied) with an empty
 build folder, the locked limits beside it and 8 threads, in 2 hours 19
 minutes: synthesis to the routed database in 57 minutes, the ECO with its
 repair and check rounds, final report and GDS in 46, the views and their

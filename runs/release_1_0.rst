@@ -7,7 +7,7 @@ commit, since a clone need not carry tags.
 The run
 -------
 
-The commit was cloned afresh into ``/work/rel1``, beside the locked limits,
+The commit was cloned afresh, beside the locked limits,
 with an empty build folder, and ``make signoff`` ran there on 8 threads:
 synthesis, floorplan, placement, clock tree, global routing, the clock trunk
 pass, detailed routing, the ECO with the trunk repair and check rounds, the

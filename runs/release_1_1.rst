@@ -9,9 +9,8 @@ a clone need not carry tags.
 The runs
 --------
 
-The commit was cloned twice afresh, into ``/work/rel11_a`` and
-``/work/rel11_b``, each beside the locked limits and with an empty build
-folder. ``make signoff`` ran in the first (850 MHz level, 8 threads) and
+The commit was cloned twice afresh, each clone beside the locked limits
+and with an empty build folder. ``make signoff`` ran in the first (850 MHz level, 8 threads) and
 ``make signoff LEVEL=hwamei_voq_950`` in the second (7 threads), side by
 side, from 11:05 on the same machine: synthesis, floorplan, placement, clock
 tree, global routing, the clock trunk pass, detailed routing, the ECO with
@@ -49,7 +48,7 @@ clean run alone took 2 hours 19 minutes.
 Verdict lines
 -------------
 
-``make signoff`` of ``hwamei_voq`` (``build/signoff/hwamei_voq``):
+``make signoff`` of ``hwamei_voq``:
 
 .. code-block:: text
 
@@ -59,7 +58,8 @@ Verdict lines
    SIGNOFF PASS hwamei_voq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    make exit 0
 
-``signoff run signoff/hwamei_voq.toml --release`` (``build/signoff/release``):
+``signoff run signoff/hwamei_voq.toml --release``, in its own output folder
+of the build:
 
 .. code-block:: text
 
@@ -72,18 +72,18 @@ Verdict lines
    SIGNOFF PASS hwamei_voq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    signoff exit 0
 
-``make signoff LEVEL=hwamei_voq_950`` (``build/signoff/hwamei_voq_950``):
+``make signoff LEVEL=hwamei_voq_950``:
 
 .. code-block:: text
 
    own-checks: PASS
    PASS  record       20 of 20 items passed, 0 s
-   figures: bench_accept_pct=100 bench_dispatch_pct=100 bench_ack_fold_pct=95.365 bench_idle_latency_cycles=10 bench_ack_fold_pct_one_bank=16.039 synth_cells=45654 die_area_um2=24155 core_area_um2=22804 cell_area_um2=7633 wire_length_um=4.4853e+05 power_mw=75.413 period_ns=1.052 setup_slack_ns=0.024449 hold_slack_ns=0.010012 timed_endpoints=44234 exceptions=32 excepted_endpoints=4916 max_delays_ns=13.676
+   figures: bench_accept_pct=100 bench_dispatch_pct=100 bench_ack_fold_pct=95.365 bench_idle_latency_cycles=10 bench_ack_fold_pct_one_bank=16.039 synth_cells=45654 die_area_um2=24155 core_area_um2=22804 cell_area_um2=7633 wire_length_um=4.4853e+05 power_mw=75.413 period_ns=1.052 setup_slack_ns=0.024449 hold_slack_ns=0.010012 timed_endpoints=44234 exceptions=32 excepted_endpoints=4916 max_delays_ns=13.552
    SIGNOFF PASS hwamei_voq_950: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    make exit 0
 
-``signoff run signoff/hwamei_voq_950.toml --release``
-(``build/hwamei_voq_950/signoff/release``):
+``signoff run signoff/hwamei_voq_950.toml --release``, in its own output
+folder of the build:
 
 .. code-block:: text
 
@@ -309,4 +309,7 @@ What was not run
   figures within 2% of the file's.
 - ``make model`` (the Murphi models) is outside CI and ``make signoff`` and
   was not run here.
-- CI of the release commit is not part of this record.
+- CI did not run on ``517cf85`` itself. It ran on ``ef221d3``, which
+  differs from ``517cf85`` only in documents and run records, and passed in
+  1,279 s (21 min 19 s) with both levels' benches, flows through placement
+  and early sign-off.

@@ -89,6 +89,25 @@ if {$utilization_tolerance eq ""} {
     $utilization_detail
 }
 judge scan_swap [expr {$plain_flops == 0}] "$plain_flops flops without scan"
+
+# One clock gate for each VOQ of the level (FLOORPLAN_VOQS, 8 VCs by NUM_TC
+# classes), so that a build synthesized for another class count fails here
+if {![info exists ::env(FLOORPLAN_VOQS)] || ![string is integer -strict $::env(FLOORPLAN_VOQS)]} {
+  error "FLOORPLAN_VOQS is not set to the level's VOQ count"
+}
+set voq_gates {}
+foreach inst [$floorplan getInsts] {
+  if {[regexp {^u_queue[./]g_voq\\?\[([0-9]+)\\?\][./]u_cg_voq[./]u_icg$} [$inst getName] -> index]} {
+    lappend voq_gates $index
+  }
+}
+set voq_gates [lsort -integer -unique $voq_gates]
+set expected_gates {}
+for {set q 0} {$q < $::env(FLOORPLAN_VOQS)} {incr q} {
+  lappend expected_gates $q
+}
+judge voq_clock_gates [expr {$voq_gates eq $expected_gates}] \
+  "[llength $voq_gates] VOQ clock gates, $::env(FLOORPLAN_VOQS) VOQs in the level's settings"
 odb::dbDatabase_destroy $floorplan_db
 
 # Placed design

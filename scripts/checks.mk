@@ -36,10 +36,12 @@ CHECK_MACRO_MODELS ?= sim/fakeram_256x128.v sim/fakeregfile_128x64.v
 CHECK_CLOCKS ?= core_clk fab_clk
 CHECK_MACROS ?= 10
 # The speed grade keeps the frozen outline and reports its utilization
-CHECK_UTIL_TOLERANCE ?= $(if $(filter hwamei_voq,$(LEVEL)),1,)
-# Register mean of core_clk in release 1.0, to which the chip is balanced
-CHECK_REGISTER_MEAN_slow ?= 257.8
-CHECK_REGISTER_MEAN_fast ?= 157.9
+CHECK_UTIL_TOLERANCE ?= $(if $(filter hwamei_voq_950,$(LEVEL)),,1)
+# Register mean of core_clk in release 1.0, to which the chip is balanced.
+# The derivative is not a drop-in, so its mean is reported, not held.
+RELEASED_LEVELS = hwamei_voq hwamei_voq_950
+CHECK_REGISTER_MEAN_slow ?= $(if $(filter $(RELEASED_LEVELS),$(LEVEL)),257.8,)
+CHECK_REGISTER_MEAN_fast ?= $(if $(filter $(RELEASED_LEVELS),$(LEVEL)),157.9,)
 CHECK_REGISTER_MEAN_TOLERANCE ?= 10
 # Release 1.0's abstract, against which each level's is compared, and the
 # reserved M7 tracks: origin and pitch (um) of the track grid, every third
@@ -52,8 +54,15 @@ CHECK_ASPECT_TOLERANCE ?= 0.01
 # same settings, so both must give it.
 RELEASE_NETLIST_SHA256 ?= 985f753733d9a6448c1c4d31f0921e8a0aeae4c1648830965036dbf9f9040d1d
 
+# Size that the level was planned at
+COUNT_PLAN_RELEASED = planned about 50,000
+COUNT_PLAN_DERIVATIVE = estimated about 62,000
+CHECK_COUNT_PLAN ?= $(if $(filter hwamei_voq_tc8,$(LEVEL)),$(COUNT_PLAN_DERIVATIVE),$(COUNT_PLAN_RELEASED))
+
+# The released levels' netlist and abstract are compared with release
+# 1.0's; the derivative has its own
 OWN_CHECKS = audit clock-report vt-share utilization scan-sim xprop xprop-netlist instance-count reset-starts \
-  netlist-release compare-abstracts
+  $(if $(filter $(RELEASED_LEVELS),$(LEVEL)),netlist-release compare-abstracts)
 
 .PHONY: own-checks own-checks-selftest $(OWN_CHECKS) audit-abstract
 
@@ -87,6 +96,8 @@ clock-report: | $(CHECKS_WORK)
 
 # The synthesized netlist against release 1.0's
 netlist-release: | $(CHECKS_WORK)
+	@if [ -z "$(filter $(RELEASED_LEVELS),$(LEVEL))" ]; then \
+	  echo "netlist_digest: cannot run: $(LEVEL) has no released netlist"; exit 2; fi
 	set -o pipefail; scripts/netlist_digest.sh $(FLOW_RESULTS)/1_2_yosys.v $(RELEASE_NETLIST_SHA256) \
 	  2>&1 | tee $(CHECKS_WORK)/netlist_release.log
 
@@ -118,7 +129,7 @@ scan-sim: | $(CHECKS_WORK)
 # Four-state reset simulation of the RTL
 xprop: | $(CHECKS_WORK)
 	set -o pipefail; XPROP_CELLS=$(CHECK_CELL_MODELS) XPROP_MODELS="$(CHECK_MACRO_MODELS)" \
-	  XPROP_WORK=$(CHECKS_WORK)/xprop \
+	  XPROP_WORK=$(CHECKS_WORK)/xprop XPROP_DESIGN=$(LEVEL_DESIGN) \
 	  tclsh scripts/xprop.tcl 2>&1 | tee $(CHECKS_WORK)/xprop.log
 
 # The same on the final netlist
@@ -129,12 +140,12 @@ xprop-netlist: | $(CHECKS_WORK)
 
 # Placed instances of the hand-off database by kind
 instance-count: | $(CHECKS_WORK)
-	set -o pipefail; COUNT_DB=$(CHECK_FINAL_DB) \
+	set -o pipefail; COUNT_DB=$(CHECK_FINAL_DB) COUNT_PLAN="$(CHECK_COUNT_PLAN)" \
 	  $(OPENROAD_RUN) scripts/instance_count.tcl 2>&1 | tee $(CHECKS_WORK)/instance_count.log
 
 # Fabric reset from random start states on a one-slave bus
 reset-starts: | $(CHECKS_WORK)
-	set -o pipefail; scripts/reset_starts.sh $(CHECKS_WORK)/reset_starts 2>&1 | tee $(CHECKS_WORK)/reset_starts.log
+	set -o pipefail; scripts/reset_starts.sh --design $(LEVEL_DESIGN) $(CHECKS_WORK)/reset_starts 2>&1 | tee $(CHECKS_WORK)/reset_starts.log
 
 # Run every check, and list the ones that failed
 own-checks:

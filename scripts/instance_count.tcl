@@ -60,7 +60,8 @@ foreach kind $order {
   incr total $count
   puts [format "instance count: %-30s %7d" [dict get $labels $kind] $count]
 }
-puts [format "instance count: %-30s %7d (planned about 50,000)" "Placed instances" $total]
+set plan [expr {[info exists ::env(COUNT_PLAN)] ? $::env(COUNT_PLAN) : "planned about 50,000"}]
+puts [format "instance count: %-30s %7d (%s)" "Placed instances" $total $plan]
 puts [format "instance count: %-30s %7d (not counted)" "Filler cells" $fill]
 if {$total == 0} {
   puts "instance count: FAIL: no placed instance"

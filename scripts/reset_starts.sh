@@ -8,6 +8,7 @@ cd "$(dirname "$0")/.." || exit 2
 starts=200
 threads=4
 overrides=()
+design=design.json
 folder=build/checks/reset_starts
 
 # Read the options
@@ -21,8 +22,16 @@ while [ $# -gt 0 ]; do
       overrides+=("$2")
       shift 2
       ;;
+    --design)
+      if [ $# -lt 2 ]; then
+        echo "reset_starts: cannot run: --design needs a file" >&2
+        exit 2
+      fi
+      design=$2
+      shift 2
+      ;;
     -*)
-      echo "reset_starts: cannot run: unknown option $1 (usage: reset_starts.sh [--rtl FILE]... [FOLDER])" >&2
+      echo "reset_starts: cannot run: unknown option $1 (usage: reset_starts.sh [--design FILE] [--rtl FILE]... [FOLDER])" >&2
       exit 2
       ;;
     *)
@@ -41,7 +50,7 @@ done
 
 # List the sources, with each override in place of the design file of its module
 read_design() {
-  python3 - "$@" <<'EOF'
+  python3 - "$design" "$@" <<'EOF'
 import json
 import os
 import re
@@ -51,9 +60,14 @@ def module_of(path):
     found = re.search(r"^\s*module\s+(\w+)", open(path).read(), re.M)
     return found.group(1) if found else None
 
-design = json.load(open("design.json"))
+if not os.path.isfile(sys.argv[1]):
+    sys.exit(f"reset_starts: cannot run: {sys.argv[1]} is missing")
+design = json.load(open(sys.argv[1]))
 files = design["files"]
-for override in sys.argv[1:]:
+defines = design.get("defines") or {}
+if not isinstance(defines, dict):
+    sys.exit("reset_starts: cannot run: the design's defines are not an object")
+for override in sys.argv[2:]:
     if not os.path.isfile(override):
         sys.exit(f"reset_starts: cannot run: {override} is missing")
     module = module_of(override)
@@ -71,6 +85,7 @@ print("timescale", design["bench"].get("timescale", "1ns/1ps"))
 print("period", design["clocks"][0]["period_ns"])
 print("models", " ".join(models))
 print("sources", " ".join(files + design["bench"]["files"]))
+print("defines", " ".join(f"-D{name}={value}" for name, value in defines.items()))
 EOF
 }
 
@@ -80,6 +95,8 @@ timescale=$(sed -n 's/^timescale //p' <<< "$design_lines")
 period=$(sed -n 's/^period //p' <<< "$design_lines")
 read -r -a models <<< "$(sed -n 's/^models //p' <<< "$design_lines")"
 read -r -a sources <<< "$(sed -n 's/^sources //p' <<< "$design_lines")"
+read -r -a defines <<< "$(sed -n 's/^defines //p' <<< "$design_lines")"
+echo "reset_starts: design $design, defines: ${defines[*]:-none}"
 
 while read -r line; do
   echo "reset_starts: ${line#override }"
@@ -121,7 +138,7 @@ if ! verilator --timing --timescale "$timescale" -Wno-fatal -Wno-lint -Wno-style
     -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
     --Mdir "$folder/obj" --cc --main --exe --prefix Vbench --top-module "$bench_top" -o bench \
     --x-initial unique --x-assign unique --output-groups "$threads" --output-split-cfuncs 1000 \
-    -Itb -Irtl "${models[@]}" "$folder/cells.sv" "${sources[@]}" > "$folder/build.log" 2>&1; then
+    -Itb -Irtl "${defines[@]}" "${models[@]}" "$folder/cells.sv" "${sources[@]}" > "$folder/build.log" 2>&1; then
   tail -20 "$folder/build.log"
   echo "reset_starts: cannot run: Verilator failed, see $folder/build.log"
   exit 2

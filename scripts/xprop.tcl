@@ -116,8 +116,12 @@ set options [list -g2012 -o $image -s xprop_tb]
 foreach include $includes {
   lappend options -I $include
 }
-foreach define $defines {
-  lappend options -D $define
+if {[llength $defines] % 2 != 0} {
+  stop "the design description's defines are not an object of names and values"
+}
+dict for {name value} $defines {
+  lappend options -D$name=$value
+  puts "xprop: define $name=$value"
 }
 puts "xprop: compiling with iverilog"
 if {[catch {exec iverilog {*}$options $bench {*}$sources {*}$models $cell_file 2>@1} log]} {

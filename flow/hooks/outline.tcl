@@ -26,7 +26,13 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 # Size a 3:2 outline around a core of the target utilization. The height is
 # a whole number of row pairs, so the width stays a whole number of sites at
-# exactly 3:2, and the utilization closest to the target is taken.
+# exactly 3:2, and the utilization closest to the target is taken. The core
+# sits the margin inside the outline on every side, so the utilization falls
+# as the height grows: the search starts from one row pair and stops at the
+# first height whose utilization is at or under the target, then keeps the
+# nearer of that height and the one below it. (The first version searched a
+# window of ten heights around a guess made without the margins, and so
+# returned the top of its window, 52.51%, for the RTL of release 1.0.)
 foreach lib [$db getLibs] {
   set site [$lib findSite $::env(PLACE_SITE)]
   if {$site ne "NULL"} break
@@ -36,16 +42,35 @@ set row_pair [expr {2.0 * [$site getHeight] / $dbu}]
 set margin $::env(OUTLINE_MARGIN)
 set used [expr {$cell_area + $macro_area}]
 set target [expr {$::env(CORE_UTILIZATION_TARGET) / 100.0}]
-set pairs [expr {int(sqrt($used / $target / $::env(OUTLINE_ASPECT)) / $row_pair)}]
-set best ""
-for {set k [expr {$pairs - 3}]} {$k <= $pairs + 6} {incr k} {
+proc outline_at {k} {
+  upvar row_pair row_pair margin margin used used
   set height [expr {$k * $row_pair}]
   set width [expr {$height * $::env(OUTLINE_ASPECT)}]
-  set utilization [expr {$used / (($width - 2 * $margin) * ($height - 2 * $margin))}]
-  if {$best eq "" || abs($utilization - $target) < abs([lindex $best 2] - $target)} {
-    set best [list $width $height $utilization]
+  set core [expr {($width - 2 * $margin) * ($height - 2 * $margin)}]
+  if {$width <= 2 * $margin || $height <= 2 * $margin} {
+    return [list $width $height inf]
+  }
+  return [list $width $height [expr {$used / $core}]]
+}
+set k 1
+while {[lindex [outline_at $k] 2] eq "inf" || [lindex [outline_at $k] 2] > $target} {
+  incr k
+  if {$k > 100000} {
+    utl::error FLW 903 "Outline search found no height under [expr {100.0 * $target}]% utilization"
   }
 }
+set above [outline_at [expr {$k - 1}]]
+set below [outline_at $k]
+if {[lindex $above 2] ne "inf" &&
+    abs([lindex $above 2] - $target) < abs([lindex $below 2] - $target)} {
+  set best $above
+  set best_pairs [expr {$k - 1}]
+} else {
+  set best $below
+  set best_pairs $k
+}
+puts [format "Outline: search from 1 row pair: %d pairs gives %.2f%%, %d pairs %.2f%%; kept %d" \
+  [expr {$k - 1}] [expr {100.0 * [lindex $above 2]}] $k [expr {100.0 * [lindex $below 2]}] $best_pairs]
 lassign $best width height utilization
 set sites [expr {($width - 2 * $margin) * $dbu / [$site getWidth]}]
 if {abs($sites - round($sites)) > 1e-6} {
