@@ -187,6 +187,50 @@ requirements, the locked limits of both levels and the documents of release
      - The row stays, so that a failing run is kept as a listed miss rather than removed. A bench row in either pending list is a miss that blocks release 1.1 and stands in the README.
      - ``signoff run ... --release`` of both levels for release 1.1, which allows no open row: both ended ``SIGNOFF PASS`` on the clean builds of commit ``517cf85`` (``runs/release_1_1.rst``)
 
+Review of the eight-class derivative
+-----------------------------------
+
+The derivative ``hwamei_voq_tc8`` is the same RTL with ``NUM_TC`` = 8 at
+850 MHz on an outline of its own. Its plan was reviewed against the
+requirements, the locked limits, the earlier rows, and the project's
+documents, run records, flow settings, outline and digest scripts, design
+files, testbench and the queue and dispatcher RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The outline script took a first guess of the height without the 2.16 um core margins and searched six row pairs above it, so it returned the top of its window (52.51% for release 1.0, where one pair more gives 52.06%). For the derivative that window gives about 52.7% at the floorplan, at the edge of the 52% band.
+     - High
+     - The search starts from one row pair and stops at the first height at or under 52%, then keeps the nearer of that height and the one below. The frozen levels type their outline and are not affected.
+     - ``flow/hooks/outline.tcl`` on the derivative's first netlist: 247 row pairs, 200.07 x 133.38 um, 51.85% (246 pairs give 52.28%), typed into its settings. The floorplan check reads 51.95% (``runs/tc8_trial.rst``)
+   * - D2
+     - An RTL fix written as ``if (NUM_TC == 8) begin : g_wide ... end else begin : g_chase ... end`` moves ``u_queue.chase_entry[0]`` to ``u_queue.g_chase.chase_entry[0]``, so ``make netlist-release`` fails on both released levels.
+     - High
+     - Eight-class logic goes into new blocks beside the unchanged four-class code, chosen by constant expressions, and never wraps existing registers in a new generate block.
+     - ``make netlist-release`` of both released levels in ``make ci`` on every landing. The derivative needed no RTL change so far: its placed timing met at +69.1 ps (``runs/tc8_trial.rst``)
+   * - D3
+     - The design file gives ``NUM_TC`` = 8 to the testbench, but the flow takes no define, so ``make LEVEL=hwamei_voq_tc8`` synthesizes four classes, the netlist bench reads ``ID`` = 0x564F5104 and passes at four, and only the equivalence check fails, hours into the build.
+     - High
+     - One define, ``HWAMEI_VOQ_NUM_TC``, given by the design file to the testbench, by the level's flow settings to synthesis, and by the level's design file to the four-state run and the reset starts. The floorplan check counts one clock gate for each VOQ of the level's settings.
+     - The floorplan check of the derivative in ``make ci`` (64 VOQ clock gates), and its bad case with a count of 16, which fails. The testbench on the RTL reports ``NUM_TC 8`` from ``ID``; the run on the netlist is sign-off's ``gatesim``
+   * - D4
+     - CI of two levels took 21 min 47 s. The derivative adds its 12 testbench runs, a flow through placement of about 59,000 instances and a third early check.
+     - Low
+     - None needed, since the limit is 180 minutes. The thread counts of CI's side-by-side jobs add up to 15.
+     - CI's time of each release commit in its release record
+   * - D5
+     - The plan's 56,651 placed instances came from a run with the kit's adder map, the chase read's 256-way mux is unchanged at eight classes (its result loads 128 registers in place of 64), ``free_entry`` gains about 96 loads per bit, and release 1.0 holds 9,960 flops, not 10,500.
+     - Low
+     - The trial record gives these figures as measured.
+     - ``runs/tc8_trial.rst``: cells by unit, flops and chain lengths, and the worst placed paths by class with their fanout
+
 Known limitations
 -----------------
 

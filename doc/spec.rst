@@ -54,8 +54,45 @@ Sizing parameter
 ~~~~~~~~~~~~~~~~
 
 ``NUM_TC`` sets the traffic classes per VC and so the number of VOQs,
-``8 * NUM_TC``. The plan allows 4 to 8. The rate does not depend on it. The
-value is 4, chosen from the first synthesis, see `Size`_.
+``8 * NUM_TC``. The plan allows 4 to 8. The rate does not depend on it.
+Releases 1.0 and 1.1 (``hwamei_voq`` and the speed grade ``hwamei_voq_950``)
+use 4, chosen from the first synthesis, see `Size`_. The eight-class
+derivative ``hwamei_voq_tc8`` uses 8 at 850 MHz on an outline of its own.
+
+The testbench cannot override parameters, so ``NUM_TC`` takes its default
+from the define ``HWAMEI_VOQ_NUM_TC`` (4 when it is not defined). The
+derivative's design file ``designs/hwamei_voq_tc8.json`` gives the define to
+the testbench, its flow settings (``flow/levels/hwamei_voq_tc8.mk``) give it
+to synthesis, and the own checks that read the RTL take it from the level's
+design file. The top module keeps its name and ports at either value.
+
+.. list-table:: What changes with ``NUM_TC`` = 8
+   :header-rows: 1
+
+   * - Item
+     - ``NUM_TC`` = 4
+     - ``NUM_TC`` = 8
+   * - VOQs, and the width of a VOQ index
+     - 32, 5 bits
+     - 64, 6 bits
+   * - ``ID``
+     - 0x564F5104
+     - 0x564F5108
+   * - Queue class of traffic class ``t`` (``TC_MAP`` field ``m``)
+     - ``min(m, 3)``, so classes 4 to 7 share queue class 3 at reset
+     - ``m``, every class its own queue at reset
+   * - A backlogged class is served within
+     - 4 picks of its VC
+     - 8 picks of its VC
+   * - Per-VOQ state: head, second, tail (8 bits each), count (9 bits), clock gate
+     - 32 sets
+     - 64 sets
+   * - ``DEPTH0`` to ``DEPTH7``
+     - the sum of the VC's 4 VOQ counts, 0 to 256
+     - the sum of its 8 VOQ counts, 0 to 256, in the same 9 bits
+   * - Size
+     - see `Size`_
+     - see `The eight-class derivative`_
 
 The link layer's buffer count for each VC is the parameter ``LINK_BUFFERS``, a
 packed vector of eight 8-bit counts with VC 0 in bits 7:0. Its default is 32
@@ -270,7 +307,9 @@ VOQs is not empty. At each edge the dispatcher picks one VOQ:
 A flat 64-way round-robin is not used: picks on other VCs would move its
 pointer past the classes of a VC whose credit returns one at a time, and those
 classes would starve (review R2). With the two-level scheme every backlogged
-class of a VC is served within ``NUM_TC`` picks of that VC.
+class of a VC is served within ``NUM_TC`` picks of that VC, and an eligible VC
+within 8 picks of the dispatcher, so a backlogged class of a VC that stays
+eligible waits at most ``8 * NUM_TC`` picks (32 at 4 classes, 64 at 8).
 
 The pick, the credit decrement and the eligibility update close in one cycle.
 Eligibility is kept in flops together with next-cycle flags (count above one,

@@ -292,3 +292,12 @@ file named in the last column.
      - 0 router violations; LVS clean; deck clean; ``SIGNOFF PASS`` twice; audit 0; abstract equal to 1.0's; layout equal to run 2's
      - 7,633 (sign-off's ``cell_area_um2``)
      - ``release_1_1.rst``
+   * - Derivative ``hwamei_voq_tc8`` trial: ``NUM_TC`` 8, own outline of 200.07 x 133.38 um, commit ``e0fe88a``
+     - Detailed placement
+     - +69.1
+     - 0
+     - not run
+     - not run
+     - not run
+     - 8,114
+     - ``tc8_trial.rst``
