@@ -808,6 +808,16 @@ The unit figures come from Yosys and ABC on each unit alone. The block figures
 come from the flow's synthesis and placement of the commit that followed them
 (``runs/``).
 
+The eight-class derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At ``NUM_TC`` = 8 the flow's synthesis gives 53,911 cells and the ten
+macros, 8,257 more than at 4, of which 7,357 are the queue manager's and 661
+the dispatcher's. It holds 11,073 flops and 629 clock gates, so the 16 scan
+chains hold up to 733 flops. The placed block holds 59,478 instances before
+the clock tree and hold repair (``runs/tc8_trial.rst``), and about 62,000 are
+expected at the end.
+
 Floorplan
 ---------
 
@@ -871,6 +881,18 @@ proposed for freeze (``NUM_TC`` = 4, second routed run in ``runs/``):
 These figures rest on the netlist before the clock tree and repair. The
 netlist before the last RTL change (45,903 cells, 6,980 um2) gave the same
 die. The outline is fixed, and typed into ``flow/config.mk``, at RTL freeze.
+
+The derivative ``hwamei_voq_tc8`` has an outline of its own, from the same
+script on its first netlist: 8,042.2 um2 of cells counted as scan flops and
+5,056.1 um2 of macros give 247 row pairs, a die of 200.07 by 133.38 um
+(26,685 um2) and a core of 195.75 by 129.06 um at 51.85% (246 pairs give
+52.28%). The floorplan check reads 51.95%. The script now searches up from
+one row pair and keeps the height nearest 52%. Its first version searched a
+window of ten heights from a guess made without the core margins, and
+returned 52.51% for release 1.0's netlist, where one pair more gives 52.06%.
+The released levels keep their typed outline. The derivative's regions are
+those of the table above, and its 9.7 um of added width goes to the centre,
+where the queue's added VOQ state is placed between the select and the store.
 
 In ``shift`` the resets bypass their synchronizers (``test_mode`` is 1 by case
 analysis). Scan chains are cut into equal-count vertical stripes, run up the
