@@ -250,8 +250,8 @@ These weaknesses were found while the units were written or since. Those still o
      - Descriptor traffic confined to the groups of one estimate bank keeps its read port busy, so acknowledgments for other groups of that bank fold only on lookups of their own group. ``test=feedback`` folds 15.4% of them (``ack_fold_pct_one_bank``, seed 1, five-deep FIFOs).
      - Open, counted in ``CNT_ACK_DROP_FULL`` and ``CNT_ACK_DROP_AGE``.
    * - L3
-     - Mutants that the testbench cannot catch. A clock inverted at the clock gate of one next-pointer word is invisible to zero-delay simulation (row F3). Bit 21 of the 32-bit ``CNT_ACK_DROP_AGE`` needs at least 2,097,152 acknowledgments, one a cycle at most, which is 2.47 ms of simulated time, about 64 s of the testbench against its 40 s for all runs, and about 2.7 hours of the netlist simulations.
-     - Open, listed.
+     - Mutants that the testbench cannot catch. A clock inverted at the clock gate of one next-pointer word is invisible to zero-delay simulation (row F3). Bit 21 of the 32-bit ``CNT_ACK_DROP_AGE`` needs at least 2,097,152 acknowledgments, one a cycle at most, which is 2.47 ms of simulated time, about 64 s of the testbench against its 40 s for all runs, and about 2.7 hours of the netlist simulations. In the derivative the same counter bit survives, and so do two mutants of single VOQs: the chase refresh of VOQ 22 held off, and the tail of VOQ 60 written at every edge its clock gate opens. The testbench spreads its traffic over 64 VOQs, and neither VOQ sees the sequence that shows the fault (a pop that leaves at least two entries with no pop of the same VOQ at the next edge, and a pop or refresh of VOQ 60 followed by an enqueue to it). The testbench is locked for the derivative, so no test was added.
+     - Open, listed. The derivative's mutants check passes with 29 of 30 and 18 of 20 (sign-off's function checks at eight classes, on the RTL of ``fadb8be``).
    * - L4
      - The sustained workload can drop acknowledgments, and the model does not predict which, so it accepts every route choice that some set of dropped folds allows. In ``test=workload`` 101 route choices are checked exactly and 10,300 against several allowed estimates. The counter sum is exact.
      - Open. Exact checking would need a cycle-accurate model of the fold FIFOs.

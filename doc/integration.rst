@@ -20,7 +20,11 @@ Views
    * - ``hwamei_voq.lef``
      - Abstract for placement and routing at the chip
    * - ``hwamei_voq_<corner>.lib``
-     - Timing model for ``slow`` and ``fast``, each written in a session of its own
+     - Timing model for setup (max) at ``slow`` and ``fast``, each corner
+       written in a session of its own
+   * - ``hwamei_voq_<corner>_min.lib``
+     - Timing model for hold (min) at ``slow`` and ``fast``, written in the
+       same session as the corner's max model
    * - ``hwamei_voq.v``
      - Final netlist
    * - ``hwamei_voq_<corner>.spef``
@@ -35,18 +39,32 @@ derated by 10%, and is an estimate.
 The kit's extraction rules hold a single corner, so the slow and the fast
 SPEF are the same extraction under two names.
 
+Read ``hwamei_voq_<corner>.lib`` for setup and ``hwamei_voq_<corner>_min.lib``
+for hold. In OpenSTA this is ``read_liberty -max hwamei_voq_slow.lib`` and
+``read_liberty -min hwamei_voq_slow_min.lib``. The two models have the same
+cell, pins and arcs, and the same setup and hold checks at the inputs. They
+differ only in the clock-to-output tables. The max model gives each output
+its latest clock-to-output. In the min model each output's tables, rise and
+fall apart, are lowered by the most that they lie after the block's earliest
+clock-to-output. That is timed with the port net alone, with 10 fF outside,
+and at every point of the table's load index above the port net's own
+capacitance. The min model therefore lies at or before the block at each of
+those loads.
+
 ``make check-views`` reads each view as you will read it and compares
 each timing model with the block's own timing at its corner. The models
 carry no derate, so apply the chip's derates to them. Their setup and hold
-at the inputs equal the block's for ideal input edges. Each output has one
-clock-to-output, the latest, which the model puts at its driver with the
-whole port net. At the 10 fF load that the constraints give an output, the
-model is therefore short of the block by up to 9.9 ps at SS and 14.0 ps at
-FF (``scan_out[5]``), and by up to 1.7 ps on ``disp_*``. The block's
-earliest clock-to-output lies up to 139.5 ps at SS and 94.6 ps at FF
-before the model's (``desc_ready``), which is one more reason to time hold
-flat. These figures are from the views of the release 1.0 run
-(``runs/release_1_0.rst``).
+at the inputs equal the block's for ideal input edges. The models put each
+output's whole port net at its driver. At the 10 fF load that the
+constraints give an output, the max model is therefore short of the block
+by up to 9.9 ps at SS and 14.0 ps at FF (``scan_out[5]``), and by up to
+1.7 ps on ``disp_*``. The block's earliest clock-to-output lies up to
+139.5 ps at SS and 94.6 ps at FF before the max model's (``desc_ready``).
+These figures are from the views of the release 1.0 run
+(``runs/release_1_0.rst``). The check reads both models into one session
+with ``-max`` and ``-min``, and it fails where the min model's
+clock-to-output, with no load or 10 fF outside, lies more than 0.01 ps
+after the block's earliest.
 
 Pins and layers
 ---------------

@@ -77,10 +77,10 @@ eco: final
 	done; true
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
-# Hand-off views from the ECO's result: GDS, LEF abstract, Liberty and SPEF
-# per corner, netlist, and SDC per mode. Each Liberty view and its SPEF are
-# written in a session with their corner alone, then each mode's SDC in a
-# session with both corners. The views are checked last.
+# Hand-off views from the ECO's result: GDS, LEF abstract, a max and a min
+# Liberty model and SPEF per corner, netlist, and SDC per mode. Each corner's
+# models and SPEF are written in a session with that corner alone, then each
+# mode's SDC in a session with both corners. The views are checked last.
 VIEWS_DIR ?= $(CURDIR)/$(BUILD)/views
 VIEW_RESULTS ?= $(ECO_RESULTS)
 VIEW_ARGS = FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/scripts/views.tcl VIEWS_DIR=$(VIEWS_DIR) \
@@ -95,9 +95,12 @@ views: eco
 write-views:
 	mkdir -p $(VIEWS_DIR)
 	for corner in $(VIEW_CORNERS); do \
+	  models="$(VIEWS_DIR)/hwamei_voq_$$corner.lib $(VIEWS_DIR)/hwamei_voq_$${corner}_min.lib"; \
+	  rm -f $$models; \
 	  $(ORFS) run $(VIEW_ARGS) VIEW_KIND=timing VIEW_CORNER=$$corner \
 	    VIEW_SDC=$(CURDIR)/constraints/func.sdc RUN_LOG_NAME_STEM=views_$$corner; \
 	  tail -n 1 $(ECO_LOGS)/views_$$corner.log | grep -q "^Views: wrote" || exit 1; \
+	  for model in $$models; do test -s $$model || exit 1; done; \
 	done
 	for mode in $(VIEW_MODES); do \
 	  $(ORFS) run $(VIEW_ARGS) VIEW_KIND=constraints VIEW_MODE=$$mode \

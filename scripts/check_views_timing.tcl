@@ -91,7 +91,7 @@ proc input_margins {ports clock} {
 }
 
 # Find the latest and earliest arrival at each output from one clock's edge
-proc output_arrivals {ports clock label} {
+proc output_arrivals {ports clock label {early early}} {
   set result [dict create]
   set_output_delay 0 -clock [get_clocks $clock] [get_ports $ports]
   foreach port $ports {
@@ -102,7 +102,7 @@ proc output_arrivals {ports clock label} {
         foreach end $ends {
           set target [$end target_clk]
           if {$target eq "NULL" || [get_name $target] ne $clock} continue
-          set kind [expr {$side eq "max" ? $label : "${label}_early"}]
+          set kind [expr {$side eq "max" ? $label : "${label}_$early"}]
           dict set result [list $kind $port $rf $clock] [ps [$end data_arrival_time]]
         }
       }
@@ -128,14 +128,29 @@ set failed 0
 set outside_load 10.0
 
 if {$part eq "model"} {
-  # Read the model alone
+  # Read the two models as the chip reads them, the max model for setup
+  # and the min model for hold
   set model [require_file VIEWS_MODEL]
-  if {![read_checked "model $model" {read_liberty $model}]} {
+  set hold_model [require_file VIEWS_MODEL_MIN]
+  if {![read_checked "model $model" {read_liberty -max $model}]} {
     exit 1
   }
   set cells [get_lib_cells -quiet */$top]
   if {[llength $cells] != 1} {
     puts "check_views_timing: model: FAIL, [llength $cells] cells named $top"
+    exit 1
+  }
+  if {![read_checked "hold model $hold_model" {read_liberty -min $hold_model}]} {
+    exit 1
+  }
+  set hold_cells [get_lib_cells -quiet */$top]
+  if {[llength $hold_cells] != 2} {
+    puts "check_views_timing: hold model: FAIL, [expr {[llength $hold_cells] - 1}] cells named $top"
+    exit 1
+  }
+  set pin_lists [lmap cell $hold_cells {lsort [lmap pin [get_lib_pins -of_objects $cell] {get_name $pin}]}]
+  if {[lindex $pin_lists 0] ne [lindex $pin_lists 1]} {
+    puts "check_views_timing: hold model: FAIL, its pins differ from the model's"
     exit 1
   }
 
@@ -187,8 +202,30 @@ if {$part eq "model"} {
   foreach load [list 0 $outside_load] {
     set_load $load [all_outputs]
     foreach clock $clocks {
-      set table [dict merge $table [output_arrivals $outputs $clock output_$load]]
+      set table [dict merge $table [output_arrivals $outputs $clock output_$load hold]]
     }
+  }
+
+  # Show that the min side reads the min model. With the max model alone,
+  # each min arrival equals the max one.
+  set count 0
+  set differ 0
+  set largest 0.0
+  dict for {key value} $table {
+    lassign $key kind port rf clock
+    if {![regexp {^(output_.*)_hold$} $kind -> latest]} continue
+    incr count
+    set difference [expr {abs([dict get $table [list $latest $port $rf $clock]] - $value)}]
+    if {$difference > 0} {
+      incr differ
+      set largest [expr {max($largest, $difference)}]
+    }
+  }
+  if {$differ > 0} {
+    puts [format "check_views_timing: model: read with -max and -min, %d of %d min clock-to-output values differ from the max ones, by up to %.2f ps, so the min side reads %s" \
+      $differ $count $largest [file tail $hold_model]]
+  } else {
+    puts "check_views_timing: model: read with -max and -min, all $count min clock-to-output values equal the max ones, so the min side is not shown to read [file tail $hold_model]"
   }
   set file [open $model_table w]
   dict for {key value} $table {
@@ -532,8 +569,59 @@ foreach {group patterns} [concat $groups {other {}}] {
   }
 }
 
-# Note what the model cannot show: it has one clock-to-output, the
-# latest, for setup and hold alike
+# Compare the hold model with the block's earliest clock-to-output. It may
+# lie before the block at either load, never after it.
+set hold_kinds [list output_0 output_$outside_load]
+set pairs [dict create]
+foreach {values side} [list $model hold $block early] {
+  dict for {key value} $values {
+    lassign $key kind port rf clock
+    if {[regexp "^(output_.*)_$side\$" $kind -> base] && $base in $hold_kinds} {
+      dict set pairs [list $base $port $rf $clock] 1
+    }
+  }
+}
+set hold_worst [dict create]
+set late {}
+foreach pair [lsort [dict keys $pairs]] {
+  lassign $pair base port rf clock
+  set hold_key [list ${base}_hold $port $rf $clock]
+  set early_key [list ${base}_early $port $rf $clock]
+  if {![dict exists $block $early_key]} {
+    lappend model_only [join $hold_key /]
+    continue
+  }
+  if {![dict exists $model $hold_key]} {
+    lappend block_only [join $early_key /]
+    continue
+  }
+  set hold_value [dict get $model $hold_key]
+  set early_value [dict get $block $early_key]
+  set margin [expr {$early_value - $hold_value}]
+  if {$margin < -$exact} {
+    lappend late [format "%s %s %s hold model %.2f block earliest %.2f ps" $base $port $rf $hold_value $early_value]
+  }
+  set slot [list [group_of $port] $base]
+  if {![dict exists $hold_worst $slot] || $margin < [lindex [dict get $hold_worst $slot] 0]} {
+    dict set hold_worst $slot [list $margin "$port $rf" $hold_value $early_value]
+  }
+  dict incr hold_worst [list {*}$slot count]
+}
+
+puts [format "check_views_timing: %s hold model against the block's earliest, block minus model (ps)" $corner]
+puts [format "  %-15s %-15s %5s %10s %10s  %s" group kind count margin limit "at"]
+foreach {group patterns} [concat $groups {other {}}] {
+  foreach base $hold_kinds {
+    set slot [list $group $base]
+    if {![dict exists $hold_worst $slot]} continue
+    lassign [dict get $hold_worst $slot] margin where hold_value early_value
+    puts [format "  %-15s %-15s %5d %10.4f %10.4f  %s (hold model %.2f, block %.2f)" $group \
+      [format "clk-out %g fF" [string range $base 7 end]] [dict get $hold_worst [list {*}$slot count]] \
+      $margin -$exact $where $hold_value $early_value]
+  }
+}
+
+# Note how far the earliest clock-to-output lies before the max model's
 set earliest ""
 dict for {key value} $block {
   lassign $key kind port rf clock
@@ -546,7 +634,7 @@ dict for {key value} $block {
   }
 }
 if {$earliest ne "" && [lindex $earliest 0] > 0} {
-  puts [format "check_views_timing: note: the block's earliest clock-to-output lies up to %.1f ps before the model's (%s), which the model does not show" {*}$earliest]
+  puts [format "check_views_timing: note: the block's earliest clock-to-output lies up to %.1f ps before the max model's (%s)" {*}$earliest]
 }
 
 if {[llength $model_only] > 0} {
@@ -560,6 +648,13 @@ if {[llength $block_only] > 0} {
 if {[llength $over] > 0} {
   puts "check_views_timing: FAIL: [llength $over] values beyond their tolerance"
   foreach line [lrange $over 0 9] {
+    puts "  $line"
+  }
+  set failed 1
+}
+if {[llength $late] > 0} {
+  puts "check_views_timing: FAIL: [llength $late] clock-to-output values of the hold model after the block's earliest"
+  foreach line [lrange $late 0 9] {
     puts "  $line"
   }
   set failed 1

@@ -233,10 +233,11 @@ define view_part
 	[ $${PIPESTATUS[0]} -eq 0 ] || failed="$$failed $(1)";
 endef
 
-# Check one corner's timing: the model alone, then the block against it
+# Check one corner's timing: the max and min models, then the block against them
 define view_timing
 	$(call view_part,model_$(1),VIEWS_PART=model VIEWS_CORNER=$(1) VIEWS_WORK=$(CHECK_VIEWS_WORK) \
-	  VIEWS_MODEL=$(CHECK_VIEWS)/hwamei_voq_$(1).lib $(STA_RUN) scripts/check_views_timing.tcl) \
+	  VIEWS_MODEL=$(CHECK_VIEWS)/hwamei_voq_$(1).lib VIEWS_MODEL_MIN=$(CHECK_VIEWS)/hwamei_voq_$(1)_min.lib \
+	  $(STA_RUN) scripts/check_views_timing.tcl) \
 	$(call view_part,block_$(1),VIEWS_PART=block VIEWS_CORNER=$(1) VIEWS_WORK=$(CHECK_VIEWS_WORK) \
 	  VIEWS_LIBS="$(view_check_libs_$(1))" VIEWS_NETLIST=$(CHECK_VIEWS)/hwamei_voq.v \
 	  VIEWS_SPEF=$(CHECK_VIEWS)/hwamei_voq_$(1).spef VIEWS_SDC=$(CHECK_VIEWS)/hwamei_voq_func.sdc \
@@ -282,8 +283,10 @@ check-views-selftest:
 	$(PYTHON_EXE) $(VIEWS_CASES)/two_tops.py $(VIEWS_SELFTEST)/two_tops.gds
 	$(call expect_exit,1,views_gds,$(PYTHON_EXE) scripts/check_views_gds.py $(VIEWS_SELFTEST)/two_tops.gds $(SELFTEST_DEF) bad_block,top cells are)
 	$(call expect_exit,2,views_gds_missing,$(PYTHON_EXE) scripts/check_views_gds.py $(VIEWS_SELFTEST)/missing.gds $(SELFTEST_DEF) bad_block,cannot run)
-	$(call expect_exit,0,views_model,VIEWS_PART=model $(VIEWS_CASE_BLOCK) VIEWS_MODEL=$(VIEWS_CASES)/model_slow.lib $(STA_RUN) scripts/check_views_timing.tcl,model: wrote 14 values)
+	$(call expect_exit,2,views_model_missing,VIEWS_PART=model $(VIEWS_CASE_BLOCK) VIEWS_MODEL=$(VIEWS_CASES)/model_slow.lib VIEWS_MODEL_MIN=$(VIEWS_SELFTEST)/missing.lib $(STA_RUN) scripts/check_views_timing.tcl,cannot run: VIEWS_MODEL_MIN)
+	$(call expect_exit,0,views_model,VIEWS_PART=model $(VIEWS_CASE_BLOCK) VIEWS_MODEL=$(VIEWS_CASES)/model_slow.lib VIEWS_MODEL_MIN=$(VIEWS_CASES)/model_slow_min.lib $(STA_RUN) scripts/check_views_timing.tcl,model: wrote 14 values)
 	$(call expect_exit,1,views_block,VIEWS_PART=block $(VIEWS_CASE_BLOCK) VIEWS_SPEF=$(VIEWS_CASES)/block.spef $(STA_RUN) scripts/check_views_timing.tcl,FAIL: 10 values beyond their tolerance)
+	$(call expect_exit,1,views_hold,VIEWS_PART=block $(VIEWS_CASE_BLOCK) VIEWS_SPEF=$(VIEWS_CASES)/block.spef $(STA_RUN) scripts/check_views_timing.tcl,FAIL: 2 clock-to-output values of the hold model after the block.s earliest)
 	$(call expect_exit,2,views_block_missing,VIEWS_PART=block $(VIEWS_CASE_BLOCK) VIEWS_SPEF=$(VIEWS_SELFTEST)/missing.spef $(STA_RUN) scripts/check_views_timing.tcl,cannot run)
 	$(call expect_exit,1,views_constraints,VIEWS_PART=constraints $(VIEWS_CASE_BLOCK) $(STA_RUN) scripts/check_views_timing.tcl,reads other files)
 	@echo "selftest: the view check failed on each bad case"

@@ -131,6 +131,13 @@ followed, each with its reason in `doc/design_review.rst` (rows F1 and F2):
 the AHB slave keeps `hreadyout` high in reset from any power-up state, and the
 fold FIFOs are five entries deep.
 
+The eight-class derivative `hwamei_voq_tc8` takes the same RTL with the one
+define `HWAMEI_VOQ_NUM_TC` at 8, which the released levels leave at its
+default of 4. Its RTL is frozen at commit `e0fe88a`, which added the define
+and nothing else. Its placed timing met in every class (`runs/tc8_trial.rst`),
+so no RTL change was made for it, and both released levels still synthesize
+release 1.0's netlist (`make netlist-release`).
+
 ## Checks
 
 `signoff run signoff/hwamei_voq.toml`, the machine's `signoff` command, is the
@@ -151,8 +158,10 @@ fail (`make own-checks-selftest`):
 | `instance_count.tcl` | Placed instances of the hand-off database by kind (`make instance-count`) |
 | `netlist_digest.sh` | The synthesized netlist, without its source-location attributes, against release 1.0's digest (`make netlist-release`) |
 | `compare_abstracts.py` | The level's LEF abstract against release 1.0's (`flow/levels/release_1_0.lef`): outline, pins, pin layers and positions, and every reserved M7 track that 1.0 leaves free (`make compare-abstracts`) |
-| `path_classes.tcl` | The worst paths of each class (register to register, inputs, outputs, clock-gate enables, into and out of the SRAMs) with depth and clock skew, read from a sign-off run's own inputs; a report, with no verdict |
-| `check_views.tcl`, `check_views_gds.py`, `check_views_timing.tcl` | The hand-off views: the abstract's pins against the netlist and the pin edges, the GDS's top cell against the die, the netlist, SPEF and SDC read standalone, and each timing model against the block at its corner (`make check-views`, also run by `make views`) |
+| `path_classes.tcl` | The worst paths of each class (register to register, inputs, outputs, clock-gate enables, into and out of the SRAMs) and of the three groups that grow with `NUM_TC`, with depth, largest fanout and clock skew, read from a sign-off run's own inputs or from the placed database (`make place-paths`); a report, with no verdict |
+| `unit_cells.tcl` | Cells, flops and clock gates by unit of a synthesized or placed database; a report |
+| `drc_windows.py` | The distinct windows of the die that sign-off's DRC deck ran over several draws, from the clipped windows each draw leaves, and the list of those not run; a report |
+| `check_views.tcl`, `check_views_gds.py`, `check_views_timing.tcl` | The hand-off views: the abstract's pins against the netlist and the pin edges, the GDS's top cell against the die, the netlist, SPEF and SDC read standalone, and each timing model against the block at its corner, the hold model's clock-to-output at or before the block's earliest (`make check-views`, also run by `make views`) |
 
 ## Documents
 
@@ -175,31 +184,35 @@ Verilog, KLayout with its Python module (`$PYTHON_EXE`), rumur (for
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command: sign-off's lock, design, bench, coverage and mutants checks, the flow through placement, the grade's bench and flow through placement, `signoff run --early` on each level's placed database, the floorplan check and the own checks' bad cases |
+| `make ci` | The test command: sign-off's lock, design, bench, coverage and mutants checks, the flow through placement, the grade's and the derivative's bench and flow through placement, `make netlist-release` of both released levels, `signoff run --early` on each level's placed database, the floorplan check and the own checks' bad cases |
 | `make bench` | The testbench on the RTL, through `signoff` |
 | `make place`, `make route`, `make final` | The flow to each stage (results in `build/flow/`); routing includes the clock trunk pass (`flow/trunk.tcl`) between global and detailed routing |
 | `make eco` | The ECO on the routed database: hold and setup repair, and the nets of any router marker; then the clock trunk repair (`flow/trunk_repair.tcl`, `flow/trunk_reroute.tcl`), which routes again the trunk nets with shapes off M5 and M6, and up to five rounds of the router's check of the whole block (`flow/trunk_check.tcl`) with the rerouting of the signal nets that it finds beside the trunk |
-| `make views` | The hand-off views in `build/views/`: GDS, LEF abstract, Liberty and SPEF at SS and FF, netlist, and standalone SDC for `func` and `shift`; then `make check-views` |
+| `make views` | The hand-off views in `build/views/`: GDS, LEF abstract, Liberty for setup and for hold and SPEF at SS and FF, netlist, and standalone SDC for `func` and `shift`; then `make check-views` |
 | `make layout-picture` | A picture of the hand-off database (macros, cells by unit, the `core_clk` trunk on M5 and M6) in `build/flow/reports/asap7/hwamei_voq/eco/layout.png` |
 | `make signoff` | The whole flow from a clean checkout, the views, the own checks and `signoff run` |
 | `make ... LEVEL=hwamei_voq_950` | Any target above for the 950 MHz grade, in `build/hwamei_voq_950/`, with the grade's settings (`flow/levels/hwamei_voq_950.mk`) and configuration (`signoff/hwamei_voq_950.toml`) |
+| `make ... LEVEL=hwamei_voq_tc8` | Any target above for the eight-class derivative, in `build/hwamei_voq_tc8/`, with its settings (`flow/levels/hwamei_voq_tc8.mk`), design file (`designs/hwamei_voq_tc8.json`) and configuration (`signoff/hwamei_voq_tc8.toml`) |
 | `signoff run signoff/hwamei_voq.toml --release` | The release bars on a built folder, after `make signoff`; nothing may be open |
 | `make model` | The Murphi models (outside CI) |
 
-CI (`.ci/run`) calls `make ci`. The function checks run beside the flow
-through detailed placement and beside the grade's part: its configuration
-is read, its bench runs at 1052 ps, and its flow runs through detailed
-placement with its floorplan check. `signoff run --early` then reads each
-level's placed database with that level's constraints. A run from a fresh
+CI (`.ci/run`) calls `make ci`. The function checks (4 threads) run beside
+the 850 MHz level's flow through detailed placement (5 threads), the grade's
+part and the derivative's part (3 threads each). For the grade and the
+derivative, the configuration is read, the bench runs, and the flow runs
+through detailed placement with its floorplan check. `make netlist-release`
+then holds both released levels' netlists to release 1.0's, and `signoff run
+--early` reads each level's placed database with that level's constraints. A run from a fresh
 clone of `5cf12d0` with an empty `HOME` took 21 minutes 47 seconds on this
 machine with an ECO run beside it. From a fresh
 clone, `make signoff` (the flow, the hand-off views, the own checks and
 `signoff run`) took 2 hours 19 minutes on 8 threads for release 1.0
 (`runs/release_1_0.rst`).
 
-The two levels can be built side by side, each in its own folder. The
-850 MHz level runs on 8 threads and the grade on 7, so together they fit the
-machine's 15 cores (`LEVEL_THREADS` in `flow/level.mk`; a run repeats exactly
+The levels can be built side by side, each in its own folder. The
+850 MHz level runs on 8 threads and the grade and the derivative on 7, so
+the 850 MHz level and either of the others together fit the machine's 15
+cores (`LEVEL_THREADS` in `flow/level.mk`; a run repeats exactly
 only at the same count). Memory is the limit: side by side, the two builds'
 detailed routing and ECO sessions took up to 43.8 GB of the machine's 47,
 and their check rounds 45.2 GB, at which the kernel ended the 850 MHz
