@@ -205,6 +205,46 @@ tracks free. The grade's first run placed its pins by timing and moved 257
 of them, so every pin is now placed where release 1.0 has it. The grade's
 views are a hand-off of release 1.1 (commit ``517cf85``).
 
+The eight-class derivative
+--------------------------
+
+``hwamei_voq_tc8`` holds eight traffic classes per VC (64 VOQs) and reads
+``ID`` as 0x564F5108. It keeps the ports, pin edges, clocks, budgets, grid
+and product rules of ``hwamei_voq`` at 850 MHz, but it is not a drop-in for
+release 1.0: its outline, pin positions and abstract are its own. ``make
+views LEVEL=hwamei_voq_tc8`` writes its views into
+``build/hwamei_voq_tc8/views/``, with the same files and checks as above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``hwamei_voq_tc8``
+   * - Outline
+     - 200.07 by 133.38 um (26,685.3 um2), core 2.16 um inside
+   * - Pins
+     - 472 signal pins on the edges given above, spread over the outline, and the supply pins on M9
+   * - Reserved M7 tracks
+     - 1,042, every third from the M7 track origin
+   * - ``core_clk`` insertion delay, every sink
+     - 226.1 to 294.3 ps at SS, 135.8 to 194.1 ps at FF
+   * - ``core_clk`` skew
+     - 68.3 ps at SS, 58.3 ps at FF
+   * - Register mean at SS and FF
+     - 260.8 ps, 162.3 ps
+   * - SRAM clock pins ahead of the register mean
+     - 19.6 ps at SS, 16.0 ps at FF
+   * - Static IR drop, VDD and VSS
+     - 1.67% (11.7 mV), 1.65% (11.5 mV)
+   * - Power in ``test=workload`` at TT
+     - 69.3 mW, 1.38 mW of it leakage
+
+Balance a chip that uses the derivative to its own register mean, not to
+1.0's. The IR drop and power take 1.5 mW per ``fakeram_256x128`` and
+0.9 mW per ``fakeregfile_128x64`` and are estimates. The figures are from
+the derivative's first routed run (``runs/tc8_route.rst``), whose database
+passed every sign-off check but ``record``.
+
 Power
 -----
 

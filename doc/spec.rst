@@ -815,8 +815,31 @@ At ``NUM_TC`` = 8 the flow's synthesis gives 53,911 cells and the ten
 macros, 8,257 more than at 4, of which 7,357 are the queue manager's and 661
 the dispatcher's. It holds 11,073 flops and 629 clock gates, so the 16 scan
 chains hold up to 733 flops. The placed block holds 59,478 instances before
-the clock tree and hold repair (``runs/tc8_trial.rst``), and about 62,000 are
-expected at the end.
+the clock tree and hold repair (``runs/tc8_trial.rst``). Its first routed
+database (``runs/tc8_route.rst``, ``make instance-count``) holds 62,909
+placed instances against the estimated 62,000. Filler cells are not counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Instances
+   * - Logic, flops and clock gates
+     - 51,109
+   * - Well taps and end caps
+     - 5,182
+   * - Port and repair buffers
+     - 3,393
+   * - Hold buffers
+     - 2,109
+   * - Tie cells
+     - 592
+   * - Clock tree buffers
+     - 514
+   * - Macros
+     - 10
+   * - Total
+     - 62,909
 
 Floorplan
 ---------

@@ -301,3 +301,12 @@ file named in the last column.
      - not run
      - 8,114
      - ``tc8_trial.rst``
+   * - Derivative ``hwamei_voq_tc8``, first routed run: ``make views LEVEL=hwamei_voq_tc8`` of ``fadb8be`` with the view scripts of ``a472704``, then ``signoff run``
+     - Synthesis to the views, own checks and ``signoff run``
+     - +19.6
+     - 0
+     - +7.4 (sign-off)
+     - 0
+     - 0 router violations; LVS clean; deck clean on 59 of 294 windows; every check but ``record`` passed; audit 0
+     - 8,801 (sign-off's ``cell_area_um2``)
+     - ``tc8_route.rst``

@@ -147,6 +147,20 @@ instance-count: | $(CHECKS_WORK)
 reset-starts: | $(CHECKS_WORK)
 	set -o pipefail; scripts/reset_starts.sh --design $(LEVEL_DESIGN) $(CHECKS_WORK)/reset_starts 2>&1 | tee $(CHECKS_WORK)/reset_starts.log
 
+# Windows of the die that the DRC deck ran over the level's sign-off run and
+# every further draw (make drc-draw SEED=N), with those not run listed
+DRC_RUN ?= build/signoff/$(LEVEL)
+DRC_DRAWS ?= $(DRC_RUN) $(sort $(wildcard build/signoff/draws/$(LEVEL)/seed_*))
+.PHONY: drc-draw drc-windows
+drc-draw:
+	@[ -n "$(SEED)" ] || { echo "drc-draw: give SEED=N"; exit 2; }
+	$(SIGNOFF) run $(CONFIG) -j $(CHECK_THREADS) --only drc --seed $(SEED) \
+	  --out build/signoff/draws/$(LEVEL)/seed_$(SEED)
+
+drc-windows: | $(CHECKS_WORK)
+	set -o pipefail; $(PYTHON_EXE) scripts/drc_windows.py $(CHECK_RESULTS)/6_final.gds hwamei_voq $(DRC_DRAWS) \
+	  --list $(CHECKS_WORK)/drc_windows_not_run.txt 2>&1 | tee $(CHECKS_WORK)/drc_windows.log
+
 # Run every check, and list the ones that failed
 own-checks:
 	@failed=""; \
@@ -209,6 +223,10 @@ own-checks-selftest:
 	$(call expect_exit,2,path_classes_missing,PATHS_RUN=$(SELFTEST_WORK)/missing $(OPENROAD_RUN) scripts/path_classes.tcl,cannot run: no sign-off timing session)
 	$(call expect_exit,1,compare_abstracts,$(PYTHON_EXE) scripts/compare_abstracts.py tests/cases/abstracts/reference.lef tests/cases/abstracts/moved.lef M7 vertical 0.25 0.5 2,reserved M7 track at 1.25 is free in the reference)
 	$(call expect_exit,2,compare_abstracts_unparsed,$(PYTHON_EXE) scripts/compare_abstracts.py tests/cases/abstracts/reference.lef tests/cases/abstracts/unparsed.lef M7 vertical 0.25 0.5 2,cannot run: .*unparsed line)
+	$(call expect_exit,2,drc_windows_missing,$(PYTHON_EXE) scripts/drc_windows.py $(SELFTEST_WORK)/missing.gds hwamei_voq $(SELFTEST_WORK),cannot run)
+	$(PYTHON_EXE) tests/cases/drc_windows/straddle.py $(SELFTEST_WORK)/drc_windows
+	$(call expect_exit,2,drc_windows_no_clips,$(PYTHON_EXE) scripts/drc_windows.py $(SELFTEST_WORK)/drc_windows/die.gds bad_block $(SELFTEST_WORK)/drc_windows,holds no window)
+	$(call expect_exit,2,drc_windows_straddle,$(PYTHON_EXE) scripts/drc_windows.py $(SELFTEST_WORK)/drc_windows/die.gds bad_block $(SELFTEST_WORK)/drc_windows/run,is not placed clearly)
 	$(call expect_exit,2,instance_count_missing,COUNT_DB=$(SELFTEST_WORK)/missing.odb $(OPENROAD_RUN) scripts/instance_count.tcl,cannot run)
 	@echo "selftest: PASS: every check failed where it must"
 

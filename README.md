@@ -16,7 +16,19 @@ core clock at 950 MHz, built from the same scripts with `LEVEL=hwamei_voq_950`.
 The ten SRAM macros are outlined and named, the standard cells are coloured by
 unit, and the `core_clk` trunk is drawn on M5 (black) and M6 (red).
 
-**Status:** release 1.1 is commit `517cf85`, with both levels. From two fresh
+![hwamei_voq_tc8 placed and routed](runs/layout_tc8.png)
+
+The eight-class derivative `hwamei_voq_tc8` on its own outline of 200.07 by
+133.38 um, drawn the same way (`runs/tc8_route.rst`). The added VOQ state of
+the queue fills the wider centre between the select and the store.
+
+**Status:** release 1.1 is commit `517cf85`, with both levels. The
+eight-class derivative `hwamei_voq_tc8` (`NUM_TC` = 8, 850 MHz, its own
+outline) is built from the same scripts with `LEVEL=hwamei_voq_tc8`. Its
+first routed run, of commit `fadb8be` with the view scripts of `a472704`,
+passed every sign-off check but `record`, which needed the level's first
+rows in `runs/signoff.csv`, and every own script (`runs/tc8_route.rst`).
+Release 1.2, with the three levels, has not been built yet. From two fresh
 clones of that commit with empty build folders, `make signoff` (850 MHz) and
 `make signoff LEVEL=hwamei_voq_950` (950 MHz) each ended `SIGNOFF PASS`, and
 `signoff run ... --release` on each build ended `SIGNOFF PASS` too
@@ -26,38 +38,39 @@ and figures equal release 1.0's (commit `0cb5361`, `runs/release_1_0.rst`).
 
 ## Targets and results
 
-Both columns come from release 1.1's runs, the clean `make signoff` of each
-level from a fresh clone of commit `517cf85` (`runs/release_1_1.rst`). The
-`hwamei_voq` figures equal those of release 1.0's run of `0cb5361`
+The first two columns come from release 1.1's runs, the clean `make signoff`
+of each level from a fresh clone of commit `517cf85` (`runs/release_1_1.rst`).
+The `hwamei_voq` figures equal those of release 1.0's run of `0cb5361`
 (`runs/release_1_0.rst`), and the `hwamei_voq_950` figures those of the
-grade's run 2 (`runs/grade_950.rst`).
+grade's run 2 (`runs/grade_950.rst`). The `hwamei_voq_tc8` column comes from
+the derivative's first routed run (`runs/tc8_route.rst`).
 Figures are on extracted parasitics unless noted. Figures on SRAM paths, power
 and IR drop rest on the typical-only macro views and are estimates.
 
-| Target | Limit | `hwamei_voq`, 850 MHz | `hwamei_voq_950`, 950 MHz | Source |
-| --- | --- | --- | --- | --- |
-| Core clock setup at SS, `func`, 5% derates | WNS >= 0 at 1176 ps; at 1052 ps for the grade | +41.8 ps | +24.4 ps | `signoff` slack |
-| Hold at FF | WNS >= 0 | +9.9 ps | +10.0 ps | `signoff` slack |
-| Fabric clock, scan shift | 2500 ps, 10 ns | met | met | `signoff` slack |
-| Core clock insertion delay | <= 350 ps | 231.8 to 286.2 ps at SS, 134.7 to 181.1 ps at FF | 221.3 to 279.9 ps at SS, 129.6 to 172.2 ps at FF | `make clock-report` |
-| Core clock skew, every sink | <= 80 ps | 54.4 ps at SS, 46.5 ps at FF | 58.6 ps at SS, 42.6 ps at FF | `make clock-report` |
-| Register mean clock arrival | within 10 ps of 1.0's 257.8 ps (SS) and 157.9 ps (FF) | 257.8 ps at SS, 157.9 ps at FF | 256.6 ps (-1.2) at SS, 156.4 ps (-1.5) at FF | `make clock-report` |
-| Clock pin slew at TT | <= 60 ps | met | met (43.6 ps) | `signoff` clocks |
-| SLVT share of the standard cells | <= 28% | 11.74% | 12.24% | `make vt-share` |
-| Outline, 3:2 | die 190.35 x 126.90 um, frozen | 24,155.4 um2 | 24,155.4 um2 | `signoff` goals |
-| Utilization | 52% when the outline was frozen; reported for the grade | 52.8% on the floorplan, 55.6% after routing | 52.8% on the floorplan, 55.7% after routing (reported) | `make utilization` |
-| Placed instances | about 50,000 | 53,543 (`doc/spec.rst`, Size) | 53,549 | `make instance-count` |
-| Product-rule audit | 0 violations | padding 0, clock layers 0, M7 reservation 0 | padding 0, clock layers 0, M7 reservation 0 | `make audit` |
-| Abstract against release 1.0's | pin for pin equal, reserved M7 tracks free | (the reference) | equal pins; 992 of 992 reserved tracks free | `make compare-abstracts` |
-| Static IR drop | <= 3% per rail | 2.21% (15.5 mV), an estimate on the SRAM power given for them | 2.31% (16.1 mV) on 1.68 and 1.01 mW per SRAM, an estimate | `signoff` ir |
-| Power, `test=workload` at TT | none | 67.9 mW, 1.39 mW of it leakage, an estimate for the same reason | 75.4 mW, 1.40 mW of it leakage, an estimate | `signoff` power |
-| DRC, LVS | clean | DRC: no deck marker outside the rules that stock blocks break, on the windows that the deck ran; routing: 0 violations, 0 opens; LVS clean, by traced connectivity, since the kit has no LVS deck | DRC: no deck marker outside the rules that stock blocks break, on the windows that the deck ran; routing: 0 violations; LVS clean | `signoff` drc, routing, lvs |
-| Sustained accept and dispatch rate | >= 99.9% | 100% and 100% | 100% and 100% | `signoff` bench, `test=workload` |
-| Acknowledgments folded at full rate | none | 94.8% (random groups), 15.4% (one bank) | 95.4% (random groups), 16.0% (one bank) | `test=workload`, `test=feedback` |
-| Idle latency | <= 14 cycles | 10 | 10 | `signoff` bench, `test=idle` |
-| Coverage | >= 90% lines and branches | 99.7% and 99.6% | 99.7% and 99.6% | `signoff` coverage |
-| Mutants | 85% of 30, 70% of 20 control | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | `signoff` mutants |
-| Sign-off verdict | `SIGNOFF PASS` | `SIGNOFF PASS`, and with `--release` | `SIGNOFF PASS`, and with `--release` | `signoff run` |
+| Target | Limit | `hwamei_voq`, 850 MHz | `hwamei_voq_950`, 950 MHz | `hwamei_voq_tc8`, 850 MHz, 8 classes | Source |
+| --- | --- | --- | --- | --- | --- |
+| Core clock setup at SS, `func`, 5% derates | WNS >= 0 at 1176 ps; at 1052 ps for the grade | +41.8 ps | +24.4 ps | +19.6 ps | `signoff` slack |
+| Hold at FF | WNS >= 0 | +9.9 ps | +10.0 ps | +7.4 ps | `signoff` slack |
+| Fabric clock, scan shift | 2500 ps, 10 ns | met | met | met | `signoff` slack |
+| Core clock insertion delay | <= 350 ps | 231.8 to 286.2 ps at SS, 134.7 to 181.1 ps at FF | 221.3 to 279.9 ps at SS, 129.6 to 172.2 ps at FF | 226.1 to 294.3 ps at SS, 135.8 to 194.1 ps at FF | `make clock-report` |
+| Core clock skew, every sink | <= 80 ps | 54.4 ps at SS, 46.5 ps at FF | 58.6 ps at SS, 42.6 ps at FF | 68.3 ps at SS, 58.3 ps at FF | `make clock-report` |
+| Register mean clock arrival | within 10 ps of 1.0's 257.8 ps (SS) and 157.9 ps (FF) | 257.8 ps at SS, 157.9 ps at FF | 256.6 ps (-1.2) at SS, 156.4 ps (-1.5) at FF | 260.8 ps at SS, 162.3 ps at FF (reported; not a drop-in) | `make clock-report` |
+| Clock pin slew at TT | <= 60 ps | met | met (43.6 ps) | met (45.4 ps) | `signoff` clocks |
+| SLVT share of the standard cells | <= 28% | 11.74% | 12.24% | 6.34% | `make vt-share` |
+| Outline, 3:2 | die 190.35 x 126.90 um, frozen | 24,155.4 um2 | 24,155.4 um2 | 200.07 x 133.38 um, 26,685.3 um2 (its own) | `signoff` goals |
+| Utilization | 52% when the outline was frozen; reported for the grade | 52.8% on the floorplan, 55.6% after routing | 52.8% on the floorplan, 55.7% after routing (reported) | 51.95% on the floorplan, 54.85% after routing | `make utilization` |
+| Placed instances | about 50,000 | 53,543 (`doc/spec.rst`, Size) | 53,549 | 62,909 (estimated about 62,000) | `make instance-count` |
+| Product-rule audit | 0 violations | padding 0, clock layers 0, M7 reservation 0 | padding 0, clock layers 0, M7 reservation 0 | padding 0, clock layers 0, M7 reservation 0 | `make audit` |
+| Abstract against release 1.0's | pin for pin equal, reserved M7 tracks free | (the reference) | equal pins; 992 of 992 reserved tracks free | not a drop-in: its own outline and pins | `make compare-abstracts` |
+| Static IR drop | <= 3% per rail | 2.21% (15.5 mV), an estimate on the SRAM power given for them | 2.31% (16.1 mV) on 1.68 and 1.01 mW per SRAM, an estimate | 1.67% (11.7 mV), an estimate | `signoff` ir |
+| Power, `test=workload` at TT | none | 67.9 mW, 1.39 mW of it leakage, an estimate for the same reason | 75.4 mW, 1.40 mW of it leakage, an estimate | 69.3 mW, 1.38 mW of it leakage, an estimate | `signoff` power |
+| DRC, LVS | clean | DRC: no deck marker outside the rules that stock blocks break, on the windows that the deck ran; routing: 0 violations, 0 opens; LVS clean, by traced connectivity, since the kit has no LVS deck | DRC: no deck marker outside the rules that stock blocks break, on the windows that the deck ran; routing: 0 violations; LVS clean | DRC: no deck marker outside the rules that stock blocks break, on the 59 of 294 windows that the deck ran; routing: 0 violations; LVS clean | `signoff` drc, routing, lvs |
+| Sustained accept and dispatch rate | >= 99.9% | 100% and 100% | 100% and 100% | 100% and 100% | `signoff` bench, `test=workload` |
+| Acknowledgments folded at full rate | none | 94.8% (random groups), 15.4% (one bank) | 95.4% (random groups), 16.0% (one bank) | 94.8% (random groups), 15.4% (one bank) | `test=workload`, `test=feedback` |
+| Idle latency | <= 14 cycles | 10 | 10 | 10 | `signoff` bench, `test=idle` |
+| Coverage | >= 90% lines and branches | 99.7% and 99.6% | 99.7% and 99.6% | 99.7% and 99.6% | `signoff` coverage |
+| Mutants | 85% of 30, 70% of 20 control | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 29 of 30, 18 of 20 control | `signoff` mutants |
+| Sign-off verdict | `SIGNOFF PASS` | `SIGNOFF PASS`, and with `--release` | `SIGNOFF PASS`, and with `--release` | every check passed but `record`, before its rows were written (`runs/tc8_route.rst`) | `signoff run` |
 
 The block is one flat level, so there is no hierarchy to time flat.
 
@@ -109,6 +122,19 @@ For the 950 MHz grade (`runs/grade_950.rst`, `runs/release_1_1.rst`):
 - Closed: release 1.1 (G5). `make signoff` of each level from a fresh clone
   of `517cf85`, then `signoff run ... --release` on each build: all four
   ended `SIGNOFF PASS`.
+
+For the eight-class derivative (`runs/tc8_trial.rst`, `runs/tc8_route.rst`):
+
+- Closed: its outline, from the corrected search of `flow/hooks/outline.tcl`
+  at 51.85% (row D1), and its define reaching the bench, synthesis and the
+  own checks, with the floorplan check counting its 64 VOQ clock gates (D3).
+  Its placed and routed timing met in every class with no RTL change, so
+  both released levels still synthesize release 1.0's netlist (D2).
+- Open: three mutants survive (L3), within the bars. The locked testbench
+  does not reach the faults of two single VOQs.
+- Open: hold at FF stands at +7.4 ps, under the ECO's 10 ps margin.
+- Open: release 1.2 has not been built. The released levels' views now
+  include the hold models, so their views change at 1.2, not their layouts.
 
 Nothing stands in `signoff/pending`.
 
