@@ -242,8 +242,8 @@ views LEVEL=hwamei_voq_tc8`` writes its views into
 Balance a chip that uses the derivative to its own register mean, not to
 1.0's. The IR drop and power take 1.5 mW per ``fakeram_256x128`` and
 0.9 mW per ``fakeregfile_128x64`` and are estimates. The figures are from
-the derivative's first routed run (``runs/tc8_route.rst``), whose database
-passed every sign-off check but ``record``.
+the derivative's first routed run (``runs/tc8_route.rst``), whose sign-off
+run with ``--record`` ended ``SIGNOFF PASS``.
 
 Power
 -----

@@ -307,6 +307,6 @@ file named in the last column.
      - 0
      - +7.4 (sign-off)
      - 0
-     - 0 router violations; LVS clean; deck clean on 59 of 294 windows; every check but ``record`` passed; audit 0
+     - 0 router violations; LVS clean; deck clean on 59 of 294 windows; ``SIGNOFF PASS`` with ``--record``; audit 0
      - 8,801 (sign-off's ``cell_area_um2``)
      - ``tc8_route.rst``

@@ -35,3 +35,21 @@ hwamei_voq_950,setup_slack_ns,0.024449
 hwamei_voq_950,synth_cells,45654
 hwamei_voq_950,timed_endpoints,44234
 hwamei_voq_950,wire_length_um,448526
+hwamei_voq_tc8,bench_accept_pct,100
+hwamei_voq_tc8,bench_ack_fold_pct,94.788
+hwamei_voq_tc8,bench_ack_fold_pct_one_bank,15.372
+hwamei_voq_tc8,bench_dispatch_pct,100
+hwamei_voq_tc8,bench_idle_latency_cycles,10
+hwamei_voq_tc8,cell_area_um2,8801.01
+hwamei_voq_tc8,core_area_um2,25263.5
+hwamei_voq_tc8,die_area_um2,26685.3
+hwamei_voq_tc8,excepted_endpoints,5844
+hwamei_voq_tc8,exceptions,32
+hwamei_voq_tc8,hold_slack_ns,0.00737
+hwamei_voq_tc8,max_delays_ns,13.676
+hwamei_voq_tc8,period_ns,1.176
+hwamei_voq_tc8,power_mw,69.3351
+hwamei_voq_tc8,setup_slack_ns,0.019571
+hwamei_voq_tc8,synth_cells,53911
+hwamei_voq_tc8,timed_endpoints,49166
+hwamei_voq_tc8,wire_length_um,538255

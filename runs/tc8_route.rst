@@ -22,8 +22,16 @@ which had no row for the level yet:
    figures: bench_accept_pct=100 bench_dispatch_pct=100 bench_ack_fold_pct=94.788 bench_idle_latency_cycles=10 bench_ack_fold_pct_one_bank=15.372 synth_cells=53911 die_area_um2=26685 core_area_um2=25263 cell_area_um2=8801 wire_length_um=5.3826e+05 power_mw=69.335 period_ns=1.176 setup_slack_ns=0.019571 hold_slack_ns=0.00737 timed_endpoints=49166 exceptions=32 excepted_endpoints=5844 max_delays_ns=13.676
    SIGNOFF FAIL hwamei_voq_tc8 (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The run with ``--record`` that writes the level's rows into
-``runs/signoff.csv`` is recorded in the README's status.
+``signoff run signoff/hwamei_voq_tc8.toml -j 7 --record`` then ran on the
+same database, wrote the level's 18 rows into ``runs/signoff.csv`` with the
+same figures, and ended:
+
+.. code-block:: text
+
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS hwamei_voq_tc8: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+A run that compares the figures with those rows has not been made yet.
 
 The netlist testbench (sign-off's ``gatesim``) reads ``ID`` as ``NUM_TC`` 8
 on the synthesized and the final netlist (row D3).

@@ -26,8 +26,9 @@ the queue fills the wider centre between the select and the store.
 eight-class derivative `hwamei_voq_tc8` (`NUM_TC` = 8, 850 MHz, its own
 outline) is built from the same scripts with `LEVEL=hwamei_voq_tc8`. Its
 first routed run, of commit `fadb8be` with the view scripts of `a472704`,
-passed every sign-off check but `record`, which needed the level's first
-rows in `runs/signoff.csv`, and every own script (`runs/tc8_route.rst`).
+passed every own script, and its `signoff run --record`, which wrote the
+level's first rows into `runs/signoff.csv`, ended `SIGNOFF PASS` with
+`record` not applicable (`runs/tc8_route.rst`).
 Release 1.2, with the three levels, has not been built yet. From two fresh
 clones of that commit with empty build folders, `make signoff` (850 MHz) and
 `make signoff LEVEL=hwamei_voq_950` (950 MHz) each ended `SIGNOFF PASS`, and
@@ -70,7 +71,7 @@ and IR drop rest on the typical-only macro views and are estimates.
 | Idle latency | <= 14 cycles | 10 | 10 | 10 | `signoff` bench, `test=idle` |
 | Coverage | >= 90% lines and branches | 99.7% and 99.6% | 99.7% and 99.6% | 99.7% and 99.6% | `signoff` coverage |
 | Mutants | 85% of 30, 70% of 20 control | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 29 of 30, 18 of 20 control | `signoff` mutants |
-| Sign-off verdict | `SIGNOFF PASS` | `SIGNOFF PASS`, and with `--release` | `SIGNOFF PASS`, and with `--release` | every check passed but `record`, before its rows were written (`runs/tc8_route.rst`) | `signoff run` |
+| Sign-off verdict | `SIGNOFF PASS` | `SIGNOFF PASS`, and with `--release` | `SIGNOFF PASS`, and with `--release` | `SIGNOFF PASS` with `--record` (`record` not applicable), not yet with `--release` | `signoff run` |
 
 The block is one flat level, so there is no hierarchy to time flat.
 
