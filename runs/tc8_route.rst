@@ -173,11 +173,30 @@ leakage and 52.9 mW in the macros, and the static IR drop is 1.67%
 (11.7 mV) on VDD and 1.65% (11.5 mV) on VSS. Both rest on the typical-only
 SRAM views and the macro power of the configuration, so they are estimates.
 
+The 850 MHz level beside it
+---------------------------
+
+The 850 MHz level was rebuilt from ``fadb8be`` beside the derivative, with
+the view scripts of ``a472704`` (``make views``, 8 threads), to try the hold
+models on a routed database. Its ``make check-views`` passed, and ``signoff
+run signoff/hwamei_voq.toml -j 4`` ended ``SIGNOFF PASS`` with release 1.1's
+figures exactly:
+
+.. code-block:: text
+
+   figures: bench_accept_pct=100 bench_dispatch_pct=100 bench_ack_fold_pct=94.788 bench_idle_latency_cycles=10 bench_ack_fold_pct_one_bank=15.372 synth_cells=45654 die_area_um2=24155 core_area_um2=22804 cell_area_um2=7629 wire_length_um=4.4752e+05 power_mw=67.948 period_ns=1.176 setup_slack_ns=0.041754 hold_slack_ns=0.009883 timed_endpoints=44272 exceptions=32 excepted_endpoints=4922 max_delays_ns=13.676
+   SIGNOFF PASS hwamei_voq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``make drc-windows`` places its deck's 52 clips on 52 distinct windows of
+260. This is one draw; further draws were not run. Its own checks were not
+run on this build.
+
 What was not run
 ----------------
 
-- Sign-off's DRC deck ran on 59 of the die's 294 windows. The others were
-  not run by the deck in this run.
+- Sign-off's DRC deck ran on 59 of the die's 294 windows (``make
+  drc-windows LEVEL=hwamei_voq_tc8`` counts 59 distinct). The others were
+  not run by the deck, and no further draw was made.
 - Three mutants survive (row L3), within the bars.
 - Sign-off's ``equiv`` and ``rtl`` compared with ``scan_en`` at 0 only; the
   scan chains are shifted by the own scan check.
