@@ -79,7 +79,7 @@ ci-derivative:
 
 ci:
 	$(MAKE) --no-print-directory -j 4 --output-sync=recurse ci-function ci-flow ci-grade ci-derivative
-	@echo "ci: the released levels' netlists against release 1.0's"
+	@echo "ci: the released levels' netlists against the reference netlist"
 	$(MAKE) --no-print-directory netlist-release
 	$(MAKE) --no-print-directory netlist-release LEVEL=$(CI_GRADE)
 	@echo "ci: early sign-off on the placed database of each level"

@@ -126,15 +126,17 @@ set_max_delay $fab_period -ignore_clock_latency -from [get_clocks core_clk] -to 
 # The status synchronizer takes any arrival
 set_false_path -hold -from [get_clocks core_clk] -to $status_sync
 
-# Address, write flag and write data are loaded before the request rises and
-# held until the acknowledgment falls, so the core reads them only once they
-# are stable
+# The request payload is held stable while the request is up. The core reads
+# it only at the start of an access, which needs a fresh synchronized request
+# and br_ack low.
 set_max_delay $core_period -ignore_clock_latency -from $request_payload -to [get_clocks core_clk]
 # The request payload is stable whenever the core samples it
 set_false_path -hold -from $request_payload -to [get_clocks core_clk]
 
-# Read data and the error flag are loaded before the acknowledgment rises and
-# held until the request falls
+# The reply payload is held stable while the acknowledgment is up. It can load
+# at the edge that raises br_ack, and the fabric side samples it two
+# synchronizer edges after it can first catch the acknowledgment, within this
+# bound.
 set_max_delay $fab_period -ignore_clock_latency -from $reply_payload -to [get_clocks fab_clk]
 # The reply payload is stable whenever the fabric side samples it
 set_false_path -hold -from $reply_payload -to [get_clocks fab_clk]

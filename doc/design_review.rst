@@ -80,8 +80,8 @@ plusargs (``test=feedback``) and are defined in ``design.json``.
    * - S4
      - An AHB access that starts while the synchronized fabric reset is still asserted is not recorded and is answered OKAY.
      - Medium
-     - Such an access is held in wait states and answered ERROR once the slave leaves reset.
-     - ``test=reset_fab``: an access in the first fabric cycle after the pin rises
+     - Every address phase taken while the fabric side is in reset, from the third fabric edge after ``fab_rst_n`` falls through the second after it rises, gets one wait state and then the two-cycle ERROR response, and changes nothing.
+     - ``test=reset_fab``: an access with ``fab_rst_n`` low and one in the first fabric cycle after the pin rises, both ERROR, registers read back
    * - S5
      - The stock abstract writes one M7 obstruction over the whole outline, so the chip cannot use the reserved M7 tracks.
      - Medium
@@ -126,7 +126,7 @@ change after the freeze of commit ``35829d4`` has its reason here.
    * - F1
      - ``hreadyout`` can stay low through a fabric reset. The flop that records an address phase taken in reset (review S4) had no reset and held itself while ``hready`` was low, so with ``hready`` tied to ``hreadyout`` a random power-up state never cleared. AHB-Lite requires ``hreadyout`` high in reset.
      - High
-     - RTL: the record lasts two wait states at most, which covers the synchronizer's tail (``held_fresh`` in ``voq_ahb``). An access taken while ``fab_rst_n`` is low ends OKAY after two wait states and is not performed; one taken in the tail still ends ERROR (S4). The interconnect needs nothing beyond AHB-Lite, so the requirement to drive ``hready`` high when idle is removed.
+     - RTL: an address phase taken in reset gets one wait state and then the two-cycle ERROR response, with the pin low and in the tail alike (S4), because no port may accept a transfer while the logic behind it is in reset. The record (``held`` in ``voq_ahb``) is set only by a phase taken at the edge before and lasts one cycle, so a random power-up state clears at the first edge. The interconnect needs nothing beyond AHB-Lite.
      - ``test=reset_fab`` on a one-slave bus from power-up: ``hreadyout`` high and ``hresp`` low from the fourth edge after the pin falls until it rises, an access in the first cycle after the rise ends ERROR and is not performed, then a write and read end OKAY. ``make reset-starts``: the same from 200 random start states, all pass; the previous RTL (``tests/cases/voq_ahb_unbounded_hold.sv``) fails 11 of 200.
    * - F2
      - The sustained workload alternated banks and acknowledged half the packets, so neither estimate bank saw two lookups in a row. Drawn at random over 64 groups, with an acknowledgment for every packet, four-deep fold FIFOs folded 93% of acknowledgments; nearly all drops were at a full FIFO.
@@ -143,6 +143,16 @@ change after the freeze of commit ``35829d4`` has its reason here.
      - High
      - The frozen outline is typed into ``flow/config.mk`` (``DIE_AREA``, ``CORE_AREA``). The check rounds mark both trunk nets of a marker between two of them and route them again in a repair round, and free the signal nets of markers beside rerouted nets. The repair rounds take their windows from a list, and keep a new trunk wire whose remaining markers name only held signal nets, which then route again around it; a check round marks only the trunk net of a trunk-to-trunk marker whose partner kept its old wire.
      - The clean run of ``0cb5361`` (``runs/closure_route.rst``, ``runs/release_1_0.rst``): ``make signoff`` from a fresh clone with an empty build folder, no hand work, ``SIGNOFF PASS``, 0 router violations, LVS clean, audit 0 on all three rules
+   * - F5
+     - An acknowledgment past its window could still be folded. After software lowers ``FOLD.MAX_AGE``, the bank's own read issued the oldest entry whatever its age, and a lookup of its group could issue any entry. Only the oldest was dropped, and only at an edge where it did not issue. With five acknowledgments waiting behind lookups of other groups and ``MAX_AGE`` lowered to 0, two were dropped and the three youngest were folded with stale samples.
+     - Medium
+     - RTL: while the oldest entry is past its ``FOLD.MAX_AGE + 1`` cycles (``oldest_late`` in ``voq_fold_bank``), nothing issues on either read and that entry is dropped, one per cycle per bank. Entries age in order, so no younger entry can be past its window while the oldest is not. The check adds one 8-bit compare to each bank and leaves the read-data select as it was (76 cells in ``u_feedback``).
+     - ``test=feedback`` (MAX_AGE lowered under waiting acknowledgments, 24 rounds) passes on all three levels and fails with 8 errors on the RTL before the fix
+   * - F6
+     - An AHB write taken while ``fab_rst_n`` was low ended OKAY after two wait states and was discarded, so the master saw a lost write as completed. The record of the address phase only stretched the access, and only a record still set when the synchronized reset ended reached the ERROR path.
+     - High
+     - RTL: every address phase taken while the fabric side is in reset gets one wait state and then the two-cycle ERROR response (row F1). A second flop without reset, set only from the first, carries that response through its second cycle in reset.
+     - ``test=reset_fab`` (in every other round a ``ROUTE_DATA`` write taken six fabric cycles into a 16-cycle fabric reset must end ERROR, and the read-back against the model finds it not performed) passes on all three levels and fails with 8 errors on the RTL before the fix; ``make reset-starts``
 
 Review of the 950 MHz speed grade
 ---------------------------------
@@ -188,7 +198,7 @@ requirements, the locked limits of both levels and the documents of release
      - ``signoff run ... --release`` of both levels for release 1.1, which allows no open row: both ended ``SIGNOFF PASS`` on the clean builds of commit ``517cf85`` (``runs/release_1_1.rst``)
 
 Review of the eight-class derivative
------------------------------------
+------------------------------------
 
 The derivative ``hwamei_voq_tc8`` is the same RTL with ``NUM_TC`` = 8 at
 850 MHz on an outline of its own. Its plan was reviewed against the
@@ -255,3 +265,6 @@ These weaknesses were found while the units were written or since. Those still o
    * - L4
      - The sustained workload can drop acknowledgments, and the model does not predict which, so it accepts every route choice that some set of dropped folds allows. In ``test=workload`` 101 route choices are checked exactly and 10,300 against several allowed estimates. The counter sum is exact.
      - Open. Exact checking would need a cycle-accurate model of the fold FIFOs.
+   * - L5
+     - A fabric reset that takes effect in the first cycle of an ERROR response cuts it, so its second cycle shows ``hresp`` low, which AHB-Lite does not allow. A response that had begun leaves the same flop state as a random power-up start, which must leave ``hresp`` low once the reset holds. An RTL version that completed such a response in reset failed 3 of 200 starts of ``make reset-starts`` (``hresp`` high with no transfer). Only the response to a phase taken in reset, which two flops without reset record, runs through both cycles in reset.
+     - Open, by design. A master that the fabric reset does not reset should take ERROR at the first cycle of the response.

@@ -97,10 +97,13 @@ without the other. Hold ``core_rst_n`` low for at least 32 ``core_clk`` cycles
 and ``fab_rst_n`` for at least 16 ``fab_clk`` cycles, with both clocks running.
 Reset the link layer with the same ``core_rst_n``. The link layer must return
 no credit while it is in reset, and must not leave reset later than the block.
-While ``fab_rst_n`` is low, ``hreadyout`` is high and ``hresp`` low from any
-power-up state. An AHB access taken in the two ``fab_clk`` edges after
-``fab_rst_n`` rises ends ERROR, and one taken while it is low ends OKAY
-without being performed (see :doc:`interface`).
+With ``fab_rst_n`` low and no AHB access, ``hreadyout`` is high and ``hresp``
+low from the fourth ``fab_clk`` edge, from any power-up state. An address
+phase taken from the third ``fab_clk`` edge after ``fab_rst_n`` falls through
+the second edge after it rises gets one wait state and then the two-cycle
+ERROR response, and is not performed. An access under way when the fabric reset takes effect ends OKAY, and an
+ERROR response that had begun is cut after its first cycle (see
+:doc:`interface`).
 
 Interfaces
 ----------

@@ -210,8 +210,8 @@ An access ends with ERROR when:
 * ``hsize`` is not 2 (word) or ``haddr[1:0]`` is not 0,
 * the core is in reset when the access starts, or enters reset before the
   access is performed,
-* its address phase falls in the reset's tail, after ``fab_rst_n`` rises and
-  before the synchronized reset ends.
+* its address phase is taken while the fabric side is in reset (see `Where
+  requests meet`_).
 
 A write that ends with ERROR changes nothing. A read that ends with ERROR
 returns no defined data.
@@ -369,28 +369,30 @@ Where requests meet
      - The read returns the count at the core edge that performed it; order is free against events in the same cycles.
    * - Software write of ``CTRL.INGRESS_EN`` = 0 and a descriptor
      - ``desc_ready`` falls within two cycles after the core performs the write. Descriptors already accepted proceed.
+   * - Software write of a configuration register and traffic
+     - A write of ``WEIGHT``, ``BIAS`` or ``TC_MAP`` applies to every descriptor accepted after its AHB transfer completes, and a write of ``FOLD`` or ``CTRL.FEEDBACK_EN`` to every acknowledgment that arrives after it completes. Those already in flight may use the old or the new value of each field.
    * - AHB access while the core is in reset
      - ERROR. Nothing is written.
    * - AHB access when the core enters reset during it
-     - ERROR or OKAY. A write is performed once or not at all; a read's data is undefined if ERROR.
-   * - AHB access whose address phase falls while ``fab_rst_n`` is low
-     - OKAY after two wait states. Nothing is performed.
-   * - AHB access whose address phase falls in the reset's tail, after ``fab_rst_n`` rises
-     - Wait states until the slave leaves reset, then ERROR. Nothing is performed.
+     - ERROR or OKAY. An access that ends OKAY was performed. A write that ends ERROR was performed once or not at all, and a read that ends ERROR returns no defined data.
+   * - AHB access whose address phase is taken from the third fabric edge after ``fab_rst_n`` falls through the second fabric edge after it rises, the reset's tail included
+     - One wait state, then the two-cycle ERROR response. Nothing is performed.
    * - AHB access in the first cycle after a reset ends
-     - Served normally once the core is out of reset (ERROR while the core is still in reset).
+     - Served normally once the core is out of reset (ERROR while the core is still in reset). After a fabric reset, the first such address phase is at the third fabric edge after ``fab_rst_n`` rises.
    * - Fabric reset while an access is under way
-     - The access is performed once if it had reached the core, otherwise not at all. The next access after the reset is served normally.
+     - It ends OKAY (a read with the previous ``hrdata``), and is performed once if it had reached the core, otherwise not at all. An ERROR response that had begun is cut after its first cycle, so its second cycle has ``hresp`` low (limitation L5). An address phase at the first or second fabric edge after ``fab_rst_n`` falls is such an access. The next access after the reset is served normally.
 
 Reset values at the ports
 -------------------------
 
 While the core is in reset ``desc_ready`` and ``disp_valid`` are low.
-``disp_data`` is not reset and holds no defined value until the first packet. While the fabric side is in reset
-``hreadyout`` is high and ``hresp`` low, except for the wait states of an
-access taken in reset, as given above. With no access, this holds from any
-power-up state and with ``hready`` tied to ``hreadyout``. ``scan_out`` is low in the RTL. No control output is
-unknown once both synchronized resets have been asserted for two cycles.
+``disp_data`` is not reset and holds no defined value until the first packet.
+While the fabric side is in reset ``hreadyout`` is high and ``hresp`` low,
+except for the response to an address phase taken in reset, as given above. With no access, this holds
+from the fourth fabric edge with ``fab_rst_n`` low, from any power-up state
+and with ``hready`` tied to ``hreadyout``. ``scan_out`` is low in the RTL. No
+control output is unknown once both synchronized resets have been asserted
+for two cycles.
 
 Edges at the ports
 ------------------
@@ -412,7 +414,7 @@ These are the edges that the RTL gives, counted in ``core_clk`` edges (or
    * - A fold written into the estimate bank
      - Within ``MAX_AGE + 16`` edges of the acknowledgment's arrival, or dropped and counted
    * - AHB accesses around a core reset
-     - ERROR only from 2 core plus 4 fabric edges after the pin falls until it rises; either response until 3 core plus 5 fabric edges after it rises
+     - The master samples the first ERROR cycle no earlier than the fourth fabric edge after the second core edge after the pin falls. An access taken from then until the pin rises ends ERROR, and either response is possible until the fifth fabric edge after the third core edge after it rises.
    * - A credit returned in the first cycle after a core reset
      - Counted, or ignored, or flagged in ``CREDIT_ERR``: the link layer returns none then
    * - ``hrdata`` across ERROR reads and fabric resets

@@ -195,10 +195,12 @@ held at the edge before it: the ingress is enabled (``CTRL.INGRESS_EN``), the
 skid buffer can take a descriptor whatever leaves it in that cycle, and at
 least one store entry is unreserved beyond the one that a descriptor accepted
 at that edge takes. A store entry is reserved at acceptance and released when
-its entry is freed at the store read, or when the descriptor is dropped.
-Because every accepted descriptor holds a reservation, the store never
-overflows and the enqueue stage never stalls. The ingress enable resets to 0,
-so no descriptor is admitted until software has written the route sets.
+its entry is freed at the store read, or when the descriptor is dropped. A
+release by a drop counts for ``desc_ready`` at the enqueue edge, and a release
+at the store read from the edge after the read. Because every accepted
+descriptor holds a reservation, the store never overflows and the enqueue
+stage never stalls. The ingress enable resets to 0, so no descriptor is
+admitted until software has written the route sets.
 
 ``desc_ready`` assumes a handshake whenever it is high, which keeps
 ``desc_valid`` out of the ready logic. So each software access to the SRAMs
@@ -232,9 +234,10 @@ For each slot ``i`` with route word ``r`` and estimate ``e``:
 
 ``W_EST``, ``W_DEPTH`` and ``W_HOP`` are the 4-bit fields of the ``WEIGHT``
 register. ``depth(v)`` is the number of descriptors held in VC ``v``'s VOQs
-(0 to 256), as registered when the selector samples it. The products are 12,
-13 and 7 bits wide. The largest cost is 7,770, so the cost is computed exactly
-in 13 bits and no saturation is needed.
+(0 to 256) as registered when the selector samples it, that is, the value
+held after edge 2, which the cost terms sample at edge 3. The products are
+12, 13 and 7 bits wide. The largest cost is 7,770, so the cost is computed
+exactly in 13 bits and no saturation is needed.
 
 #. Invalid routes (bit 31 clear) are excluded.
 #. The best minimal route is the valid slot of 0 to 3 with the lowest cost,
@@ -332,14 +335,16 @@ Feedback
 ~~~~~~~~
 
 An acknowledgment is registered at the edge where ``ack_valid`` is high and
-``CTRL.FEEDBACK_EN`` is set. It goes into the FIFO of its group's bank, five
-entries deep. The acknowledgment stream has no ready, so an acknowledgment is
-dropped and counted in ``CNT_ACK_DROP_FULL`` when its FIFO is full, and in
-``CNT_ACK_DROP_AGE`` when it has not been issued within ``FOLD.MAX_AGE + 1``
-cycles of entering the FIFO. Fullness is judged after the same edge's issue and
-age drop, so a slot freed at that edge can be reused. Only the oldest entry is
-aged, so when software lowers ``MAX_AGE`` the entries past it are dropped one
-per cycle per bank.
+``CTRL.FEEDBACK_EN`` is set. It enters the FIFO of its group's bank, five
+entries deep, at the edge after the one that registers it, and can issue from
+the edge after that. The acknowledgment stream has no ready, so an
+acknowledgment is dropped and counted in ``CNT_ACK_DROP_FULL`` when its FIFO
+is full, and in ``CNT_ACK_DROP_AGE`` when it has not been issued within
+``FOLD.MAX_AGE + 1`` cycles of entering the FIFO. Fullness is judged after the
+same edge's issue and age drop, so a slot freed at that edge can be reused.
+Only the oldest entry is aged, so when software lowers ``MAX_AGE`` the entries
+past their window are dropped one per cycle per bank, and no entry of the bank
+issues until they are gone.
 
 Each bank issues at most one fold per cycle. The fold reads the group's
 estimate word and writes back, for each slot ``i`` whose mask bit is set:
@@ -353,12 +358,13 @@ The result never exceeds 255, so no saturation is needed. Slots with a clear
 mask bit keep their estimate.
 
 The read comes from one of two places. When the lookup reads the bank in a
-cycle, any pending acknowledgment of the same group, the oldest such one, uses
-that read. Otherwise, when the lookup leaves the bank idle, the oldest pending
-acknowledgment issues a read of its own. Estimate words in flight are forwarded
-to a later fold, a lookup and a software read of the same group, so every fold
-sees every earlier fold of its group (review R3). Folds of one group are
-applied in arrival order. A lookup sees exactly the folds issued at edges
+cycle, any pending acknowledgment of the same group, the oldest such one,
+uses that read. Otherwise, when the lookup leaves the bank idle, the oldest
+pending acknowledgment issues a read of its own. Neither happens while the
+oldest entry is past its window. Estimate words in flight are forwarded to a later fold, a
+lookup and a software read of the same group, so every fold sees every
+earlier fold of its group (review R3). Folds of one group are applied in
+arrival order. A lookup sees exactly the folds issued at edges
 before its read. A software estimate read that shares its read with the oldest
 pending fold of its group returns the word from before that fold.
 ``CNT_ACK_FOLDED`` counts folds.
@@ -479,15 +485,21 @@ Core reset alone
    ``desc_ready`` and ``disp_valid`` are low, acknowledgments and credit
    returns are ignored, and an AHB access ends with an ERROR response. An
    access that the core was performing when the reset came ends with ERROR or
-   OKAY, and is performed once or not at all. After the reset no access is
-   repeated or invented.
+   OKAY. One that ends OKAY was performed, and one that ends ERROR was
+   performed once or not at all. After the reset no access is repeated or
+   invented.
 
 Fabric reset alone
    The AHB slave and the fabric half of the bridge return to idle. The core
-   keeps running, and the registers keep their values. An access that had
-   reached the core is performed once. An access whose address phase falls
-   while the fabric side is in reset is held in wait states and ends with
-   ERROR once the slave leaves reset (review case S4).
+   keeps running, and the registers keep their values. An address phase
+   taken while the fabric side is in reset gets one wait state and then the
+   two-cycle ERROR response, and changes nothing (review case S4). An access under way when the reset
+   takes effect ends OKAY (a read with the previous ``hrdata``), and an
+   ERROR response that had begun is cut after its first cycle (limitation
+   L5). It is performed once if it had reached the core, otherwise not at
+   all. An address phase at
+   the first or second fabric edge after ``fab_rst_n`` falls is such an
+   access.
 
 Both together
    Both of the above. After both resets end, an access in the first cycle is
@@ -499,11 +511,13 @@ The bridge
 The bridge is a four-phase request and acknowledge handshake. The fabric side
 loads the address, write flag and write data into payload registers and then
 raises the request. The core side synchronizes the request (two flops),
-performs the register access once, loads the read data into its payload
-register and raises the acknowledgment. The fabric side synchronizes the
-acknowledgment, takes the read data and lowers the request, and the core lowers
-the acknowledgment when it sees the request low. Payloads are stable for the
-whole time the other side can sample them.
+performs the register access once, and at that edge loads the read data and
+error flag into its payload registers and raises the acknowledgment. For a
+route-set or estimate command the acknowledgment rises once the lookup has
+performed the command. The fabric side synchronizes the acknowledgment, takes
+the read data and lowers the request, and the core lowers the acknowledgment
+when it sees the request low. Payloads are stable for the whole time the
+other side can sample them.
 
 The core's reset state is synchronized into the fabric domain. While it is
 set, a new access ends with ERROR and an access waiting for its acknowledgment
@@ -513,23 +527,24 @@ performed. The fabric side starts a request only when its synchronized
 acknowledgment is low, one fabric cycle after it has loaded the payload.
 
 If the acknowledgment and the core's reset state are seen at the same fabric
-edge, the acknowledgment wins and the access ends OKAY. A fabric reset during a
-read ends it OKAY with the previous ``hrdata``, because ``hreadyout`` and
-``hresp`` come from flops and follow the synchronized reset one cycle late. An
-access in the first cycles after a core reset can still end with ERROR until
-the fabric side's synchronizer sees the reset end. At 850 and 400 MHz a
-register access takes about six wait states.
+edge, the acknowledgment wins and the access ends OKAY. An access in the first
+cycles after a core reset can still end with ERROR until the fabric side's
+synchronizer sees the reset end. At 850 and 400 MHz a register access takes
+about six wait states.
 
 The fabric reset reaches the slave through a two-flop synchronizer, so the
-slave is still in reset for two fabric edges after ``fab_rst_n`` rises. A
-master that leaves reset with the pin can start an access in that tail. Such an
-address phase is recorded in a flop that no reset clears, because it must
-survive the tail, and is answered with a wait state and then ERROR once the
-slave leaves reset. The record lasts for two wait states at most, which cover
-the tail. An address phase taken while the pin is still low therefore ends
-OKAY after two wait states and is not performed, and a random power-up state of
-the record is gone two edges into the reset. ``hreadyout`` is high in reset
-even when ``hready`` is tied straight to it, as on a bus with this slave alone.
+fabric side is in reset for an address phase taken from the third fabric edge
+after ``fab_rst_n`` falls through the second fabric edge after it rises. A
+master that leaves reset with the pin can start an access in that tail. Every
+address phase taken in reset, with the pin low or in the tail, gets one wait
+state and then the two-cycle ERROR response. The phase is recorded for one
+cycle in a flop that no reset clears, because it must record the bus in
+reset, and the response starts from that record. The flop is set only by a
+phase taken at the edge before, so a random power-up state of it is gone at
+the first edge. With no access, ``hreadyout`` is high and ``hresp`` low from
+the fourth fabric edge with ``fab_rst_n`` low, from any power-up state, even
+when ``hready`` is tied straight to ``hreadyout``, as on a bus with this
+slave alone.
 
 Scan and clock gating
 ---------------------

@@ -33,7 +33,7 @@ module voq_ahb (
   logic [2:0] state;
   logic       held;
   logic       held_next;
-  logic       held_fresh;
+  logic       held_error;
   logic       take;
   logic       accept;
   logic       misfit;
@@ -64,25 +64,37 @@ module voq_ahb (
   assign accept = take & (state == IDLE) & ~held;
   assign misfit = (hsize != 3'b010) | (haddr[1:0] != 2'b00);
 
-  // Remember an address phase taken in reset
-  // These flops have no reset, since they record the bus during reset. A
-  // taken phase is held for two wait states at most, which span the
-  // synchronizer's tail, so a random power-up state clears itself within
-  // two edges and hreadyout is high in reset even with hready tied to it.
-  assign held_next = fab_rst & (take | (held & held_fresh & ~hready));
+  // Remember an address phase taken in reset, which gets one wait state and
+  // then the ERROR response, and the first cycle of that response. These
+  // flops have no reset, since they record the bus during reset. Each is set
+  // only by the other or by a phase taken at the edge before, so a random
+  // power-up state clears itself within two edges.
+  assign held_next = fab_rst & take;
 
   always_ff @(posedge fab_clk) begin
     held       <= held_next;
-    held_fresh <= take;
+    held_error <= fab_rst & held;
   end
 
   // Slave and request state
   always_ff @(posedge fab_clk) begin
+    // The ERROR response to a phase taken in reset, in reset. Any other
+    // response is cut at the edge where the reset takes effect, because a
+    // random power-up state must leave hresp low from the first reset edge.
     if (fab_rst) begin
-      state     <= IDLE;
-      hreadyout <= ~held_next;
-      hresp     <= 1'b0;
-      br_req    <= 1'b0;
+      state  <= IDLE;
+      br_req <= 1'b0;
+      if (held) begin
+        state     <= ERROR;
+        hresp     <= 1'b1;
+        hreadyout <= 1'b0;
+      end else if (held_error) begin
+        hresp     <= 1'b1;
+        hreadyout <= 1'b1;
+      end else begin
+        hresp     <= 1'b0;
+        hreadyout <= ~take;
+      end
     end else begin
       case (state)
         IDLE: begin

@@ -51,8 +51,10 @@ module voq_fold_bank (
   logic [DEPTH-1:0] match;
   logic [DEPTH-1:0] oldest;
   logic [DEPTH-1:0] oldest_match;
+  logic [DEPTH-1:0] pick;
   logic [DEPTH-1:0] issue;
   logic             own_read;
+  logic             oldest_late;
   logic [6:0]       oldest_word;
   logic [7:0]       oldest_stamp;
   logic [DEPTH-1:0] expire;
@@ -123,7 +125,13 @@ module voq_fold_bank (
 
   // Issue on the lookup's read, or issue the oldest on a read of its own
   assign own_read = ~est_read & ~est_write & (|pend_valid);
-  assign issue = est_read ? oldest_match : (own_read ? oldest : '0);
+  assign pick = est_read ? oldest_match : (own_read ? oldest : '0);
+
+  // Entries are aged in order, so an entry past its window (max_age + 1
+  // cycles, which software can lower under it) makes the oldest one late too.
+  // While the oldest is late nothing issues on either read, and it is dropped.
+  assign oldest_late = (cycle - oldest_stamp) > max_age;
+  assign issue = pick & {DEPTH{~oldest_late}};
 
   // Drop the oldest once it has used up its wait. An entry has max_age + 1
   // cycles in which it can issue, so 0 allows only its first cycle.
@@ -187,8 +195,8 @@ module voq_fold_bank (
     issue_mask = '0;
     issue_samples = '0;
     for (int i = 0; i < DEPTH; i++) begin
-      issue_mask = issue_mask | ({8{issue[i]}} & pend_mask[i]);
-      issue_samples = issue_samples | ({32{issue[i]}} & pend_samples[i]);
+      issue_mask = issue_mask | ({8{pick[i]}} & pend_mask[i]);
+      issue_samples = issue_samples | ({32{pick[i]}} & pend_samples[i]);
     end
   end
 

@@ -49,10 +49,11 @@ CHECK_REFERENCE_ABSTRACT ?= flow/levels/release_1_0.lef
 CHECK_M7_TRACKS = 0.016 0.064 3
 CHECK_ASPECT_TOLERANCE ?= 0.01
 
-# Release 1.0's synthesized netlist (commit 0cb5361), without its
-# source-location attributes. Both levels synthesize the same RTL with the
-# same settings, so both must give it.
-RELEASE_NETLIST_SHA256 ?= 985f753733d9a6448c1c4d31f0921e8a0aeae4c1648830965036dbf9f9040d1d
+# Reference synthesized netlist of the released levels, without its
+# source-location attributes: that of the RTL with the fold-window and
+# fabric-reset repairs (rows F5 and F6 of the design review). Both levels
+# synthesize the same RTL with the same settings, so both must give it.
+RELEASE_NETLIST_SHA256 ?= 5e7862011b8157df68ffadc3229486acf2d070baf2b0328bf46bb08ffbacfafc
 
 # Size that the level was planned at
 COUNT_PLAN_RELEASED = planned about 50,000
@@ -94,7 +95,7 @@ clock-report: | $(CHECKS_WORK)
 	  status=$$?; if [ $$status -gt $$result ]; then result=$$status; fi; \
 	done; exit $$result
 
-# The synthesized netlist against release 1.0's
+# The synthesized netlist against the reference
 netlist-release: | $(CHECKS_WORK)
 	@if [ -z "$(filter $(RELEASED_LEVELS),$(LEVEL))" ]; then \
 	  echo "netlist_digest: cannot run: $(LEVEL) has no released netlist"; exit 2; fi

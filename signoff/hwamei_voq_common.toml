@@ -58,9 +58,9 @@ reason = "four-phase request and acknowledge of the AHB bridge, each through a t
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb.br_addr", "u_ahb.br_wdata", "u_ahb.br_write"]
-reason = "the request payload is loaded before br_req rises and held until the acknowledgment falls; the core takes it on the synchronized request"
+reason = "the request payload is held stable while br_req is up, and the core reads it only at the start of an access, which needs a fresh synchronized request and br_ack low"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_csr.br_rdata", "u_csr.br_err"]
-reason = "the reply payload is loaded before br_ack rises and held while it is high; the fabric side takes it on the synchronized acknowledgment"
+reason = "the reply payload is held stable while br_ack is up and can load at the edge that raises it; the fabric side samples it two synchronizer edges after it can first catch br_ack, within the max_delay bound"

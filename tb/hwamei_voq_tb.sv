@@ -494,10 +494,9 @@ module hwamei_voq_tb;
       expected = 1;
       skip = 1;
     end else if (fab_in_reset_edge(req.taken_fab)) begin
+      // No port accepts a transfer while the logic behind it is in reset
+      expected = 1;
       skip = 1;
-      if (req.waits != 2)
-        model.fail($sformatf("AHB %s of %s taken with fab_rst_n low ended after %0d wait states, expected 2",
-                             req.write ? "write" : "read", reg_name(req.addr), req.waits));
     end else if (core_error_only(req.taken_time)) begin
       expected = 1;
       skip = 1;
@@ -1483,6 +1482,61 @@ module hwamei_voq_tb;
     if (folded - folded_before != 100 || aged - aged_before != 100 || full != full_before)
       model.fail($sformatf("MAX_AGE 0: folded %0d, age %0d, full %0d of 100 and 100",
                            folded - folded_before, aged - aged_before, full - full_before));
+
+    // Lower MAX_AGE under acknowledgments that wait behind lookups of other groups of
+    // their bank, and free the bank a different number of cycles after the write in each
+    // round. An entry past MAX_AGE + 1 cycles is dropped and never folded, so the folds
+    // that land are always of the oldest entries. Acknowledgment i updates slot i alone,
+    // so the slots that changed must be the lowest ones.
+    $display("[feedback] MAX_AGE lowered under waiting acknowledgments");
+    gen_valid_pct = 100;
+    for (int round = 0; round < 24; round++) begin
+      ahb_req lower;
+      bit [31:0] low_word;
+      bit [31:0] high_word;
+      bit [7:0] changed;
+      longint landed;
+      ahb_write(REG_FOLD, 32'hFF00);
+      write_estimates(9, 64'h0);
+      gen_groups = '{3, 5};
+      gen_on = 1;
+      wait_core(20);
+      read_ack_counters(folded_before, full_before, aged_before);
+      for (int i = 0; i < 5; i++) begin
+        ack_queue.push_back(fixed_ack(9, 8'h01 << i, 4'hF));
+        ack_queue_valid.push_back(1);
+      end
+      while (ack_queue.size() > 0) wait_core(1);
+      wait_core(10);
+      lower = new();
+      lower.addr = REG_FOLD;
+      lower.write = 1;
+      lower.wdata = 32'h0000;
+      ahb_post(lower);
+      while (lower.taken_fab == 0 && !lower.done) wait_core(1);
+      wait_core(round % 12);
+      gen_on = 0;
+      ahb_wait(lower);
+      stop_traffic();
+      wait_core(40);
+      read_ack_counters(folded, full, aged);
+      ahb_write(REG_EST_CMD, 9);
+      ahb_read(REG_EST_DATA_LO, low_word);
+      ahb_read(REG_EST_DATA_HI, high_word);
+      changed = 0;
+      for (int i = 0; i < 5; i++) changed[i] = ((i < 4) ? low_word[8*i +: 8] : high_word[7:0]) != 0;
+      landed = folded - folded_before;
+      $display("[feedback] round %0d: bank freed %0d cycles after the address phase, %0d folded, %0d dropped for age, slots %b",
+               round, round % 12, landed, aged - aged_before, changed[4:0]);
+      if (full != full_before || landed + aged - aged_before != 5)
+        model.fail($sformatf("MAX_AGE lowered: %0d folded, %0d dropped at a full FIFO, %0d for age, of 5",
+                             landed, full - full_before, aged - aged_before));
+      if (landed > 5 || changed != (8'h01 << landed) - 8'h01)
+        model.fail($sformatf("MAX_AGE lowered: slots %b folded, not the %0d oldest acknowledgments", changed[4:0], landed));
+    end
+    gen_groups = '{3, 5};
+    gen_on = 1;
+    ahb_write(REG_FOLD, 32'h0002);
     stop_traffic();
     ahb_write(REG_FOLD, 32'h4002);
     check_quiet();
