@@ -59,32 +59,14 @@ export PRE_GLOBAL_ROUTE_TCL = $(HOOKS_DIR)/route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(HOOKS_DIR)/route_post.tcl
 export PRE_DETAIL_ROUTE_TCL = $(HOOKS_DIR)/route_detail_pre.tcl
 export POST_DETAIL_ROUTE_TCL = $(HOOKS_DIR)/route_detail_post.tcl
-# Side of the square at each trunk pin in which the trunk may use M2 to M4
-# (um), and the largest side, for pins with shapes above M1. The audit takes
-# a wire off M5 and M6 as part of a via stack when it is at most 0.5 um long
-# and within 0.5 um of a pin of its net; a wire in a window of 0.53 um keeps
-# its spacing to the blockages and is at most 0.494 um long.
-export TRUNK_WINDOW_UM = 0.48
-export TRUNK_WINDOW_MAX_UM = 0.53
 # Detailed-router iterations of the trunk pass (0 to 4). From iteration 5 on
 # the router works on large tiles, and with the blockages of this pass its
 # memory grew past the machine's 47 GB.
 export TRUNK_ROUTE_ITERATIONS = 4
-# Clock trunk repair on the routed block (flow/hooks/trunk_repair.tcl). A
-# trunk wire off M5 and M6 counts as part of a via stack when it is at most
-# TRUNK_STUB_UM long and within TRUNK_STUB_UM of a pin of its net, as the
-# product rule has it. The first windows are 0.53 um square, the largest side of
-# the trunk pass, since the other nets' wires are in place by then. The
-# router runs iterations 0 to 4: in the first trial, iterations 5 to 10, on
-# large tiles, took 15 of its 23 minutes and left the 11 markers as they were.
-export TRUNK_STUB_UM = 0.5
-# Window side and height limit of each repair round, in um. A round with the
-# same windows and held nets as the last one routes the same way, and on the
-# closure netlist rounds three and four stalled at 8 shapes on 4 nets. Trials
-# on that database cleared two of the nets with 0.42 um windows and a third
-# with 0.64 um; 1.0 um made them worse. Rounds past the list take its last
-# entry, and the check rounds take the first.
-export TRUNK_REPAIR_WINDOWS_UM = 0.53/0.53 0.53/0.53 0.42/0.48 0.64/0.70 0.80/0.90 0.36/0.40
+# Clock trunk repair on the routed block (flow/hooks/trunk_repair.tcl),
+# with the via stack windows of the trunk pass. The router runs iterations
+# 0 to 4: in the first trial, iterations 5 to 10, on large tiles, took 15 of
+# its 23 minutes and left the 11 markers as they were.
 export TRUNK_REPAIR_ITERATIONS = 4
 # Iterations for the signal nets that the repair frees, routed with the rest
 # held and without blockages

@@ -18,10 +18,8 @@ set reserved_phase 0
 set pad_sites 1
 set pad_min_signal_pins 5
 
-# A wire of a trunk net on another layer counts as part of a via stack when it is
-# at most this long and lies within this distance of one of the net's pins.
-set stub_max_um 0.5
-set stub_reach_um 0.5
+# Load the via stack classifier
+source [file join [file dirname [info script]] .. flow hooks via_stacks.tcl]
 
 set show_limit 20
 
@@ -468,67 +466,66 @@ if {$other_sinks > 0} {
 
 # Rule 2: clock layers, and wire length by layer
 set length_table [dict create]
-set layer_hits [list]
-set stub_max [expr {$stub_max_um * $dbu_per_um}]
-set stub_reach [expr {$stub_reach_um * $dbu_per_um}]
 
-proc collect_clock_shape {net_name class pins kind layer_or_via where length} {
-  global length_table layer_hits trunk_layers stub_max stub_reach net_clock
-  set clock [dict get $net_clock $net_name]
-  if {$kind eq "segment"} {
-    dict set length_table $clock $class $layer_or_via \
-      [expr {[expr {[dict exists $length_table $clock $class $layer_or_via] ? [dict get $length_table $clock $class $layer_or_via] : 0}] + $length}]
-    if {$class ne "trunk" || $layer_or_via in $trunk_layers} {
-      return
-    }
-    set near 0
-    foreach pin $pins {
-      if {[rect_gap $where $pin] <= $stub_reach} {
-        set near 1
-        break
-      }
-    }
-    if {!$near || $length > $stub_max} {
-      lappend layer_hits [list $net_name $layer_or_via $length $where]
-    }
-  } else {
-    if {$class ne "trunk"} {
-      return
-    }
-    set bottom [[$layer_or_via getBottomLayer] getName]
-    set top [[$layer_or_via getTopLayer] getName]
-    if {$bottom in $trunk_layers && $top in $trunk_layers} {
-      return
-    }
-    lassign $where x y
-    set point [list $x $y $x $y]
-    foreach pin $pins {
-      if {[rect_gap $point $pin] <= $stub_reach} {
-        return
-      }
-    }
-    lappend layer_hits [list $net_name "[$layer_or_via getName]" 0 $point]
+proc collect_clock_length {net_name class kind layer_or_via where length} {
+  global length_table net_clock
+  if {$kind ne "segment"} {
+    return
   }
+  set clock [dict get $net_clock $net_name]
+  dict set length_table $clock $class $layer_or_via \
+    [expr {[expr {[dict exists $length_table $clock $class $layer_or_via] ? [dict get $length_table $clock $class $layer_or_via] : 0}] + $length}]
 }
 
+# Sort the trunk shapes off the trunk layers into via stacks and the rest
+set layer_hits [list]
+set landing_table [dict create]
+set stack_via_table [dict create]
+set stack_total 0
+set trunk_names [dict keys [dict filter $net_class value trunk]]
+puts "audit: sorting the shapes of [llength $trunk_names] trunk nets off [join $trunk_layers /] into via stacks to pins and others"
 dict for {name class} $net_class {
   set net [$block findNet $name]
-  set pins [list]
-  foreach iterm [$net getITerms] {
-    lappend pins [box_list [$iterm getBBox]]
-  }
-  foreach bterm [$net getBTerms] {
-    foreach bpin [$bterm getBPins] {
-      foreach box [$bpin getBoxes] {
-        lappend pins [box_list $box]
-      }
-    }
-  }
   if {[$net getWire] eq "NULL"} {
     stop "clock net $name has no routed wire"
   }
-  wire_shapes $net [list collect_clock_shape $name $class $pins]
+  wire_shapes $net [list collect_clock_length $name $class]
+  if {$class ne "trunk"} {
+    continue
+  }
+  set sorted [via_stacks::classify $net $trunk_layers]
+  foreach landing [dict get $sorted landings] {
+    lassign $landing layer length
+    dict lappend landing_table $layer $length
+  }
+  foreach via [dict get $sorted stack_vias] {
+    dict incr stack_via_table [lindex $via 0]
+  }
+  incr stack_total [dict get $sorted stacks]
+  foreach hit [dict get $sorted offending] {
+    lappend layer_hits [list $name {*}$hit]
+  }
 }
+
+# Report what the via stacks excuse
+set landing_total 0
+dict for {layer lengths} $landing_table {
+  incr landing_total [llength $lengths]
+}
+set stack_via_total 0
+dict for {via count} $stack_via_table {
+  incr stack_via_total $count
+}
+puts "audit: via stacks to pins: $stack_total stacks, $stack_via_total vias, $landing_total landings"
+foreach layer [lsort [dict keys $landing_table]] {
+  set lengths [dict get $landing_table $layer]
+  puts [format "  %-8s landings %d, longest %.3f um" $layer [llength $lengths] [um [tcl::mathfunc::max {*}$lengths]]]
+}
+foreach via [lsort [dict keys $stack_via_table]] {
+  puts [format "  %-8s vias %d" $via [dict get $stack_via_table $via]]
+}
+
+# Report the violations by net and by layer
 set layer_nets [lsort -unique [lmap hit $layer_hits {lindex $hit 0}]]
 puts "audit: clock layers: [llength $layer_hits] trunk shapes off [join $trunk_layers /] outside via stacks, on [llength $layer_nets] nets"
 foreach net_name [lrange $layer_nets 0 [expr {$show_limit - 1}]] {
@@ -536,13 +533,42 @@ foreach net_name [lrange $layer_nets 0 [expr {$show_limit - 1}]] {
   foreach hit $layer_hits {
     lassign $hit hit_net layer length
     if {$hit_net eq $net_name} {
-      dict incr summary $layer
+      dict lappend summary $layer $length
     }
   }
-  puts "  $net_name: [join [lmap {layer count} $summary {format "%s x%d" $layer $count}] {, }]"
+  set parts [list]
+  dict for {layer lengths} $summary {
+    set total [tcl::mathop::+ {*}$lengths]
+    if {$total > 0} {
+      lappend parts [format "%s x%d %.3f um" $layer [llength $lengths] [um $total]]
+    } else {
+      lappend parts [format "%s x%d" $layer [llength $lengths]]
+    }
+  }
+  puts "  $net_name: [join $parts {, }]"
 }
+set hit_layers [dict create]
+foreach hit $layer_hits {
+  lassign $hit net_name layer length
+  dict lappend hit_layers $layer $length
+}
+if {[dict size $hit_layers] > 0} {
+  puts "audit: clock-layer shapes by layer:"
+  foreach layer [lsort [dict keys $hit_layers]] {
+    set lengths [dict get $hit_layers $layer]
+    set longest [tcl::mathfunc::max {*}$lengths]
+    if {$longest > 0} {
+      puts [format "  %-8s shapes %d, %.3f um, longest %.3f um" $layer [llength $lengths] \
+        [um [tcl::mathop::+ {*}$lengths]] [um $longest]]
+    } else {
+      puts [format "  %-8s shapes %d" $layer [llength $lengths]]
+    }
+  }
+}
+
 # Where the router leaves the layers: each shape by the nearest pin of its net
 set near_pin [dict create]
+set near_length [dict create]
 foreach hit $layer_hits {
   lassign $hit net_name layer length where
   set net [$block findNet $net_name]
@@ -556,11 +582,12 @@ foreach hit $layer_hits {
     }
   }
   dict incr near_pin $best
+  dict incr near_length $best $length
 }
 if {[dict size $near_pin] > 0} {
   puts "audit: clock-layer shapes by the nearest pin of their net:"
   foreach {pin count} [lsort -stride 2 -index 1 -integer -decreasing $near_pin] {
-    puts [format "  %-32s %d" $pin $count]
+    puts [format "  %-32s %6d  %.3f um of wire" $pin $count [um [dict get $near_length $pin]]]
   }
 }
 dict set violations clock_layers [llength $layer_hits]

@@ -195,7 +195,8 @@ endef
 
 own-checks-selftest:
 	mkdir -p $(SELFTEST_WORK)
-	$(call expect_exit,1,audit,AUDIT_DB=$(SELFTEST_DEF) AUDIT_LEFS="$(SELFTEST_LEFS)" AUDIT_LIBS="$(SELFTEST_LIBS)" AUDIT_CLOCKS=core_clk $(OPENROAD_RUN) scripts/audit_rules.tcl,FAIL: padding 6. clock_layers 1. m7_reservation 4)
+	$(call expect_exit,1,audit,AUDIT_DB=$(SELFTEST_DEF) AUDIT_LEFS="$(SELFTEST_LEFS)" AUDIT_LIBS="$(SELFTEST_LIBS)" AUDIT_CLOCKS=core_clk $(OPENROAD_RUN) scripts/audit_rules.tcl,FAIL: padding 6. clock_layers 6. m7_reservation 4)
+	$(call expect_exit,1,audit_stacks,AUDIT_DB=$(SELFTEST_DEF) AUDIT_LEFS="$(SELFTEST_LEFS)" AUDIT_LIBS="$(SELFTEST_LIBS)" AUDIT_CLOCKS=core_clk $(OPENROAD_RUN) scripts/audit_rules.tcl,via stacks to pins: 2 stacks. 8 vias. 3 landings$$)
 	$(call expect_exit,1,audit_abstract,AUDIT_DB=$(SELFTEST_DEF) AUDIT_LEFS="$(SELFTEST_LEFS)" AUDIT_ABSTRACT=tests/cases/bad_block_abstract.lef $(OPENROAD_RUN) scripts/audit_rules.tcl,FAIL: 2 shapes of the abstract)
 	$(call expect_exit,2,audit_missing,AUDIT_DB=$(SELFTEST_WORK)/missing.odb $(OPENROAD_RUN) scripts/audit_rules.tcl,cannot run)
 	$(call expect_exit,1,clock_tree,CLOCK_DB=$(SELFTEST_DEF) CLOCK_LEFS="$(SELFTEST_LEFS)" CLOCK_LIBS="$(SELFTEST_LIBS)" CLOCK_SDC=tests/cases/bad_block.sdc CLOCK_RC_TCL=$(PLATFORM_DIR)/setRC.tcl CLOCK_NAMES=core_clk CLOCK_REGISTER_MEAN_PS=257.8 $(OPENROAD_RUN) scripts/clock_tree.tcl,FAIL at slow: core_clk insertion .* skew .* register mean)

@@ -6,15 +6,13 @@
 # its pins through M2 to M4 again. This repair runs on the routed block, in a
 # session of its own (flow/trunk_repair.tcl):
 #   1. It finds the trunk nets with a shape off M5 and M6 that is no via
-#      stack: a wire longer than TRUNK_STUB_UM, or a wire or via farther than
-#      TRUNK_STUB_UM from every pin of its net (the product rule's terms).
+#      stack to a pin, by the audit's rule (via_stacks.tcl).
 #   2. Every other signal net is held: its shapes are copied into special
 #      wires, which the router treats as fixed metal, and its routed wire is
 #      detached and kept under the property trunk_wire (trunk_repair_hold).
 #   3. The repaired nets' wires are detached and kept under the property
-#      trunk_old. M2 to M4 are blocked except for the windows at their pins
-#      and strips along their M2 pin shapes, and M7 is blocked, as in the
-#      trunk pass. The detailed router routes them alone, from the access
+#      trunk_old. M2 to M4 are blocked except for the via stack windows at
+#      their pins, and M7 is blocked, as in the trunk pass. The detailed router routes them alone, from the access
 #      points of the main routing (-no_pin_access).
 #   4. A repaired net that a marker names together with a trunk net, a
 #      supply, an instance or the net alone gets its old wire back. One
@@ -25,6 +23,7 @@
 
 source $::env(HOOKS_DIR)/clock_nets.tcl
 source $::env(HOOKS_DIR)/trunk_route.tcl
+source $::env(HOOKS_DIR)/via_stacks.tcl
 
 # Hold nets as trunk_hold does (trunk_route.tcl), with each shape as a special
 # wire of shape type STRIPE. The router reads a special wire of type NONE as
@@ -114,55 +113,20 @@ proc trunk_gap {a b} {
   return [expr {hypot($dx, $dy)}]
 }
 
-# Number of shapes of a routed net off M5 and M6 that are no via stack
-proc trunk_off_layers {net stub} {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
+# Number of shapes of a routed net off M5 and M6 that are no via stack,
+# by the audit's rule (via_stacks.tcl)
+proc trunk_off_layers {net} {
+  if {[$net getWire] eq "NULL"} {
     return 0
   }
-  set pins [trunk_pin_boxes $net]
-  set count 0
-  set iterator [odb::dbWirePathItr]
-  $iterator begin $wire
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  while {[$iterator getNextPath $path]} {
-    while {[$iterator getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        if {[[$via getBottomLayer] getName] in {M5 M6} && [[$via getTopLayer] getName] in {M5 M6}} continue
-        lassign [$shape getViaXY] x y
-        set where [list $x $y $x $y]
-        set length 0
-      } else {
-        if {[[$shape getTechLayer] getName] in {M5 M6}} continue
-        set where [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-        set length [$shape getLength]
-      }
-      set near 0
-      foreach pin $pins {
-        if {[trunk_gap $where $pin] <= $stub} {
-          set near 1
-          break
-        }
-      }
-      if {!$near || $length > $stub} {
-        incr count
-      }
-    }
-  }
-  return $count
+  return [llength [dict get [via_stacks::classify $net {M5 M6}] offending]]
 }
 
 # Trunk nets with shapes off M5 and M6, as a dict of net name to count
-proc trunk_offenders {trunk stub} {
+proc trunk_offenders {trunk} {
   set offenders [dict create]
   foreach net $trunk {
-    set count [trunk_off_layers $net $stub]
+    set count [trunk_off_layers $net]
     if {$count > 0} {
       dict set offenders [$net getName] $count
     }
@@ -299,51 +263,17 @@ proc trunk_m5_held {held repair} {
   return $shapes
 }
 
-# Where the window of an instance pin must lie: at its preferred access
-# points, where the router, which does not look for access points again
-# (-no_pin_access), drops its via. A window in the middle of a wide pin, as
-# the trunk pass places it, left the router no way from an access point at
-# the pin's end to M5 (the Y pins of BUFx16f, 0.86 um wide). A pin without
-# access points keeps its shapes.
-proc trunk_access_rects {iterm rects} {
-  lassign [[$iterm getInst] getLocation] x y
-  set points {}
-  foreach ap [$iterm getPrefAccessPoints] {
-    lassign [$ap getPoint] px py
-    set px [expr {$x + $px}]
-    set py [expr {$y + $py}]
-    lappend points [list [[$ap getLayer] getName] $px $py $px $py]
-  }
-  if {[llength $points] == 0} {
-    return $rects
-  }
-  return $points
-}
-
 proc trunk_repair {} {
   set marked [dict create]
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
   set dbu [$block getDbUnitsPerMicron]
-  set stub [expr {round($::env(TRUNK_STUB_UM) * $dbu)}]
-  # Take this round's window from the list, so that a stalled round is not
-  # repeated as it was
-  set windows_um $::env(TRUNK_REPAIR_WINDOWS_UM)
   set round $::env(TRUNK_REPAIR_ROUND)
-  set entry [lindex $windows_um 0]
-  if {[string is integer -strict $round]} {
-    set entry [lindex $windows_um [expr {min($round, [llength $windows_um]) - 1}]]
-  }
-  if {![regexp {^([0-9.]+)/([0-9.]+)$} $entry match size_um limit_um]} {
-    utl::error FLW 975 "Trunk repair: window entry '$entry' is not SIZE/LIMIT"
-  }
-  set size [expr {round($size_um * $dbu)}]
-  set limit [expr {round($limit_um * $dbu)}]
-  puts "Trunk repair: round $round, windows $size_um um, height up to $limit_um um"
+  puts "Trunk repair: round $round"
   set trunk [clock_trunk_nets $::env(CLOCK_PORTS)]
   set special [trunk_special_signals]
 
-  set offenders [trunk_offenders $trunk $stub]
+  set offenders [trunk_offenders $trunk]
   set before 0
   dict for {name count} $offenders {
     incr before $count
@@ -358,7 +288,7 @@ proc trunk_repair {} {
     if {$property eq "NULL" || $property eq ""} continue
     odb::dbProperty_destroy $property
     if {![dict exists $offenders [$net getName]]} {
-      dict set offenders [$net getName] [trunk_off_layers $net $stub]
+      dict set offenders [$net getName] [trunk_off_layers $net]
     }
     dict set marked [$net getName] 1
     incr forced
@@ -433,38 +363,21 @@ proc trunk_repair {} {
   trunk_repair_hold $held
   puts "Trunk repair: [llength $held] nets held, [llength $hidden] nets without a wire left out"
 
-  # Windows at the repaired nets' pins, and strips along their M2 pin shapes.
-  # A window is moved to where its M5 tracks are clear of the held nets'
-  # M5 shapes as well as of the power straps: in the trial without them,
-  # the last net left had its window over two signal wires on M5.
+  # Via stack windows at the repaired nets' pins, as in the trunk pass. The
+  # M5 track of each stack must be clear of the held nets' M5 shapes as well
+  # as of the power straps: in a trial of the square windows without them,
+  # the last net left had its window over two signal wires on M5. Each round
+  # takes the next clear M5 track by distance, so that a stalled round is
+  # not repeated as it was.
   set power [concat [trunk_m5_power $block] [trunk_m5_held $held $repair]]
-  set margin [[$tech findLayer M2] getPitch]
-  set windows {}
-  set m2_windows {}
-  foreach net $repair {
-    foreach iterm [$net getITerms] {
-      set rects [trunk_pin_rects $iterm]
-      lappend windows [lindex [trunk_window [trunk_access_rects $iterm $rects] $size $limit $block $power] 0]
-      foreach rect $rects {
-        lassign $rect layer x0 y0 x1 y1
-        if {$layer eq "M2"} {
-          lappend m2_windows [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
-        }
-      }
-    }
-    foreach bterm [$net getBTerms] {
-      foreach bpin [$bterm getBPins] {
-        foreach box [$bpin getBoxes] {
-          set rect [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-          lappend windows [lindex [trunk_window [list $rect] $size $limit $block $power] 0]
-        }
-      }
-    }
+  trunk_stack_setup $block
+  set choice 0
+  if {[string is integer -strict $round]} {
+    set choice [expr {($round - 1) % 3}]
   }
+  set windows [trunk_net_stacks $repair $power $choice]
   set die [$block getDieArea]
   set area [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
-  set rects [trunk_complement $area $windows]
-  set strip_rects [trunk_complement $area [concat $windows $m2_windows]]
 
   # The repaired nets route from their global routing guides
   foreach net $repair {
@@ -489,12 +402,12 @@ proc trunk_repair {} {
   set blockages {}
   foreach name {M2 M3 M4} {
     set layer [$tech findLayer $name]
-    foreach rect [expr {$name eq "M4" ? $rects : $strip_rects}] {
+    foreach rect [trunk_complement $area [dict get $windows $name]] {
       lappend blockages [odb::dbObstruction_create $block $layer {*}$rect]
     }
   }
   lappend blockages [odb::dbObstruction_create $block [$tech findLayer M7] {*}$area]
-  puts "Trunk repair: [llength $repair] nets to route, [llength $windows] windows, [llength $blockages] routing blockages"
+  puts "Trunk repair: [llength $repair] nets to route, [llength $blockages] routing blockages"
 
   set report $::env(REPORTS_DIR)/trunk_repair_${round}_drc.rpt
   file delete $report
@@ -549,7 +462,7 @@ proc trunk_repair {} {
       }
     }
     if {$reason eq ""} {
-      set new_count [trunk_off_layers $net $stub]
+      set new_count [trunk_off_layers $net]
       if {[dict exists $marked [$net getName]]} {
         if {$new_count > $old_count} {
           set reason "$new_count shapes off M5 and M6 against $old_count"
@@ -601,7 +514,7 @@ proc trunk_repair {} {
     incr freed
   }
 
-  set after_offenders [trunk_offenders $trunk $stub]
+  set after_offenders [trunk_offenders $trunk]
   set after 0
   dict for {name count} $after_offenders {
     incr after $count

@@ -10,12 +10,11 @@
 # its own between global and detailed routing (flow/trunk.tcl):
 #   1. Every other signal net is made special for the time of this pass, so
 #      that the router leaves it alone.
-#   2. M2 to M4 are blocked everywhere except a window of TRUNK_WINDOW_UM
-#      square at each trunk pin, and M7 is blocked. The router must climb
-#      to M5 inside the window. The window is moved sideways, within the
-#      pin's reach, away from the M5 power straps. With M2 left open in a
-#      trial, the router ran the trunk along M2 to other pins' windows (44
-#      M2 shapes longer than 0.5 um after the first iteration).
+#   2. M2 to M4 are blocked everywhere except the windows of one via stack
+#      at each trunk pin, from its access point up to the nearest M5 track
+#      clear of the power straps, and M7 is blocked. Each window holds one
+#      landing of its layer at minimum area with its line-end reach, so the
+#      router can only climb to M5 there.
 #   3. The detailed router routes the trunk nets alone. The pass stops the
 #      flow if a trunk net is left without a wire or with a marker.
 #   4. The blockages go, the other nets are made regular again, and each
@@ -82,134 +81,6 @@ proc trunk_m5_power {block} {
     }
   }
   return $shapes
-}
-
-# Free M5 tracks in a window: tracks whose wire, with half its width on
-# each side, stays clear of every M5 power shape across the window, and
-# lies at least one M4 pitch inside the window's sides, since the M4 line
-# end below it keeps 48 nm clear of the blockages (end-of-line keep-out)
-proc trunk_free_tracks {window tracks half power} {
-  lassign $window x0 y0 x1 y1
-  set edge [[[ord::get_db_tech] findLayer M4] getPitch]
-  set free 0
-  foreach x $tracks {
-    if {$x - $half < $x0 + $edge || $x + $half > $x1 - $edge} continue
-    set clear 1
-    foreach shape $power {
-      lassign $shape px0 py0 px1 py1
-      if {$py1 <= $y0 || $py0 >= $y1} continue
-      if {$x + $half > $px0 && $x - $half < $px1} {
-        set clear 0
-        break
-      }
-    }
-    incr free $clear
-  }
-  return $free
-}
-
-# The window of one pin: a square of side size that holds the pin with a
-# margin of one M2 pitch all round, moved sideways by whole M5 pitches to the
-# place with the most free M5 tracks. A pin with shapes on M2 (the clock-gate
-# clock pins, up to 2.12 um long) keeps a part of them inside, and may move
-# along them; those shapes get blockage-free strips of their own on M2. The
-# window grows in height to hold them with two pitches, up to limit. An M1
-# pin wider than the window keeps the middle of its longest shape inside.
-proc trunk_window {rects size limit block power} {
-  set tech [ord::get_db_tech]
-  set margin [[$tech findLayer M2] getPitch]
-  set bx0 ""
-  foreach rect $rects {
-    lassign $rect layer x0 y0 x1 y1
-    if {$bx0 eq ""} {
-      lassign [list $x0 $y0 $x1 $y1] bx0 by0 bx1 by1
-    }
-    set bx0 [expr {min($bx0, $x0)}]
-    set by0 [expr {min($by0, $y0)}]
-    set bx1 [expr {max($bx1, $x1)}]
-    set by1 [expr {max($by1, $y1)}]
-  }
-  # Extent of the shapes above M1, which the window must hold
-  set upper ""
-  foreach rect $rects {
-    lassign $rect layer x0 y0 x1 y1
-    if {$layer eq "M1"} continue
-    if {$upper eq ""} {
-      set upper [list $x0 $y0 $x1 $y1]
-    }
-    lassign $upper ux0 uy0 ux1 uy1
-    set upper [list [expr {min($ux0, $x0)}] [expr {min($uy0, $y0)}] [expr {max($ux1, $x1)}] [expr {max($uy1, $y1)}]]
-  }
-  set width $size
-  set height $size
-  # Range of the window's left edge
-  if {$upper ne ""} {
-    # The M2 shapes have blockage-free strips of their own on M2, so the
-    # window need only hold one pitch more than a minimum M2 segment of
-    # them on each side
-    lassign $upper ux0 uy0 ux1 uy1
-    set hold [expr {min($ux1 - $ux0, 3 * $margin)}]
-    set lo [expr {$ux0 + $hold - $width + $margin}]
-    set hi [expr {$ux1 - $hold - $margin}]
-    set height [expr {min($limit, max($size, $uy1 - $uy0 + 4 * $margin))}]
-  } elseif {$bx1 - $bx0 + 2 * $margin <= $width} {
-    set lo [expr {$bx1 + $margin - $width}]
-    set hi [expr {$bx0 - $margin}]
-  } else {
-    set best_length -1
-    foreach rect $rects {
-      lassign $rect layer x0 y0 x1 y1
-      if {$x1 - $x0 > $best_length} {
-        set best_length [expr {$x1 - $x0}]
-        set cx [expr {($x0 + $x1) / 2}]
-      }
-    }
-    set lo [expr {$cx + $margin - $width}]
-    set hi [expr {$cx - $margin}]
-  }
-  if {$lo > $hi} {
-    set lo [expr {($lo + $hi) / 2}]
-    set hi $lo
-  }
-  set cy [expr {($by0 + $by1) / 2}]
-  set wy0 [expr {$cy - $height / 2}]
-  set wy1 [expr {$wy0 + $height}]
-  set centre [expr {($lo + $hi) / 2}]
-
-  set m5 [$tech findLayer M5]
-  set pitch [$m5 getPitch]
-  set half_wire [expr {[$m5 getWidth] / 2}]
-  set near {}
-  foreach x [[$block findTrackGrid $m5] getGridX] {
-    if {$x >= $lo && $x <= $hi + $width} {
-      lappend near $x
-    }
-  }
-  set local {}
-  foreach shape $power {
-    lassign $shape px0 py0 px1 py1
-    if {$px1 < $lo || $px0 > $hi + $width || $py1 < $wy0 || $py0 > $wy1} continue
-    lappend local $shape
-  }
-  set best ""
-  set best_free -1
-  set steps [expr {int(($hi - $lo) / (2 * $pitch)) + 1}]
-  for {set i 0} {$i <= 2 * $steps} {incr i} {
-    set step [expr {$i % 2 ? ($i + 1) / 2 : -$i / 2}]
-    set wx0 [expr {$centre + $step * $pitch}]
-    if {$wx0 < $lo || $wx0 > $hi} continue
-    set window [list $wx0 $wy0 [expr {$wx0 + $width}] $wy1]
-    set free [trunk_free_tracks $window $near $half_wire $local]
-    if {$free > $best_free} {
-      set best_free $free
-      set best $window
-    }
-  }
-  if {$best eq ""} {
-    set best [list $centre $wy0 [expr {$centre + $width}] $wy1]
-    set best_free [trunk_free_tracks $best $near $half_wire $local]
-  }
-  return [list $best $best_free]
 }
 
 # Rectangles that cover the area minus the windows, each as {x0 y0 x1 y1}
@@ -304,68 +175,253 @@ proc trunk_markers {path} {
   return [list $count [dict keys $nets]]
 }
 
+# Half extents {along across} of a via's enclosure on one layer, for a layer
+# whose preferred direction is horizontal when horizontal is 1
+proc trunk_via_half {via_name layer_name horizontal} {
+  set via [[ord::get_db_tech] findVia $via_name]
+  if {$via eq "NULL"} {
+    utl::error FLW 976 "Trunk: the technology has no via $via_name"
+  }
+  foreach box [$via getBoxes] {
+    set layer [$box getTechLayer]
+    if {$layer eq "NULL" || [$layer getName] ne $layer_name} continue
+    set dx [expr {([$box xMax] - [$box xMin]) / 2}]
+    set dy [expr {([$box yMax] - [$box yMin]) / 2}]
+    return [expr {$horizontal ? [list $dx $dy] : [list $dy $dx]}]
+  }
+  utl::error FLW 977 "Trunk: via $via_name has no shape on $layer_name"
+}
+
+proc trunk_nearest {tracks value} {
+  set low 0
+  set high [expr {[llength $tracks] - 1}]
+  while {$high - $low > 1} {
+    set middle [expr {($low + $high) / 2}]
+    if {[lindex $tracks $middle] <= $value} {
+      set low $middle
+    } else {
+      set high $middle
+    }
+  }
+  set a [lindex $tracks $low]
+  set b [lindex $tracks $high]
+  return [expr {abs($a - $value) <= abs($b - $value) ? $a : $b}]
+}
+
+# Layer geometry of the via stack from M1 or M2 up to M5: for each of M2 to
+# M4 its direction, the half extents of the vias below and above it, its
+# spacing, and the length that its minimum area needs at minimum width
+proc trunk_stack_setup {block} {
+  global trunk_stack
+  set tech [ord::get_db_tech]
+  set dbu [$block getDbUnitsPerMicron]
+  set vias {M2 {VIA12 VIA23} M3 {VIA23 VIA34} M4 {VIA34 VIA45}}
+  foreach name {M2 M3 M4} {
+    set layer [$tech findLayer $name]
+    set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+    lassign [dict get $vias $name] below above
+    set width [$layer getWidth]
+    set area [expr {[$layer getArea] * $dbu * $dbu}]
+    dict set trunk_stack $name [dict create horizontal $horizontal \
+      below [trunk_via_half $below $name $horizontal] above [trunk_via_half $above $name $horizontal] \
+      spacing [$layer getSpacing] min_length [expr {int(ceil($area / $width)) + 2}]]
+  }
+  # Margins to the blockages. On M2 and M3 they keep the end-of-line
+  # keep-out (31 nm ahead) and the parallel-edge reach of the end-of-line
+  # rule (20 nm aside) clear, and stay under one pitch beside the wire so
+  # that the next track stays blocked. The router holds M4 wires 72 nm from
+  # the blockages on every side, the spacing of wide M4, even with the
+  # blockages' rule width set to the minimum.
+  foreach name {M2 M3} {
+    dict set trunk_stack $name end [expr {round(0.040 * $dbu)}]
+    dict set trunk_stack $name spacing [expr {round(0.026 * $dbu)}]
+  }
+  dict set trunk_stack M4 end [expr {round(0.074 * $dbu)}]
+  dict set trunk_stack M4 spacing [expr {round(0.074 * $dbu)}]
+  dict set trunk_stack tracks M3 [[$block findTrackGrid [$tech findLayer M3]] getGridX]
+  dict set trunk_stack tracks M4 [[$block findTrackGrid [$tech findLayer M4]] getGridY]
+  dict set trunk_stack tracks M5 [[$block findTrackGrid [$tech findLayer M5]] getGridX]
+  dict set trunk_stack m5_half [expr {[[$tech findLayer M5] getWidth] / 2}]
+}
+
+# Window of one landing: the shape that joins a via at position a to one at
+# b along the layer's direction, at the cross position c, with room on
+# either side for the router to grow it to the layer's minimum length, then
+# the line-end reach along the layer and the spacing across it
+proc trunk_landing {name a b c} {
+  global trunk_stack
+  set layer [dict get $trunk_stack $name]
+  lassign [dict get $layer below] below_along below_across
+  lassign [dict get $layer above] above_along above_across
+  set low [expr {min($a - $below_along, $b - $above_along)}]
+  set high [expr {max($a + $below_along, $b + $above_along)}]
+  set short [expr {max(0, [dict get $layer min_length] - ($high - $low))}]
+  set low [expr {$low - $short - [dict get $layer end]}]
+  set high [expr {$high + $short + [dict get $layer end]}]
+  set half [expr {max($below_across, $above_across) + [dict get $layer spacing]}]
+  if {[dict get $layer horizontal]} {
+    return [list $name $low [expr {$c - $half}] $high [expr {$c + $half}]]
+  }
+  return [list $name [expr {$c - $half}] $low [expr {$c + $half}] $high]
+}
+
+# Windows of the via stack from an access point on M1 or M2 up to M5, one
+# on each layer that the stack lands on, as {layer x0 y0 x1 y1}. The M3 via
+# column is the M3 track nearest the access point, the M4 landing the M4
+# track nearest it, and the M5 track the nearest one whose wire stays clear
+# of the power straps around the landing, or with choice k the k-th nearest
+# clear one. Also returns the lateral offset that the landings take, in
+# database units.
+proc trunk_stack_windows {layer ax ay power choice} {
+  global trunk_stack
+  set tracks [dict get $trunk_stack tracks]
+  set x3 [trunk_nearest [dict get $tracks M3] $ax]
+  set y4 [trunk_nearest [dict get $tracks M4] $ay]
+  set half [dict get $trunk_stack m5_half]
+  set m5 [dict get $tracks M5]
+  set nearest [lsearch -exact -integer -sorted $m5 [trunk_nearest $m5 $x3]]
+  set clear_tracks {}
+  foreach step {0 -1 1 -2 2 -3 3 -4 4} {
+    set x [lindex $m5 [expr {$nearest + $step}]]
+    if {$x eq ""} continue
+    set clear 1
+    foreach shape $power {
+      lassign $shape px0 py0 px1 py1
+      if {$py1 < $y4 || $py0 > $y4} continue
+      if {$x + $half > $px0 && $x - $half < $px1} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} {
+      lappend clear_tracks [list [expr {abs($x - $x3)}] $x]
+    }
+  }
+  # The router picks the M5 track itself, so the M4 window holds the
+  # landings to the two nearest clear tracks
+  if {[llength $clear_tracks] == 0} {
+    set x5 [lindex $m5 $nearest]
+    set x5_other $x5
+  } else {
+    set clear_tracks [lsort -integer -index 0 $clear_tracks]
+    set last [expr {[llength $clear_tracks] - 1}]
+    set x5 [lindex $clear_tracks [expr {min($choice, $last)}] 1]
+    set x5_other [lindex $clear_tracks [expr {min($choice + 1, $last)}] 1]
+  }
+  set windows {}
+  if {$layer eq "M1"} {
+    lappend windows [trunk_landing M2 $ax $x3 $ay]
+  }
+  lappend windows [trunk_landing M3 $ay $y4 $x3]
+  lassign [trunk_landing M4 $x3 $x5 $y4] name x0 y0 x1 y1
+  lassign [trunk_landing M4 $x3 $x5_other $y4] name other_x0 other_y0 other_x1 other_y1
+  lappend windows [list M4 [expr {min($x0, $other_x0)}] $y0 [expr {max($x1, $other_x1)}] $y1]
+  set offset [expr {abs($ax - $x3) + abs($ay - $y4) + abs($x3 - $x5)}]
+  return [list $windows $offset]
+}
+
+# Access points of an instance pin, as {layer x y}
+proc trunk_access_points {iterm} {
+  lassign [[$iterm getInst] getLocation] x y
+  set points {}
+  foreach ap [$iterm getPrefAccessPoints] {
+    lassign [$ap getPoint] px py
+    lappend points [list [[$ap getLayer] getName] [expr {$x + $px}] [expr {$y + $py}]]
+  }
+  return $points
+}
+
+# Stack windows of every pin of the given nets, by layer, with the pins'
+# own M2 shapes kept open. A pin without an access point keeps a window of
+# its shapes on each layer.
+proc trunk_net_stacks {nets power {choice 0}} {
+  set windows [dict create M2 {} M3 {} M4 {}]
+  set pins 0
+  set bare 0
+  set lateral 0
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      incr pins
+      set rects [trunk_pin_rects $iterm]
+      foreach rect $rects {
+        lassign $rect layer x0 y0 x1 y1
+        if {$layer eq "M2"} {
+          dict lappend windows M2 [list $x0 $y0 $x1 $y1]
+        }
+      }
+      set points [trunk_access_points $iterm]
+      set best ""
+      foreach point $points {
+        lassign $point layer x y
+        if {$layer ni {M1 M2}} continue
+        set stack [trunk_stack_windows $layer $x $y $power $choice]
+        if {$best eq "" || [lindex $stack 1] < [lindex $best 1]} {
+          set best $stack
+        }
+      }
+      if {$best eq ""} {
+        incr bare
+        puts "Trunk: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no access point on M1 or M2"
+        foreach rect $rects {
+          lassign $rect layer x0 y0 x1 y1
+          foreach name {M2 M3 M4} {
+            dict lappend windows $name [list $x0 $y0 $x1 $y1]
+          }
+        }
+        continue
+      }
+      lassign $best stack offset
+      set lateral [expr {max($lateral, $offset)}]
+      foreach window $stack {
+        dict lappend windows [lindex $window 0] [lrange $window 1 end]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          set name [[$box getTechLayer] getName]
+          if {$name in {M2 M3 M4}} {
+            dict lappend windows $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          }
+        }
+      }
+    }
+  }
+  puts "Trunk: stack windows at $pins pins, $bare without an access point, largest lateral offset $lateral dbu"
+  return $windows
+}
+
 # Route the trunk nets alone, then hold them
 proc trunk_route {} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
-  set dbu [$block getDbUnitsPerMicron]
-  set size [expr {round($::env(TRUNK_WINDOW_UM) * $dbu)}]
-  set limit [expr {round($::env(TRUNK_WINDOW_MAX_UM) * $dbu)}]
   set trunk [clock_trunk_nets $::env(CLOCK_PORTS)]
   set is_trunk [dict create]
   foreach net $trunk {
     dict set is_trunk [$net getName] 1
   }
 
-  # Windows at the trunk pins, and strips on M2 and M3 along the pins' M2
-  # shapes, which can be longer than a window (2.12 um on ICGx6p67DC and
-  # ICGx8DC). The router reaches such a pin with a via up to M3 at any point
-  # along it; an M3 wire in a strip is at most 0.09 um long.
+  # Windows of a via stack at each trunk pin, one on each of M2 to M4, so
+  # that the router can only climb from the pin to M5. With one square
+  # window of 0.48 um on all three layers it ran the trunk sideways on M2 to
+  # M4 for up to 0.49 um at a pin.
   set power [trunk_m5_power $block]
-  set margin [[$tech findLayer M2] getPitch]
-  set windows {}
-  set m2_windows {}
-  set pins 0
-  set tight 0
-  foreach net $trunk {
-    foreach iterm [$net getITerms] {
-      set rects [trunk_pin_rects $iterm]
-      lassign [trunk_window $rects $size $limit $block $power] window free
-      lappend windows $window
-      foreach rect $rects {
-        lassign $rect layer x0 y0 x1 y1
-        if {$layer eq "M2"} {
-          lappend m2_windows [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
-        }
-      }
-      incr pins
-      if {$free < 2} {
-        incr tight
-        puts "Trunk: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has $free free M5 tracks in its window"
-      }
-    }
-    foreach bterm [$net getBTerms] {
-      foreach bpin [$bterm getBPins] {
-        foreach box [$bpin getBoxes] {
-          set rect [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-          lappend windows [lindex [trunk_window [list $rect] $size $limit $block $power] 0]
-          incr pins
-        }
-      }
-    }
-  }
-  puts "Trunk: [llength $trunk] nets, $pins pins, $tight windows with fewer than 2 free M5 tracks"
+  trunk_stack_setup $block
+  set windows [trunk_net_stacks $trunk $power]
 
   # Blockages on M2 to M4 outside the windows, and on M7
   set die [$block getDieArea]
   set area [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
-  set rects [trunk_complement $area $windows]
-  set strip_rects [trunk_complement $area [concat $windows $m2_windows]]
   set blockages {}
+  # The blockages are wide, and the router would hold a wire to the spacing
+  # of wide metal (72 nm on M4), so they take the layer's minimum width for
+  # their rules
   foreach name {M2 M3 M4} {
     set layer [$tech findLayer $name]
-    foreach rect [expr {$name eq "M4" ? $rects : $strip_rects}] {
-      lappend blockages [odb::dbObstruction_create $block $layer {*}$rect]
+    foreach rect [trunk_complement $area [dict get $windows $name]] {
+      set blockage [odb::dbObstruction_create $block $layer {*}$rect]
+      $blockage setEffectiveWidth [$layer getWidth]
+      lappend blockages $blockage
     }
   }
   lappend blockages [odb::dbObstruction_create $block [$tech findLayer M7] {*}$area]

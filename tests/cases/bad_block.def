@@ -85,11 +85,20 @@ NETS 12 ;
 - clk_d2 ( h2 Y ) ( h3 A ) + USE CLOCK
   + ROUTED M5 ( 300 1200 ) ( 500 * ) ;
 - clk_d3 ( h3 Y ) ( h4 A ) + USE CLOCK
-  + ROUTED M5 ( 700 1200 ) ( 900 * ) ;
+  + ROUTED M5 ( 700 1200 ) ( 900 * )
+    NEW M1 ( 936 1215 ) VIA12
+    NEW M2 ( 936 1215 ) VIA23
+    NEW M3 ( 936 1215 ) ( * 1515 ) VIA34
+    NEW M4 ( 936 1515 ) VIA45 ;
 - clk_d4 ( h4 Y ) ( h5 A ) + USE CLOCK
   + ROUTED M5 ( 1100 1200 ) ( 1400 * ) ;
 - clk_d5 ( h5 Y ) ( h6 A ) + USE CLOCK
-  + ROUTED M5 ( 1500 1200 ) ( 1800 * ) ;
+  + ROUTED M5 ( 1500 1200 ) ( 1800 * )
+    NEW M1 ( 1782 1215 ) VIA12
+    NEW M2 ( 1782 1215 ) ( 1764 * ) VIA23
+    NEW M2 ( 1764 1215 ) RECT ( -14 -9 40 9 )
+    NEW M3 ( 1764 1215 ) ( * 1203 ) VIA34
+    NEW M4 ( 1764 1203 ) ( 1728 * ) VIA45 ;
 - clk_d6 ( h6 Y ) ( h7 A ) + USE CLOCK
   + ROUTED M5 ( 1900 1200 ) ( 2200 * ) ;
 - clk_late ( h7 Y ) ( ff6 CLK ) ( ff7 CLK ) ( ff8 CLK ) ( ff9 CLK ) ( ff10 CLK ) ( ff11 CLK ) + USE CLOCK
