@@ -153,6 +153,11 @@ change after the freeze of commit ``35829d4`` has its reason here.
      - High
      - RTL: every address phase taken while the fabric side is in reset gets one wait state and then the two-cycle ERROR response (row F1). A second flop without reset, set only from the first, carries that response through its second cycle in reset.
      - ``test=reset_fab`` (in every other round a ``ROUTE_DATA`` write taken six fabric cycles into a 16-cycle fabric reset must end ERROR, and the read-back against the model finds it not performed) passes on all three levels and fails with 8 errors on the RTL before the fix; ``make reset-starts``
+   * - F7
+     - The product-rule audit took a clock trunk wire off M5 and M6 as part of a via stack when it was at most 0.5 um long and within 0.5 um of a pin of its net, each wire judged alone. It reported clock layers 0 while the ``core_clk`` trunk of the eighth run had 19.7, 137.2 and 63.2 um on M2, M3 and M4.
+     - Medium
+     - The audit excuses a trunk shape off M5 and M6 only as a landing between two vias of a stack from a pin up to M5, less than one pitch of its layer between the vias and no longer than their offset and enclosures (``flow/hooks/via_stacks.tcl``). The trunk pass and the trunk repair open only the windows of such a stack at each trunk pin.
+     - The bad block's 0.3 um M3 trunk wire beside a pin fails the audit (the old rule passed it) and its stack with short landings passes (``make own-checks-selftest``); the audit on each routed level (``runs/stack_route.rst``)
 
 Review of the 950 MHz speed grade
 ---------------------------------

@@ -59,7 +59,17 @@ repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
 # Repair setup and hold at both corners
 repair_timing_helper
 
-# Legalize the new and resized cells, then release the rest
+# Legalize the new and resized cells, then release the rest. A resized
+# cell keeps its lock, and on the repaired netlist an upsized buffer
+# overlapped a locked neighbour, which detailed placement could then not
+# mend (DPL-0033), so each cell whose master changed is freed first.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $before $name] &&
+      [dict get $before $name] ne [[$inst getMaster] getName]} {
+    $inst setPlacementStatus PLACED
+  }
+}
 detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {

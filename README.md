@@ -153,17 +153,22 @@ Sign-off found these checks not applicable, with the reasons it printed:
 
 The RTL of commit `35829d4` was frozen with a die of 190.35 by 126.90 um
 (24,155 um2), derived in `doc/spec.rst` (Floorplan) at 52% utilization and
-3:2, and the outline has been typed into `flow/config.mk` since. Two changes
-followed, each with its reason in `doc/design_review.rst` (rows F1 and F2):
-the AHB slave keeps `hreadyout` high in reset from any power-up state, and the
-fold FIFOs are five entries deep.
+3:2, and the outline has been typed into `flow/config.mk` since. Four changes
+followed, each with its reason in `doc/design_review.rst` (rows F1, F2, F5 and
+F6): the AHB slave keeps `hreadyout` high in reset from any power-up state,
+the fold FIFOs are five entries deep, an acknowledgment past a lowered
+`FOLD.MAX_AGE` is dropped and never folded, and an AHB address phase taken
+while the fabric side is in reset ends with ERROR. The last two, at commit
+`49eeb9a`, change every level's netlist: the released levels synthesize
+45,556 cells, against 45,654 before, and `make netlist-release` holds them to
+that netlist.
 
 The eight-class derivative `hwamei_voq_tc8` takes the same RTL with the one
 define `HWAMEI_VOQ_NUM_TC` at 8, which the released levels leave at its
 default of 4. Its RTL is frozen at commit `e0fe88a`, which added the define
-and nothing else. Its placed timing met in every class (`runs/tc8_trial.rst`),
-so no RTL change was made for it, and both released levels still synthesize
-release 1.0's netlist (`make netlist-release`).
+and nothing else, and since then it takes the repairs of `49eeb9a` with the
+released levels. Its placed timing met in every class
+(`runs/tc8_trial.rst`), so no RTL change was made for it alone.
 
 ## Checks
 
@@ -174,16 +179,16 @@ fail (`make own-checks-selftest`):
 
 | Script | Target |
 | --- | --- |
-| `audit_rules.tcl` | Product rules on the routed database (padding, clock layers, M7 reservation, clock wire length by layer), and the M7 tracks of the LEF abstract |
+| `audit_rules.tcl` | Product rules on the routed database (padding, clock layers, M7 reservation, clock wire length by layer), and the M7 tracks of the LEF abstract. A clock trunk shape off M5 and M6 is excused only as a landing between two vias of a stack from a pin up to M5, less than one pitch of its layer between the vias and no longer than their offset and enclosures (`flow/hooks/via_stacks.tcl`, which the trunk repair also reads); the excused landings are listed by layer |
 | `clock_tree.tcl` | Clock insertion delay and skew over every sink at SS and FF, and the register mean within 10 ps of release 1.0's (257.8 ps at SS, 157.9 ps at FF) |
 | `vt_share.tcl` | SLVT share of the standard cells |
 | `utilization.tcl` | Utilization and aspect ratio at the floorplan, utilization after routing |
 | `scan_shift.tcl` | A shift through every scan chain of the final netlist |
 | `xprop.tcl` | A four-state Icarus simulation: no control output unknown after reset |
 | `check_floorplan.tcl` | Floorplan and scan targets of the placed design, in CI |
-| `reset_starts.sh` | The fabric reset on a one-slave bus from 200 random start states: `hreadyout` high and `hresp` low until `fab_rst_n` rises (`make reset-starts`) |
+| `reset_starts.sh` | The fabric reset on a one-slave bus from 200 random start states: `hreadyout` high and `hresp` low until `fab_rst_n` rises, and an access in the first cycle after the rise ends ERROR after a wait state (`make reset-starts`) |
 | `instance_count.tcl` | Placed instances of the hand-off database by kind (`make instance-count`) |
-| `netlist_digest.sh` | The synthesized netlist, without its source-location attributes, against release 1.0's digest (`make netlist-release`) |
+| `netlist_digest.sh` | The synthesized netlist, without its source-location attributes, against the reference digest of `49eeb9a`'s netlist (`make netlist-release`) |
 | `compare_abstracts.py` | The level's LEF abstract against release 1.0's (`flow/levels/release_1_0.lef`): outline, pins, pin layers and positions, and every reserved M7 track that 1.0 leaves free (`make compare-abstracts`) |
 | `path_classes.tcl` | The worst paths of each class (register to register, inputs, outputs, clock-gate enables, into and out of the SRAMs) and of the three groups that grow with `NUM_TC`, with depth, largest fanout and clock skew, read from a sign-off run's own inputs or from the placed database (`make place-paths`); a report, with no verdict |
 | `unit_cells.tcl` | Cells, flops and clock gates by unit of a synthesized or placed database; a report |
@@ -228,7 +233,7 @@ the 850 MHz level's flow through detailed placement (5 threads), the grade's
 part and the derivative's part (3 threads each). For the grade and the
 derivative, the configuration is read, the bench runs, and the flow runs
 through detailed placement with its floorplan check. `make netlist-release`
-then holds both released levels' netlists to release 1.0's, and `signoff run
+then holds both released levels' netlists to the reference netlist, and `signoff run
 --early` reads each level's placed database with that level's constraints. A run from a fresh
 clone of `5cf12d0` with an empty `HOME` took 21 minutes 47 seconds on this
 machine with an ECO run beside it. From a fresh
