@@ -310,3 +310,12 @@ file named in the last column.
      - 0 router violations; LVS clean; deck clean on 59 of 294 windows; ``SIGNOFF PASS`` with ``--record``; audit 0
      - 8,801 (sign-off's ``cell_area_um2``)
      - ``tc8_route.rst``
+   * - Repaired RTL of ``49eeb9a`` with via-stack trunk windows: ``make signoff TRUNK_REPAIR_ROUNDS=0`` of ``1f44798``, then ``signoff run --record``
+     - Synthesis to the views, own checks and ``signoff run``
+     - +24.7
+     - 0
+     - +2.7 (sign-off)
+     - 0
+     - 0 router violations; LVS clean; deck clean on 52 of 260 windows; ``SIGNOFF FAIL`` (``rtl``); audit clock layers 3,772; abstract's pins moved; scan chain 15 ends on a cross-domain capture
+     - 7,658 (sign-off's ``cell_area_um2``)
+     - ``stack_route.rst``

@@ -1,22 +1,22 @@
 name,figure,value
 hwamei_voq,bench_accept_pct,100
 hwamei_voq,bench_ack_fold_pct,94.788
-hwamei_voq,bench_ack_fold_pct_one_bank,15.372
+hwamei_voq,bench_ack_fold_pct_one_bank,15.805
 hwamei_voq,bench_dispatch_pct,100
 hwamei_voq,bench_idle_latency_cycles,10
-hwamei_voq,cell_area_um2,7628.97
+hwamei_voq,cell_area_um2,7658.13
 hwamei_voq,core_area_um2,22803.6
 hwamei_voq,die_area_um2,24155.4
-hwamei_voq,excepted_endpoints,4922
+hwamei_voq,excepted_endpoints,4914
 hwamei_voq,exceptions,32
-hwamei_voq,hold_slack_ns,0.009883
+hwamei_voq,hold_slack_ns,0.002742
 hwamei_voq,max_delays_ns,13.676
 hwamei_voq,period_ns,1.176
-hwamei_voq,power_mw,67.9482
-hwamei_voq,setup_slack_ns,0.039741
-hwamei_voq,synth_cells,45654
-hwamei_voq,timed_endpoints,44272
-hwamei_voq,wire_length_um,447520
+hwamei_voq,power_mw,68.1032
+hwamei_voq,setup_slack_ns,0.024698
+hwamei_voq,synth_cells,45556
+hwamei_voq,timed_endpoints,44276
+hwamei_voq,wire_length_um,444027
 hwamei_voq_950,bench_accept_pct,100
 hwamei_voq_950,bench_ack_fold_pct,95.365
 hwamei_voq_950,bench_ack_fold_pct_one_bank,16.039

@@ -13,7 +13,8 @@ core clock at 950 MHz, built from the same scripts with `LEVEL=hwamei_voq_950`.
 
 ![hwamei_voq placed and routed](runs/layout.png)
 
-The ten SRAM macros are outlined and named, the standard cells are coloured by
+The 850 MHz level's layout of the repaired RTL (`runs/stack_route.rst`). The
+ten SRAM macros are outlined and named, the standard cells are coloured by
 unit, and the `core_clk` trunk is drawn on M5 (black) and M6 (red).
 
 ![hwamei_voq_tc8 placed and routed](runs/layout_tc8.png)
@@ -22,122 +23,110 @@ The eight-class derivative `hwamei_voq_tc8` on its own outline of 200.07 by
 133.38 um, drawn the same way (`runs/tc8_route.rst`). The added VOQ state of
 the queue fills the wider centre between the select and the store.
 
-**Status:** release 1.1 is commit `517cf85`, with both levels. The
-eight-class derivative `hwamei_voq_tc8` (`NUM_TC` = 8, 850 MHz, its own
-outline) is built from the same scripts with `LEVEL=hwamei_voq_tc8`. Its
-first routed run, of commit `fadb8be` with the view scripts of `a472704`,
-passed every own script, and its `signoff run --record`, which wrote the
-level's first rows into `runs/signoff.csv`, ended `SIGNOFF PASS` with
-`record` not applicable (`runs/tc8_route.rst`).
-Release 1.2, with the three levels, has not been built yet. From two fresh
-clones of that commit with empty build folders, `make signoff` (850 MHz) and
-`make signoff LEVEL=hwamei_voq_950` (950 MHz) each ended `SIGNOFF PASS`, and
-`signoff run ... --release` on each build ended `SIGNOFF PASS` too
-(`runs/release_1_1.rst`). Every own script passed on both levels, with the
-product-rule audit at zero on all three rules. The 850 MHz level's layout
-and figures equal release 1.0's (commit `0cb5361`, `runs/release_1_0.rst`).
+**Status:** release 1.1 is commit `517cf85`, with both released levels on
+the RTL before the repairs of `49eeb9a`. Those repairs (an acknowledgment past
+a lowered `FOLD.MAX_AGE` is dropped, and an AHB address phase taken while the
+fabric side is in reset ends with ERROR) pass the locked testbench on all
+three levels. The audit's clock-layer rule now excuses only the landings of
+via stacks to pins (`99e9da6`). The 850 MHz level has been laid out with both
+(`runs/stack_route.rst`), with the result given below. The grade and the
+derivative have not been laid out on the repaired RTL: the grade's build
+reached detailed routing, and the derivative's columns below are from its
+first routed run on the RTL before the repairs (`runs/tc8_route.rst`).
+Release 1.2 has not been built.
 
 ## Targets and results
 
-The first two columns come from release 1.1's runs, the clean `make signoff`
-of each level from a fresh clone of commit `517cf85` (`runs/release_1_1.rst`).
-The `hwamei_voq` figures equal those of release 1.0's run of `0cb5361`
-(`runs/release_1_0.rst`), and the `hwamei_voq_950` figures those of the
-grade's run 2 (`runs/grade_950.rst`). The `hwamei_voq_tc8` column comes from
-the derivative's first routed run (`runs/tc8_route.rst`).
+The `hwamei_voq` column comes from the layout of the repaired RTL of
+`49eeb9a` with the flow of `1f44798`, built by `make signoff
+TRUNK_REPAIR_ROUNDS=0` and `signoff run ... --record` (`runs/stack_route.rst`).
+The `hwamei_voq_950` column comes from release 1.1's run of `517cf85`
+(`runs/release_1_1.rst`) and the `hwamei_voq_tc8` column from the
+derivative's first routed run (`runs/tc8_route.rst`), both on the RTL before
+the repairs.
 Figures are on extracted parasitics unless noted. Figures on SRAM paths, power
 and IR drop rest on the typical-only macro views and are estimates.
 
 | Target | Limit | `hwamei_voq`, 850 MHz | `hwamei_voq_950`, 950 MHz | `hwamei_voq_tc8`, 850 MHz, 8 classes | Source |
 | --- | --- | --- | --- | --- | --- |
-| Core clock setup at SS, `func`, 5% derates | WNS >= 0 at 1176 ps; at 1052 ps for the grade | +41.8 ps | +24.4 ps | +19.6 ps | `signoff` slack |
-| Hold at FF | WNS >= 0 | +9.9 ps | +10.0 ps | +7.4 ps | `signoff` slack |
+| Core clock setup at SS, `func`, 5% derates | WNS >= 0 at 1176 ps; at 1052 ps for the grade | +24.7 ps | +24.4 ps | +19.6 ps | `signoff` slack |
+| Hold at FF | WNS >= 0 | +2.7 ps | +10.0 ps | +7.4 ps | `signoff` slack |
 | Fabric clock, scan shift | 2500 ps, 10 ns | met | met | met | `signoff` slack |
-| Core clock insertion delay | <= 350 ps | 231.8 to 286.2 ps at SS, 134.7 to 181.1 ps at FF | 221.3 to 279.9 ps at SS, 129.6 to 172.2 ps at FF | 226.1 to 294.3 ps at SS, 135.8 to 194.1 ps at FF | `make clock-report` |
-| Core clock skew, every sink | <= 80 ps | 54.4 ps at SS, 46.5 ps at FF | 58.6 ps at SS, 42.6 ps at FF | 68.3 ps at SS, 58.3 ps at FF | `make clock-report` |
-| Register mean clock arrival | within 10 ps of 1.0's 257.8 ps (SS) and 157.9 ps (FF) | 257.8 ps at SS, 157.9 ps at FF | 256.6 ps (-1.2) at SS, 156.4 ps (-1.5) at FF | 260.8 ps at SS, 162.3 ps at FF (reported; not a drop-in) | `make clock-report` |
+| Core clock insertion delay | <= 350 ps | 217.5 to 286.1 ps at SS, 129.2 to 182.0 ps at FF | 221.3 to 279.9 ps at SS, 129.6 to 172.2 ps at FF | 226.1 to 294.3 ps at SS, 135.8 to 194.1 ps at FF | `make clock-report` |
+| Core clock skew, every sink | <= 80 ps | 68.6 ps at SS, 52.8 ps at FF | 58.6 ps at SS, 42.6 ps at FF | 68.3 ps at SS, 58.3 ps at FF | `make clock-report` |
+| Register mean clock arrival | within 10 ps of 1.0's 257.8 ps (SS) and 157.9 ps (FF) | 250.4 ps (-7.4) at SS, 153.9 ps (-4.0) at FF | 256.6 ps (-1.2) at SS, 156.4 ps (-1.5) at FF | 260.8 ps at SS, 162.3 ps at FF (reported; not a drop-in) | `make clock-report` |
 | Clock pin slew at TT | <= 60 ps | met | met (43.6 ps) | met (45.4 ps) | `signoff` clocks |
-| SLVT share of the standard cells | <= 28% | 11.74% | 12.24% | 6.34% | `make vt-share` |
+| SLVT share of the standard cells | <= 28% | 7.89% | 12.24% | 6.34% | `make vt-share` |
 | Outline, 3:2 | die 190.35 x 126.90 um, frozen | 24,155.4 um2 | 24,155.4 um2 | 200.07 x 133.38 um, 26,685.3 um2 (its own) | `signoff` goals |
-| Utilization | 52% when the outline was frozen; reported for the grade | 52.8% on the floorplan, 55.6% after routing | 52.8% on the floorplan, 55.7% after routing (reported) | 51.95% on the floorplan, 54.85% after routing | `make utilization` |
-| Placed instances | about 50,000 | 53,543 (`doc/spec.rst`, Size) | 53,549 | 62,909 (estimated about 62,000) | `make instance-count` |
-| Product-rule audit | 0 violations | padding 0, clock layers 0, M7 reservation 0 | padding 0, clock layers 0, M7 reservation 0 | padding 0, clock layers 0, M7 reservation 0 | `make audit` |
-| Abstract against release 1.0's | pin for pin equal, reserved M7 tracks free | (the reference) | equal pins; 992 of 992 reserved tracks free | not a drop-in: its own outline and pins | `make compare-abstracts` |
-| Static IR drop | <= 3% per rail | 2.21% (15.5 mV), an estimate on the SRAM power given for them | 2.31% (16.1 mV) on 1.68 and 1.01 mW per SRAM, an estimate | 1.67% (11.7 mV), an estimate | `signoff` ir |
-| Power, `test=workload` at TT | none | 67.9 mW, 1.39 mW of it leakage, an estimate for the same reason | 75.4 mW, 1.40 mW of it leakage, an estimate | 69.3 mW, 1.38 mW of it leakage, an estimate | `signoff` power |
-| DRC, LVS | clean | DRC: no deck marker outside the rules that stock blocks break, on the windows that the deck ran; routing: 0 violations, 0 opens; LVS clean, by traced connectivity, since the kit has no LVS deck | DRC: no deck marker outside the rules that stock blocks break, on the windows that the deck ran; routing: 0 violations; LVS clean | DRC: no deck marker outside the rules that stock blocks break, on the 59 of 294 windows that the deck ran; routing: 0 violations; LVS clean | `signoff` drc, routing, lvs |
+| Utilization | 52% when the outline was frozen; reported for the grade | 52.81% on the floorplan, 55.76% after routing | 52.8% on the floorplan, 55.7% after routing (reported) | 51.95% on the floorplan, 54.85% after routing | `make utilization` |
+| Placed instances | about 50,000 | 53,443 | 53,549 | 62,909 (estimated about 62,000) | `make instance-count` |
+| Product-rule audit | 0 violations | padding 0, clock layers 3,772 (open, `signoff/pending`), M7 reservation 0 | padding 0, clock layers 0, M7 reservation 0 | padding 0, clock layers 0, M7 reservation 0 | `make audit` |
+| Abstract against release 1.0's | pin for pin equal, reserved M7 tracks free | 391 of 474 pins moved: not a drop-in (open) | equal pins; 992 of 992 reserved tracks free | not a drop-in: its own outline and pins | `make compare-abstracts` |
+| Static IR drop | <= 3% per rail | 2.17% (15.2 mV), an estimate | 2.31% (16.1 mV) on 1.68 and 1.01 mW per SRAM, an estimate | 1.67% (11.7 mV), an estimate | `signoff` ir |
+| Power, `test=workload` at TT | none | 68.1 mW, 1.37 mW of it leakage, an estimate | 75.4 mW, 1.40 mW of it leakage, an estimate | 69.3 mW, 1.38 mW of it leakage, an estimate | `signoff` power |
+| DRC, LVS | clean | DRC: no deck marker outside the rules that stock blocks break, on the 52 of 260 windows that the deck ran; routing: 0 violations; LVS clean, by traced connectivity | DRC: no deck marker outside the rules that stock blocks break, on the windows that the deck ran; routing: 0 violations; LVS clean | DRC: no deck marker outside the rules that stock blocks break, on the 59 of 294 windows that the deck ran; routing: 0 violations; LVS clean | `signoff` drc, routing, lvs |
 | Sustained accept and dispatch rate | >= 99.9% | 100% and 100% | 100% and 100% | 100% and 100% | `signoff` bench, `test=workload` |
-| Acknowledgments folded at full rate | none | 94.8% (random groups), 15.4% (one bank) | 95.4% (random groups), 16.0% (one bank) | 94.8% (random groups), 15.4% (one bank) | `test=workload`, `test=feedback` |
+| Acknowledgments folded at full rate | none | 94.8% (random groups), 15.8% (one bank) | 95.4% (random groups), 16.0% (one bank) | 94.8% (random groups), 15.4% (one bank) | `test=workload`, `test=feedback` |
 | Idle latency | <= 14 cycles | 10 | 10 | 10 | `signoff` bench, `test=idle` |
 | Coverage | >= 90% lines and branches | 99.7% and 99.6% | 99.7% and 99.6% | 99.7% and 99.6% | `signoff` coverage |
-| Mutants | 85% of 30, 70% of 20 control | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 29 of 30, 18 of 20 control | `signoff` mutants |
-| Sign-off verdict | `SIGNOFF PASS` | `SIGNOFF PASS`, and with `--release` | `SIGNOFF PASS`, and with `--release` | `SIGNOFF PASS` with `--record` (`record` not applicable), not yet with `--release` | `signoff run` |
+| Mutants | 85% of 30, 70% of 20 control | 28 of 30, 20 of 20 control | 28 of 30, 20 of 20 | 29 of 30, 18 of 20 control | `signoff` mutants |
+| Sign-off verdict | `SIGNOFF PASS` | `SIGNOFF FAIL`: `rtl` fails (81 registers of `u_ahb`, open, `signoff/pending`); the other 27 checks pass | `SIGNOFF PASS`, and with `--release` | `SIGNOFF PASS` with `--record` (`record` not applicable), not yet with `--release` | `signoff run` |
 
 The block is one flat level, so there is no hierarchy to time flat.
 
 ## Closed and open
 
-Closed since the eighth run: the AHB slave holds `hreadyout` high through a
-fabric reset from any power-up state (row F1, limitation L1), the sustained
-workload is drawn at random with an acknowledgment for every packet and
-reports the fold share (F2), the counter mutant on bit 17 of
-`CNT_ACK_DROP_FULL` is caught (F3), and the flow carries the RTL change with
-the frozen outline from a clean checkout with no hand work (F4). For F4 the
-clock trunk repair was extended: check rounds route again the trunk nets of
-a marker between two of them, one at a time where one cannot be rerouted,
-and free the signal nets of markers beside rerouted nets; repair rounds
-change their windows from round to round, and keep a new trunk wire whose
-remaining markers name only signal nets, which then route again around it
-(`runs/closure_route.rst`).
+Closed on the RTL of `49eeb9a`, on all three levels' testbench runs:
 
-Open, with their reasons in `doc/design_review.rst`:
+- F5: an acknowledgment past its window after software lowers
+  `FOLD.MAX_AGE` is dropped and counted, never folded (`test=feedback`).
+- F6: an AHB address phase taken while the fabric side is in reset gets one
+  wait state and the two-cycle ERROR response, with nothing performed
+  (`test=reset_fab`, `make reset-starts` with 200 of 200 starts passing).
+- F7: the audit's clock-layer rule excuses only the landings of via stacks
+  to pins, and its bad case with a 0.3 um M3 trunk wire fails.
 
+Open, with their reasons in `doc/design_review.rst` and the run records:
+
+- The clock-layer rule is not met on the 850 MHz level's layout of the
+  repaired RTL: 3,772 trunk shapes lie off M5 and M6 outside via stacks, on 173 of the 400 trunk nets, and 1,472 stacks are excused. It stands in `signoff/pending`. The trunk pass's
+  via-stack windows leave about a quarter of the trunk nets with markers, which
+  the main routing then routes on any layer, and a repair round with the same
+  windows took about 25 minutes, so the layout was finished without the
+  repair rounds (`TRUNK_REPAIR_ROUNDS=0`, `runs/stack_route.rst`).
+- Sign-off's `rtl` check fails on the 850 MHz layout: 81 registers of
+  `u_ahb` differ from the RTL's next states in its comparison, while the same
+  netlist passes `equiv`, `gatesim` and the bench. The cause has not been
+  found, and the row stands in `signoff/pending` (added after the run, which
+  ended `SIGNOFF FAIL`).
+- The 850 MHz layout is not a drop-in: it places its own pins, and 391 of
+  474 moved from release 1.0's places (`make compare-abstracts`). The grade
+  takes release 1.0's pins (`RELEASE_PINS`); the 850 MHz level must too.
+- `make scan-sim` fails on the 850 MHz layout: the `fab_clk` chain, one flop
+  longer for the reset record, ends on `u_ahb.hrdata[10]`, which captures
+  from the core domain.
+- Hold at FF is +2.7 ps on the 850 MHz layout, under the ECO's 10 ps margin.
+- The grade and the derivative have not been laid out on the repaired RTL,
+  and their columns above are from the RTL before it.
+- L5: a fabric reset that takes effect in the first cycle of an ERROR
+  response cuts that response after its first cycle.
 - L2: traffic confined to one estimate bank folds 15.4% of acknowledgments.
-- L3: two mutants stand. Bit 21 of `CNT_ACK_DROP_AGE` needs 2.1 million
-  acknowledgments, beyond the testbench's time. The clock inverted at the
-  gate of next-pointer word 52 cannot be seen in zero-delay simulation.
+- L3: two mutants stand at four classes, three at eight. Bit 21 of
+  `CNT_ACK_DROP_AGE` needs 2.1 million acknowledgments, beyond the
+  testbench's time. The clock inverted at the gate of next-pointer word 52
+  cannot be seen in zero-delay simulation. The derivative's two single-VOQ
+  faults are not reached by the locked testbench. The mutants were not run
+  on the RTL of `49eeb9a` in this work; CI runs them.
 - L4: the workload's model accepts every route choice that some set of
   dropped folds allows, so most of its route checks are not exact.
 - The router's blind spot beside held special wires: the trunk repair and
   the rerouting sessions route with every other net held, and the router's
   check of the whole block afterwards is what finds their errors.
-- Sign-off's DRC deck runs on 52 of the die's 260 windows, as it draws
-  them. For the 850 MHz level, 27 draws on release 1.0's build (its release
-  run and seeds 2 to 27) all passed and reach about 190 distinct windows by
-  an approximate count (`runs/release_1_0.rst`); release 1.1's layout of
-  that level equals 1.0's. For the grade, the release run and 34 more draws
-  (seeds 2 to 35, on run 2's build, whose layout equals the release's) all
-  passed; their distinct windows were not counted. The windows outside the
-  draws were not run by the deck.
-
-For the 950 MHz grade (`runs/grade_950.rst`, `runs/release_1_1.rst`):
-
-- Closed: timing at 1052 ps, as a drop-in. Release 1.0's routed database
-  starts at -82.2 ps there (row G1). Repair at the grade's period closed
-  every class of the plan, with setup +24.4 ps and hold +10.0 ps, the
-  register mean 1.2 ps (SS) and 1.5 ps (FF) from 1.0's (G2), the store write
-  address at +31.1 ps (G4), and an abstract with 1.0's pins and free
-  reserved M7 tracks. No RTL change was needed, and both levels synthesize
-  release 1.0's netlist (G3). Run 1 had moved 257 pins, so the grade places
-  its pins where 1.0 has them.
-- Closed: release 1.1 (G5). `make signoff` of each level from a fresh clone
-  of `517cf85`, then `signoff run ... --release` on each build: all four
-  ended `SIGNOFF PASS`.
-
-For the eight-class derivative (`runs/tc8_trial.rst`, `runs/tc8_route.rst`):
-
-- Closed: its outline, from the corrected search of `flow/hooks/outline.tcl`
-  at 51.85% (row D1), and its define reaching the bench, synthesis and the
-  own checks, with the floorplan check counting its 64 VOQ clock gates (D3).
-  Its placed and routed timing met in every class with no RTL change, so
-  both released levels still synthesize release 1.0's netlist (D2).
-- Open: three mutants survive (L3), within the bars. The locked testbench
-  does not reach the faults of two single VOQs.
-- Open: hold at FF stands at +7.4 ps, under the ECO's 10 ps margin.
-- Open: release 1.2 has not been built. The released levels' views now
-  include the hold models, so their views change at 1.2, not their layouts.
-
-Nothing stands in `signoff/pending`.
+- Sign-off's DRC deck runs on about 52 of the die's 260 windows in one draw.
+  The draws of earlier layouts do not cover the new one, and no further
+  draw was run on it.
+- The derivative's hold at FF stood at +7.4 ps on its first routed run,
+  under the ECO's 10 ps margin.
 
 Sign-off found these checks not applicable, with the reasons it printed:
 
