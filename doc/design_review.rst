@@ -158,6 +158,11 @@ change after the freeze of commit ``35829d4`` has its reason here.
      - Medium
      - The audit excuses a trunk shape off M5 and M6 only as a landing between two vias of a stack from a pin up to M5, less than one pitch of its layer between the vias and no longer than their offset and enclosures (``flow/hooks/via_stacks.tcl``). The trunk pass and the trunk repair open only the windows of such a stack at each trunk pin.
      - The bad block's 0.3 um M3 trunk wire beside a pin fails the audit (the old rule passed it) and its stack with short landings passes (``make own-checks-selftest``); the audit on each routed level (``runs/stack_route.rst``)
+   * - F8
+     - Synthesis extracted the AHB slave's state register as an FSM and recoded it to one-hot, five flops for the RTL's three. The sign-off's comparison of the 850 MHz layout of ``49eeb9a`` with the RTL then failed on 81 registers of ``u_ahb`` (the state and the registers that its decode loads), while equivalence with the synthesized netlist, the gate simulation and the bench passed.
+     - Medium
+     - Synthesis runs without FSM extraction (``SYNTH_ARGS = -nofsm`` in ``flow/config.mk``), so every register keeps its RTL encoding and name. The synthesized netlist has 46,037 cells, 481 more than with extraction.
+     - ``make netlist-release`` (the new reference digest); the ``rtl`` check of ``signoff run`` on each level's new layout (``runs/README.rst``)
 
 Review of the 950 MHz speed grade
 ---------------------------------

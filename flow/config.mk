@@ -21,6 +21,11 @@ export CORNER = WC
 # ripple chains of half adders, and a 32-bit counter then took 1390 ps.
 export ADDER_MAP_FILE =
 
+# No FSM extraction: Yosys recoded the AHB slave's state register to one-hot
+# (five flops for three), so the netlist's registers no longer matched the
+# RTL's in the sign-off's comparison. Every register keeps its RTL encoding.
+export SYNTH_ARGS = -nofsm
+
 # LVT comes first, so flops and clock buffers are LVT
 export ASAP7_USE_VT = LVT RVT SLVT
 
@@ -66,7 +71,13 @@ export PLACE_DENSITY = 0.56
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(HOOKS_DIR)/scan_stitch.tcl
-export PRE_IO_PLACEMENT_TCL = $(HOOKS_DIR)/pins.tcl
+# The block is a drop-in for release 1.0, so its pins are placed where
+# 1.0's are (flow/levels/release_1_0_pins.tcl, from that release's final
+# database). Placement alone cannot keep them there once the netlist changes.
+# flow/hooks/pins.tcl, which placed 1.0's pins by edge, places the
+# derivative's.
+export PRE_IO_PLACEMENT_TCL = $(HOOKS_DIR)/pins_release.tcl
+export RELEASE_PINS = $(PROJECT_DIR)/flow/levels/release_1_0_pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(HOOKS_DIR)/place_checks.tcl
 export POST_RESIZE_TCL = $(HOOKS_DIR)/connect.tcl
 export PRE_DETAIL_PLACE_TCL = $(HOOKS_DIR)/padding.tcl
@@ -87,7 +98,8 @@ $(STAGE_RESULTS)/2_2_floorplan_macro.odb: $(HOOKS_DIR)/macros.tcl
 $(STAGE_RESULTS)/2_4_floorplan_pdn.odb: $(HOOKS_DIR)/pdn.tcl $(HOOKS_DIR)/post_pdn.tcl \
   $(HOOKS_DIR)/m7_reserve.tcl $(HOOKS_DIR)/supplies.tcl
 $(STAGE_RESULTS)/3_1_place_gp_skip_io.odb: $(HOOKS_DIR)/scan_stitch.tcl
-$(STAGE_RESULTS)/3_2_place_iop.odb: $(HOOKS_DIR)/pins.tcl
+$(STAGE_RESULTS)/3_2_place_iop.odb: $(HOOKS_DIR)/pins.tcl $(HOOKS_DIR)/pins_release.tcl \
+  $(PROJECT_DIR)/flow/levels/release_1_0_pins.tcl
 $(STAGE_RESULTS)/3_3_place_gp.odb: $(HOOKS_DIR)/place_checks.tcl \
   $(HOOKS_DIR)/connect.tcl $(HOOKS_DIR)/supplies.tcl
 $(STAGE_RESULTS)/3_4_place_resized.odb: $(HOOKS_DIR)/connect.tcl

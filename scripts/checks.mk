@@ -51,9 +51,10 @@ CHECK_ASPECT_TOLERANCE ?= 0.01
 
 # Reference synthesized netlist of the released levels, without its
 # source-location attributes: that of the RTL with the fold-window and
-# fabric-reset repairs (rows F5 and F6 of the design review). Both levels
-# synthesize the same RTL with the same settings, so both must give it.
-RELEASE_NETLIST_SHA256 ?= 5e7862011b8157df68ffadc3229486acf2d070baf2b0328bf46bb08ffbacfafc
+# fabric-reset repairs (rows F5 and F6 of the design review), synthesized
+# without FSM extraction (row F8). Both levels synthesize the same RTL with
+# the same settings, so both must give it.
+RELEASE_NETLIST_SHA256 ?= d5cf43e387be5e0ea30af39b10f3adf1d7e5eb86299bf8eb95860529a32a97ee
 
 # Size that the level was planned at
 COUNT_PLAN_RELEASED = planned about 50,000

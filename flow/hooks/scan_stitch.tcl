@@ -61,14 +61,50 @@ proc order_chains {flops count} {
 
 set chains [concat [order_chains $core_flops $core_chain_count] [order_chains $fab_flops 1]]
 
-# No chain ends on a synchronizer's first stage, whose output must feed
-# only the second stage. Such a flop moves back from the end.
+# A flop captures across domains when its D comes, through buffers and
+# inverters only, from an input port or from a flop of the other clock, as
+# the bridge's read-data register does from the core side's data
+proc capture_across {inst domain} {
+  set net [[$inst findITerm D] getNet]
+  for {set step 0} {$net ne "NULL" && $step < 100} {incr step} {
+    if {[llength [$net getBTerms]] > 0} {
+      return 1
+    }
+    set source NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set source [$iterm getInst]
+      }
+    }
+    if {$source eq "NULL"} {
+      return 0
+    }
+    if {[dict exists $domain $source]} {
+      return [expr {[dict get $domain $source] ne [dict get $domain $inst]}]
+    }
+    if {![regexp {^(BUF|INV|HB)} [[$source getMaster] getName]]} {
+      return 0
+    }
+    set net [[$source findITerm A] getNet]
+  }
+  return 0
+}
+
+# No chain ends on a synchronizer's first stage or on another flop that
+# captures across domains, since the scan output would then carry a path
+# from the other clock. Such a flop moves back from the end.
+proc unfit_end {inst domain} {
+  return [expr {[scan_cells::is_sync_first_stage $inst] || [capture_across $inst $domain]}]
+}
 set fixed {}
 foreach chain $chains {
   set last [expr {[llength $chain] - 1}]
-  if {[scan_cells::is_sync_first_stage [lindex $chain end]]} {
+  if {[unfit_end [lindex $chain end] $domain]} {
     for {set index [expr {$last - 1}]} {$index >= 0} {incr index -1} {
-      if {![scan_cells::is_sync_first_stage [lindex $chain $index]]} break
+      if {![unfit_end [lindex $chain $index] $domain]} break
+    }
+    if {$index < 0} {
+      utl::error FLW 933 "Every flop of a chain captures across domains"
     }
     set end [lindex $chain $index]
     set chain [lreplace $chain $index $index]

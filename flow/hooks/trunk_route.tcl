@@ -350,6 +350,20 @@ proc trunk_net_stacks {nets power {choice 0}} {
         }
       }
       set points [trunk_access_points $iterm]
+      # A pin with M2 shapes can also be reached by a via up from them at
+      # the access point's M3 column: open that M3 landing too
+      foreach rect $rects {
+        lassign $rect layer x0 y0 x1 y1
+        if {$layer ne "M2"} continue
+        foreach point $points {
+          lassign $point point_layer x y
+          if {$x < $x0 || $x > $x1} continue
+          set extra [trunk_stack_windows M2 $x [expr {($y0 + $y1) / 2}] $power $choice]
+          foreach window [lindex $extra 0] {
+            dict lappend windows [lindex $window 0] [lrange $window 1 end]
+          }
+        }
+      }
       set best ""
       foreach point $points {
         lassign $point layer x y

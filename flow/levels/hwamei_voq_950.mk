@@ -16,9 +16,5 @@ export ABC_CLOCK_PERIOD_IN_PS = $(CORE_PERIOD_PS)
 # rather than holding it to the 52% band that sized the outline
 export FLOORPLAN_UTIL_TOLERANCE =
 
-# The grade is a drop-in for release 1.0, so its pins are placed where 1.0's
-# are. Placement alone cannot give that, since the floorplan's repair at the
-# grade's period swaps other cells and moves the pins that follow them.
-export PRE_IO_PLACEMENT_TCL = $(HOOKS_DIR)/pins_release.tcl
-export RELEASE_PINS = $(PROJECT_DIR)/flow/levels/release_1_0_pins.tcl
-$(STAGE_RESULTS)/3_2_place_iop.odb: $(HOOKS_DIR)/pins_release.tcl $(RELEASE_PINS)
+# The grade is a drop-in for release 1.0 and keeps its pins, as the 850 MHz
+# level does (flow/config.mk)

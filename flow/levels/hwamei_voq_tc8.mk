@@ -16,3 +16,7 @@ export FLOORPLAN_VOQS = 64
 # 246 pairs give 52.28%). The floorplan check reads 51.95%.
 export DIE_AREA = 0 0 200.070 133.380
 export CORE_AREA = 2.160 2.160 197.910 131.220
+
+# The derivative has a larger outline than release 1.0, so its pins are
+# placed by edge (flow/hooks/pins.tcl) rather than where 1.0's are
+export PRE_IO_PLACEMENT_TCL = $(HOOKS_DIR)/pins.tcl
