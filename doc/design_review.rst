@@ -161,8 +161,18 @@ change after the freeze of commit ``35829d4`` has its reason here.
    * - F8
      - Synthesis extracted the AHB slave's state register as an FSM and recoded it to one-hot, five flops for the RTL's three. The sign-off's comparison of the 850 MHz layout of ``49eeb9a`` with the RTL then failed on 81 registers of ``u_ahb`` (the state and the registers that its decode loads), while equivalence with the synthesized netlist, the gate simulation and the bench passed.
      - Medium
-     - Synthesis runs without FSM extraction (``SYNTH_ARGS = -nofsm`` in ``flow/config.mk``), so every register keeps its RTL encoding and name. The synthesized netlist has 46,037 cells, 481 more than with extraction.
-     - ``make netlist-release`` (the new reference digest); the ``rtl`` check of ``signoff run`` on each level's new layout (``runs/README.rst``)
+     - Synthesis runs without FSM extraction (``SYNTH_ARGS = -nofsm`` in ``flow/config.mk``), so every register keeps its RTL encoding and name. The synthesized netlist has 46,027 cells (sign-off's ``synth_cells``), 471 more than with extraction.
+     - ``make netlist-release`` (the new reference digest); the ``rtl`` check of ``signoff run`` on both released levels' layouts of ``9208fc2`` (``runs/nofsm_route.rst``)
+   * - F9
+     - The scan stitch kept only a synchronizer's first stage off a chain's end. On the layout of ``49eeb9a`` the ``fab_clk`` chain ended on ``u_ahb.hrdata[10]``, whose data comes straight from a core-domain register, so the scan output carried a path from the other clock.
+     - Medium
+     - The stitch also keeps off a chain's end any flop whose D comes, through buffers and inverters only, from an input port or from a flop of the other clock (``flow/hooks/scan_stitch.tcl``).
+     - ``make scan-sim`` on both released levels' layouts of ``9208fc2`` (``runs/nofsm_route.rst``)
+   * - F10
+     - The 850 MHz level placed its own pins, and on the repaired netlist 391 of its 474 pins moved from release 1.0's places, so it was no longer a drop-in.
+     - Medium
+     - The 850 MHz level places its pins from release 1.0's final database (``RELEASE_PINS`` in ``flow/config.mk``), as the grade does; the derivative keeps placement by edge.
+     - ``make compare-abstracts`` on both released levels' layouts of ``9208fc2`` (``runs/nofsm_route.rst``)
 
 Review of the 950 MHz speed grade
 ---------------------------------

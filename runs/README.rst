@@ -319,3 +319,21 @@ file named in the last column.
      - 0 router violations; LVS clean; deck clean on 52 of 260 windows; ``SIGNOFF FAIL`` (``rtl``); audit clock layers 3,772; abstract's pins moved; scan chain 15 ends on a cross-domain capture
      - 7,658 (sign-off's ``cell_area_um2``)
      - ``stack_route.rst``
+   * - Repaired RTL, synthesis without FSM extraction, release 1.0's pins, 850 MHz level: ``make views TRUNK_REPAIR_ROUNDS=0`` of ``9208fc2``, own checks, then ``signoff run --record`` and a plain ``signoff run``
+     - Synthesis to the views, own checks and ``signoff run``
+     - +19.7
+     - 0
+     - +10.0 (sign-off)
+     - 0
+     - 0 router violations; LVS clean; deck clean on 52 of 260 windows; ``SIGNOFF PASS``; audit clock layers 3,284; abstract equal to 1.0's
+     - 7,635 (sign-off's ``cell_area_um2``)
+     - ``nofsm_route.rst``
+   * - The same for the grade ``hwamei_voq_950``: ``make views LEVEL=hwamei_voq_950 TRUNK_REPAIR_ROUNDS=0`` of ``9208fc2``, own checks, then ``signoff run --record``
+     - Synthesis to the views, own checks and ``signoff run``
+     - +4.8
+     - 0
+     - +6.3 (sign-off)
+     - 0
+     - 0 router violations; LVS clean; deck clean on 52 of 260 windows; ``SIGNOFF PASS``; audit clock layers 3,892; abstract equal to 1.0's
+     - 7,692 (sign-off's ``cell_area_um2``)
+     - ``nofsm_route.rst``

@@ -4,37 +4,37 @@ hwamei_voq,bench_ack_fold_pct,94.788
 hwamei_voq,bench_ack_fold_pct_one_bank,15.805
 hwamei_voq,bench_dispatch_pct,100
 hwamei_voq,bench_idle_latency_cycles,10
-hwamei_voq,cell_area_um2,7658.13
+hwamei_voq,cell_area_um2,7635.33
 hwamei_voq,core_area_um2,22803.6
 hwamei_voq,die_area_um2,24155.4
-hwamei_voq,excepted_endpoints,4914
+hwamei_voq,excepted_endpoints,4920
 hwamei_voq,exceptions,32
-hwamei_voq,hold_slack_ns,0.002742
+hwamei_voq,hold_slack_ns,0.010041
 hwamei_voq,max_delays_ns,13.676
 hwamei_voq,period_ns,1.176
-hwamei_voq,power_mw,68.1032
-hwamei_voq,setup_slack_ns,0.024698
-hwamei_voq,synth_cells,45556
-hwamei_voq,timed_endpoints,44276
-hwamei_voq,wire_length_um,444027
+hwamei_voq,power_mw,67.9106
+hwamei_voq,setup_slack_ns,0.019716
+hwamei_voq,synth_cells,46027
+hwamei_voq,timed_endpoints,44282
+hwamei_voq,wire_length_um,448085
 hwamei_voq_950,bench_accept_pct,100
 hwamei_voq_950,bench_ack_fold_pct,95.365
-hwamei_voq_950,bench_ack_fold_pct_one_bank,16.039
+hwamei_voq_950,bench_ack_fold_pct_one_bank,15.133
 hwamei_voq_950,bench_dispatch_pct,100
 hwamei_voq_950,bench_idle_latency_cycles,10
-hwamei_voq_950,cell_area_um2,7632.97
+hwamei_voq_950,cell_area_um2,7692
 hwamei_voq_950,core_area_um2,22803.6
 hwamei_voq_950,die_area_um2,24155.4
-hwamei_voq_950,excepted_endpoints,4916
+hwamei_voq_950,excepted_endpoints,4914
 hwamei_voq_950,exceptions,32
-hwamei_voq_950,hold_slack_ns,0.010012
+hwamei_voq_950,hold_slack_ns,0.006341
 hwamei_voq_950,max_delays_ns,13.552
 hwamei_voq_950,period_ns,1.052
-hwamei_voq_950,power_mw,75.4133
-hwamei_voq_950,setup_slack_ns,0.024449
-hwamei_voq_950,synth_cells,45654
-hwamei_voq_950,timed_endpoints,44234
-hwamei_voq_950,wire_length_um,448526
+hwamei_voq_950,power_mw,75.6
+hwamei_voq_950,setup_slack_ns,0.004771
+hwamei_voq_950,synth_cells,46027
+hwamei_voq_950,timed_endpoints,44324
+hwamei_voq_950,wire_length_um,450031
 hwamei_voq_tc8,bench_accept_pct,100
 hwamei_voq_tc8,bench_ack_fold_pct,94.788
 hwamei_voq_tc8,bench_ack_fold_pct_one_bank,15.372

@@ -13,7 +13,8 @@ core clock at 950 MHz, built from the same scripts with `LEVEL=hwamei_voq_950`.
 
 ![hwamei_voq placed and routed](runs/layout.png)
 
-The 850 MHz level's layout of the repaired RTL (`runs/stack_route.rst`). The
+The 850 MHz level's layout of the repaired RTL, synthesized without FSM
+extraction and with release 1.0's pins (`runs/nofsm_route.rst`). The
 ten SRAM macros are outlined and named, the standard cells are coloured by
 unit, and the `core_clk` trunk is drawn on M5 (black) and M6 (red).
 
@@ -28,49 +29,54 @@ the RTL before the repairs of `49eeb9a`. Those repairs (an acknowledgment past
 a lowered `FOLD.MAX_AGE` is dropped, and an AHB address phase taken while the
 fabric side is in reset ends with ERROR) pass the locked testbench on all
 three levels. The audit's clock-layer rule now excuses only the landings of
-via stacks to pins (`99e9da6`). The 850 MHz level has been laid out with both
-(`runs/stack_route.rst`), with the result given below. The grade and the
-derivative have not been laid out on the repaired RTL: the grade's build
-reached detailed routing, and the derivative's columns below are from its
-first routed run on the RTL before the repairs (`runs/tc8_route.rst`).
+via stacks to pins (`99e9da6`). Synthesis runs without FSM extraction, the
+850 MHz level takes release 1.0's pins, and the scan stitch keeps a
+cross-domain capture off a chain's end (`9208fc2`). Both released levels
+have been laid out on that commit (`runs/nofsm_route.rst`), with the results
+given below. Both end `SIGNOFF PASS`, and every own script passes but the
+audit, whose clock-layer rule is met on neither level (open,
+`signoff/pending`). The derivative has not been laid out on the repaired
+RTL: its build of `9208fc2` had reached the trunk pass when these results
+were written, and its column below is from its first routed run on the RTL
+before the repairs (`runs/tc8_route.rst`).
 Release 1.2 has not been built.
 
 ## Targets and results
 
-The `hwamei_voq` column comes from the layout of the repaired RTL of
-`49eeb9a` with the flow of `1f44798`, built by `make signoff
-TRUNK_REPAIR_ROUNDS=0` and `signoff run ... --record` (`runs/stack_route.rst`).
-The `hwamei_voq_950` column comes from release 1.1's run of `517cf85`
-(`runs/release_1_1.rst`) and the `hwamei_voq_tc8` column from the
-derivative's first routed run (`runs/tc8_route.rst`), both on the RTL before
-the repairs.
+The `hwamei_voq` and `hwamei_voq_950` columns come from the layouts of the
+repaired RTL of `49eeb9a` with the flow of `9208fc2`, built by `make views
+TRUNK_REPAIR_ROUNDS=0`, `make own-checks` and `signoff run` (`--record` for
+the grade; `--record`, then a plain run, for the 850 MHz level)
+(`runs/nofsm_route.rst`). The `hwamei_voq_tc8` column comes from the
+derivative's first routed run (`runs/tc8_route.rst`), on the RTL before the
+repairs.
 Figures are on extracted parasitics unless noted. Figures on SRAM paths, power
 and IR drop rest on the typical-only macro views and are estimates.
 
 | Target | Limit | `hwamei_voq`, 850 MHz | `hwamei_voq_950`, 950 MHz | `hwamei_voq_tc8`, 850 MHz, 8 classes | Source |
 | --- | --- | --- | --- | --- | --- |
-| Core clock setup at SS, `func`, 5% derates | WNS >= 0 at 1176 ps; at 1052 ps for the grade | +24.7 ps | +24.4 ps | +19.6 ps | `signoff` slack |
-| Hold at FF | WNS >= 0 | +2.7 ps | +10.0 ps | +7.4 ps | `signoff` slack |
+| Core clock setup at SS, `func`, 5% derates | WNS >= 0 at 1176 ps; at 1052 ps for the grade | +19.7 ps | +4.8 ps | +19.6 ps | `signoff` slack |
+| Hold at FF | WNS >= 0 | +10.0 ps | +6.3 ps | +7.4 ps | `signoff` slack |
 | Fabric clock, scan shift | 2500 ps, 10 ns | met | met | met | `signoff` slack |
-| Core clock insertion delay | <= 350 ps | 217.5 to 286.1 ps at SS, 129.2 to 182.0 ps at FF | 221.3 to 279.9 ps at SS, 129.6 to 172.2 ps at FF | 226.1 to 294.3 ps at SS, 135.8 to 194.1 ps at FF | `make clock-report` |
-| Core clock skew, every sink | <= 80 ps | 68.6 ps at SS, 52.8 ps at FF | 58.6 ps at SS, 42.6 ps at FF | 68.3 ps at SS, 58.3 ps at FF | `make clock-report` |
-| Register mean clock arrival | within 10 ps of 1.0's 257.8 ps (SS) and 157.9 ps (FF) | 250.4 ps (-7.4) at SS, 153.9 ps (-4.0) at FF | 256.6 ps (-1.2) at SS, 156.4 ps (-1.5) at FF | 260.8 ps at SS, 162.3 ps at FF (reported; not a drop-in) | `make clock-report` |
-| Clock pin slew at TT | <= 60 ps | met | met (43.6 ps) | met (45.4 ps) | `signoff` clocks |
-| SLVT share of the standard cells | <= 28% | 7.89% | 12.24% | 6.34% | `make vt-share` |
+| Core clock insertion delay | <= 350 ps | 223.7 to 285.6 ps at SS, 133.4 to 176.5 ps at FF | 224.0 to 284.5 ps at SS, 131.5 to 179.2 ps at FF | 226.1 to 294.3 ps at SS, 135.8 to 194.1 ps at FF | `make clock-report` |
+| Core clock skew, every sink | <= 80 ps | 61.9 ps at SS, 43.1 ps at FF | 60.5 ps at SS, 47.6 ps at FF | 68.3 ps at SS, 58.3 ps at FF | `make clock-report` |
+| Register mean clock arrival | within 10 ps of 1.0's 257.8 ps (SS) and 157.9 ps (FF) | 256.6 ps (-1.2) at SS, 156.6 ps (-1.3) at FF | 254.8 ps (-3.0) at SS, 155.6 ps (-2.3) at FF | 260.8 ps at SS, 162.3 ps at FF (reported; not a drop-in) | `make clock-report` |
+| Clock pin slew at TT | <= 60 ps | met (42.0 ps) | met (41.1 ps) | met (45.4 ps) | `signoff` clocks |
+| SLVT share of the standard cells | <= 28% | 8.69% | 9.33% | 6.34% | `make vt-share` |
 | Outline, 3:2 | die 190.35 x 126.90 um, frozen | 24,155.4 um2 | 24,155.4 um2 | 200.07 x 133.38 um, 26,685.3 um2 (its own) | `signoff` goals |
-| Utilization | 52% when the outline was frozen; reported for the grade | 52.81% on the floorplan, 55.76% after routing | 52.8% on the floorplan, 55.7% after routing (reported) | 51.95% on the floorplan, 54.85% after routing | `make utilization` |
-| Placed instances | about 50,000 | 53,443 | 53,549 | 62,909 (estimated about 62,000) | `make instance-count` |
-| Product-rule audit | 0 violations | padding 0, clock layers 3,772 (open, `signoff/pending`), M7 reservation 0 | padding 0, clock layers 0, M7 reservation 0 | padding 0, clock layers 0, M7 reservation 0 | `make audit` |
-| Abstract against release 1.0's | pin for pin equal, reserved M7 tracks free | 391 of 474 pins moved: not a drop-in (open) | equal pins; 992 of 992 reserved tracks free | not a drop-in: its own outline and pins | `make compare-abstracts` |
-| Static IR drop | <= 3% per rail | 2.17% (15.2 mV), an estimate | 2.31% (16.1 mV) on 1.68 and 1.01 mW per SRAM, an estimate | 1.67% (11.7 mV), an estimate | `signoff` ir |
-| Power, `test=workload` at TT | none | 68.1 mW, 1.37 mW of it leakage, an estimate | 75.4 mW, 1.40 mW of it leakage, an estimate | 69.3 mW, 1.38 mW of it leakage, an estimate | `signoff` power |
-| DRC, LVS | clean | DRC: no deck marker outside the rules that stock blocks break, on the 52 of 260 windows that the deck ran; routing: 0 violations; LVS clean, by traced connectivity | DRC: no deck marker outside the rules that stock blocks break, on the windows that the deck ran; routing: 0 violations; LVS clean | DRC: no deck marker outside the rules that stock blocks break, on the 59 of 294 windows that the deck ran; routing: 0 violations; LVS clean | `signoff` drc, routing, lvs |
+| Utilization | 52% when the outline was frozen; reported for the grade | 52.95% on the floorplan, 55.66% after routing | 52.95% on the floorplan, 55.90% after routing (reported) | 51.95% on the floorplan, 54.85% after routing | `make utilization` |
+| Placed instances | about 50,000 | 53,704 | 54,095 | 62,909 (estimated about 62,000) | `make instance-count` |
+| Product-rule audit | 0 violations | padding 0, clock layers 3,284 (open, `signoff/pending`), M7 reservation 0 | padding 0, clock layers 3,892 (open, `signoff/pending`), M7 reservation 0 | padding 0, clock layers 0, M7 reservation 0 | `make audit` |
+| Abstract against release 1.0's | pin for pin equal, reserved M7 tracks free | equal pins; 992 of 992 reserved tracks free | equal pins; 992 of 992 reserved tracks free | not a drop-in: its own outline and pins | `make compare-abstracts` |
+| Static IR drop | <= 3% per rail | 2.02% (14.2 mV), an estimate | 2.33% (16.3 mV), an estimate | 1.67% (11.7 mV), an estimate | `signoff` ir |
+| Power, `test=workload` at TT | none | 67.9 mW, 1.38 mW of it leakage, an estimate | 75.6 mW, 1.38 mW of it leakage, an estimate | 69.3 mW, 1.38 mW of it leakage, an estimate | `signoff` power |
+| DRC, LVS | clean | DRC: no deck marker outside the rules that stock blocks break, on the 52 of 260 windows that the deck ran; routing: 0 violations; LVS clean, by traced connectivity | DRC: no deck marker outside the rules that stock blocks break, on the 52 of 260 windows that the deck ran; routing: 0 violations; LVS clean, by traced connectivity | DRC: no deck marker outside the rules that stock blocks break, on the 59 of 294 windows that the deck ran; routing: 0 violations; LVS clean | `signoff` drc, routing, lvs |
 | Sustained accept and dispatch rate | >= 99.9% | 100% and 100% | 100% and 100% | 100% and 100% | `signoff` bench, `test=workload` |
-| Acknowledgments folded at full rate | none | 94.8% (random groups), 15.8% (one bank) | 95.4% (random groups), 16.0% (one bank) | 94.8% (random groups), 15.4% (one bank) | `test=workload`, `test=feedback` |
+| Acknowledgments folded at full rate | none | 94.8% (random groups), 15.8% (one bank) | 95.4% (random groups), 15.1% (one bank) | 94.8% (random groups), 15.4% (one bank) | `test=workload`, `test=feedback` |
 | Idle latency | <= 14 cycles | 10 | 10 | 10 | `signoff` bench, `test=idle` |
 | Coverage | >= 90% lines and branches | 99.7% and 99.6% | 99.7% and 99.6% | 99.7% and 99.6% | `signoff` coverage |
-| Mutants | 85% of 30, 70% of 20 control | 28 of 30, 20 of 20 control | 28 of 30, 20 of 20 | 29 of 30, 18 of 20 control | `signoff` mutants |
-| Sign-off verdict | `SIGNOFF PASS` | `SIGNOFF FAIL`: `rtl` fails (81 registers of `u_ahb`, open, `signoff/pending`); the other 27 checks pass | `SIGNOFF PASS`, and with `--release` | `SIGNOFF PASS` with `--record` (`record` not applicable), not yet with `--release` | `signoff run` |
+| Mutants | 85% of 30, 70% of 20 control | 28 of 30, 20 of 20 control | 28 of 30, 20 of 20 control | 29 of 30, 18 of 20 control | `signoff` mutants |
+| Sign-off verdict | `SIGNOFF PASS` | `SIGNOFF PASS` (29 passed), after a `--record` run that failed only on the stale `rtl` row of `signoff/pending` | `SIGNOFF PASS` (28 passed) with `--record` | `SIGNOFF PASS` with `--record` (`record` not applicable), not yet with `--release` | `signoff run` |
 
 The block is one flat level, so there is no hierarchy to time flat.
 
@@ -86,47 +92,61 @@ Closed on the RTL of `49eeb9a`, on all three levels' testbench runs:
 - F7: the audit's clock-layer rule excuses only the landings of via stacks
   to pins, and its bad case with a 0.3 um M3 trunk wire fails.
 
+Closed with the flow of `9208fc2`, on the layouts of both released levels
+(`runs/nofsm_route.rst`):
+
+- F8: sign-off's `rtl` check had failed on 81 registers of `u_ahb`, since
+  Yosys recoded the AHB slave's state register to one-hot. Synthesis now runs
+  without FSM extraction, and `rtl` passes on both levels.
+- F9: the scan stitch keeps a flop that captures from the other clock off a
+  chain's end, and `make scan-sim` passes on both levels.
+- F10: the 850 MHz level places its pins where release 1.0 has them, and
+  its abstract equals 1.0's (`make compare-abstracts`).
+- Hold at FF is +10.0 ps on the 850 MHz layout (+2.7 ps before).
+
 Open, with their reasons in `doc/design_review.rst` and the run records:
 
-- The clock-layer rule is not met on the 850 MHz level's layout of the
-  repaired RTL: 3,772 trunk shapes lie off M5 and M6 outside via stacks, on 173 of the 400 trunk nets, and 1,472 stacks are excused. It stands in `signoff/pending`. The trunk pass's
-  via-stack windows leave about a quarter of the trunk nets with markers, which
-  the main routing then routes on any layer, and a repair round with the same
-  windows took about 25 minutes, so the layout was finished without the
-  repair rounds (`TRUNK_REPAIR_ROUNDS=0`, `runs/stack_route.rst`).
-- Sign-off's `rtl` check fails on the 850 MHz layout: 81 registers of
-  `u_ahb` differ from the RTL's next states in its comparison, while the same
-  netlist passes `equiv`, `gatesim` and the bench. The cause has not been
-  found, and the row stands in `signoff/pending` (added after the run, which
-  ended `SIGNOFF FAIL`).
-- The 850 MHz layout is not a drop-in: it places its own pins, and 391 of
-  474 moved from release 1.0's places (`make compare-abstracts`). The grade
-  takes release 1.0's pins (`RELEASE_PINS`); the 850 MHz level must too.
-- `make scan-sim` fails on the 850 MHz layout: the `fab_clk` chain, one flop
-  longer for the reset record, ends on `u_ahb.hrdata[10]`, which captures
-  from the core domain.
-- Hold at FF is +2.7 ps on the 850 MHz layout, under the ECO's 10 ps margin.
-- The grade and the derivative have not been laid out on the repaired RTL,
-  and their columns above are from the RTL before it.
+- The clock-layer rule is not met on either released level's layout: 3,284
+  trunk shapes lie off M5 and M6 outside via stacks on 190 of the 391 trunk
+  nets of the 850 MHz level, and 3,892 on 206 of the 396 trunk nets of the grade. The rows stand in
+  `signoff/pending`. The trunk pass's via-stack windows leave about a quarter
+  of the trunk nets with markers (94 and 116), which the main routing then
+  routes on any layer, and a repair round with the same windows took about 25
+  minutes on the earlier layout, so both layouts were finished without the
+  repair rounds (`TRUNK_REPAIR_ROUNDS=0`, `runs/stack_route.rst`,
+  `runs/nofsm_route.rst`).
+- The derivative has not been laid out on the repaired RTL. Its build of
+  `9208fc2` reached global routing beside the released levels and was
+  stopped, then started again from there; its column above is from the RTL
+  before the repairs, and its hold at FF stood at +7.4 ps there, under the
+  ECO's 10 ps margin.
+- The grade's margins are thin: setup +4.8 ps at SS and hold +6.3 ps at FF,
+  against +24.4 and +10.0 ps at release 1.1. Hold is under the ECO's 10 ps
+  margin.
 - L5: a fabric reset that takes effect in the first cycle of an ERROR
   response cuts that response after its first cycle.
-- L2: traffic confined to one estimate bank folds 15.4% of acknowledgments.
+- L2: traffic confined to one estimate bank folds 15.8% of acknowledgments
+  (850 MHz level).
 - L3: two mutants stand at four classes, three at eight. Bit 21 of
   `CNT_ACK_DROP_AGE` needs 2.1 million acknowledgments, beyond the
   testbench's time. The clock inverted at the gate of next-pointer word 52
   cannot be seen in zero-delay simulation. The derivative's two single-VOQ
-  faults are not reached by the locked testbench. The mutants were not run
-  on the RTL of `49eeb9a` in this work; CI runs them.
+  faults are not reached by the locked testbench. On the RTL of `49eeb9a`
+  the mutants ran only inside `signoff run` (28 of 30 and 20 of 20 on both
+  released levels, the same two survivors).
 - L4: the workload's model accepts every route choice that some set of
   dropped folds allows, so most of its route checks are not exact.
 - The router's blind spot beside held special wires: the trunk repair and
   the rerouting sessions route with every other net held, and the router's
   check of the whole block afterwards is what finds their errors.
-- Sign-off's DRC deck runs on about 52 of the die's 260 windows in one draw.
-  The draws of earlier layouts do not cover the new one, and no further
-  draw was run on it.
-- The derivative's hold at FF stood at +7.4 ps on its first routed run,
-  under the ECO's 10 ps margin.
+- Sign-off's DRC deck runs on about a fifth of the die's windows in one
+  draw. On the 850 MHz layout the sign-off run and four further draws
+  (`make drc-draw SEED=2` to `5`), each clean, covered 155 of the 260
+  windows (`make drc-windows`); 105 were not run. The grade's layout had its
+  sign-off run's one draw of 52 windows.
+- `signoff run`'s `rtl` check rests 3 of 31,516 compare points
+  (`u_select.cost_class[2]`, `pick_class[2]`, `term_class[2]`) on 20,000
+  random cycles rather than a proof; it notes this and passes.
 
 Sign-off found these checks not applicable, with the reasons it printed:
 
@@ -148,9 +168,10 @@ F6): the AHB slave keeps `hreadyout` high in reset from any power-up state,
 the fold FIFOs are five entries deep, an acknowledgment past a lowered
 `FOLD.MAX_AGE` is dropped and never folded, and an AHB address phase taken
 while the fabric side is in reset ends with ERROR. The last two, at commit
-`49eeb9a`, change every level's netlist: the released levels synthesize
-45,556 cells, against 45,654 before, and `make netlist-release` holds them to
-that netlist.
+`49eeb9a`, change every level's netlist: the released levels synthesized
+45,556 cells, against 45,654 before. Since `9208fc2` synthesis runs without
+FSM extraction (row F8), and the released levels synthesize 46,027 cells,
+which `make netlist-release` holds to that netlist.
 
 The eight-class derivative `hwamei_voq_tc8` takes the same RTL with the one
 define `HWAMEI_VOQ_NUM_TC` at 8, which the released levels leave at its
@@ -177,7 +198,7 @@ fail (`make own-checks-selftest`):
 | `check_floorplan.tcl` | Floorplan and scan targets of the placed design, in CI |
 | `reset_starts.sh` | The fabric reset on a one-slave bus from 200 random start states: `hreadyout` high and `hresp` low until `fab_rst_n` rises, and an access in the first cycle after the rise ends ERROR after a wait state (`make reset-starts`) |
 | `instance_count.tcl` | Placed instances of the hand-off database by kind (`make instance-count`) |
-| `netlist_digest.sh` | The synthesized netlist, without its source-location attributes, against the reference digest of `49eeb9a`'s netlist (`make netlist-release`) |
+| `netlist_digest.sh` | The synthesized netlist, without its source-location attributes, against the reference digest of the netlist of `49eeb9a`'s RTL synthesized with the flow of `9208fc2` (`make netlist-release`) |
 | `compare_abstracts.py` | The level's LEF abstract against release 1.0's (`flow/levels/release_1_0.lef`): outline, pins, pin layers and positions, and every reserved M7 track that 1.0 leaves free (`make compare-abstracts`) |
 | `path_classes.tcl` | The worst paths of each class (register to register, inputs, outputs, clock-gate enables, into and out of the SRAMs) and of the three groups that grow with `NUM_TC`, with depth, largest fanout and clock skew, read from a sign-off run's own inputs or from the placed database (`make place-paths`); a report, with no verdict |
 | `unit_cells.tcl` | Cells, flops and clock gates by unit of a synthesized or placed database; a report |
@@ -245,7 +266,10 @@ checks and its `signoff run`. With the lock, release 1.1's two builds ran side b
 side in 4 h 57 min and 4 h 36 min, and the machine's memory in use peaked at
 42.8 GB, during the ECO's trunk check sessions, which take it from under
 10 GB to 40 GB or more for about two minutes each (`runs/release_1_1.rst`).
-A machine with less memory than 47 GB should build one level at a time.
+A machine with less memory than 47 GB should build one level at a time. In the builds of `runs/nofsm_route.rst` the 850 MHz level's own
+scripts and `signoff run` ran outside the lock, beside the grade's ECO
+session, and memory in use reached 47.8 GB, with 0.55 GB available: they
+belong behind the lock, where `make signoff` keeps them.
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the
 committed files by `make`. The flow reads its inputs (`flow/`,
