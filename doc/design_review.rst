@@ -173,6 +173,11 @@ change after the freeze of commit ``35829d4`` has its reason here.
      - Medium
      - The 850 MHz level places its pins from release 1.0's final database (``RELEASE_PINS`` in ``flow/config.mk``), as the grade does; the derivative keeps placement by edge.
      - ``make compare-abstracts`` on both released levels' layouts of ``9208fc2`` (``runs/nofsm_route.rst``)
+   * - F11
+     - A fabric reset that took effect in the first cycle of an ERROR response cut it: the next cycle had ``hreadyout`` high and ``hresp`` low, which a master takes as OKAY for a refused transfer (a read with the previous ``hrdata``). The reset branch of ``voq_ahb`` gave every state but the record of a phase taken in reset ``hresp`` low, on the reasoning that a random power-up state looks the same and that ``hresp`` had to be low from the first reset edge. The interface asks that only from the fourth fabric edge.
+     - High
+     - RTL: in reset, a slave in its first ERROR cycle (state ERROR, ``hresp`` high, ``hreadyout`` low) gives the second cycle and then goes idle. This covers the misaligned access, the refusal or cut by a core reset and the bridge's error alike. A stray ERROR cycle from a power-up state ends by the fourth edge.
+     - ``test=reset_fab`` (misaligned ``WEIGHT`` writes taken at the first three fabric edges after the fall, each ERROR response through both cycles, ``WEIGHT`` unchanged) passes on all three levels and fails on the RTL before the fix; ``make reset-starts`` 200 of 200
 
 Review of the 950 MHz speed grade
 ---------------------------------
@@ -285,6 +290,3 @@ These weaknesses were found while the units were written or since. Those still o
    * - L4
      - The sustained workload can drop acknowledgments, and the model does not predict which, so it accepts every route choice that some set of dropped folds allows. In ``test=workload`` 101 route choices are checked exactly and 10,300 against several allowed estimates. The counter sum is exact.
      - Open. Exact checking would need a cycle-accurate model of the fold FIFOs.
-   * - L5
-     - A fabric reset that takes effect in the first cycle of an ERROR response cuts it, so its second cycle shows ``hresp`` low, which AHB-Lite does not allow. A response that had begun leaves the same flop state as a random power-up start, which must leave ``hresp`` low once the reset holds. An RTL version that completed such a response in reset failed 3 of 200 starts of ``make reset-starts`` (``hresp`` high with no transfer). Only the response to a phase taken in reset, which two flops without reset record, runs through both cycles in reset.
-     - Open, by design. A master that the fabric reset does not reset should take ERROR at the first cycle of the response.

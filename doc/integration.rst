@@ -101,8 +101,8 @@ With ``fab_rst_n`` low and no AHB access, ``hreadyout`` is high and ``hresp``
 low from the fourth ``fab_clk`` edge, from any power-up state. An address
 phase taken from the third ``fab_clk`` edge after ``fab_rst_n`` falls through
 the second edge after it rises gets one wait state and then the two-cycle
-ERROR response, and is not performed. An access under way when the fabric reset takes effect ends OKAY, and an
-ERROR response that had begun is cut after its first cycle (see
+ERROR response, and is not performed. An access under way when the fabric reset takes effect ends OKAY, unless
+its ERROR response had begun, which then ends with its second cycle (see
 :doc:`interface`).
 
 Interfaces

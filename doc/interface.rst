@@ -380,7 +380,7 @@ Where requests meet
    * - AHB access in the first cycle after a reset ends
      - Served normally once the core is out of reset (ERROR while the core is still in reset). After a fabric reset, the first such address phase is at the third fabric edge after ``fab_rst_n`` rises.
    * - Fabric reset while an access is under way
-     - It ends OKAY (a read with the previous ``hrdata``), and is performed once if it had reached the core, otherwise not at all. An ERROR response that had begun is cut after its first cycle, so its second cycle has ``hresp`` low (limitation L5). An address phase at the first or second fabric edge after ``fab_rst_n`` falls is such an access. The next access after the reset is served normally.
+     - It ends OKAY (a read with the previous ``hrdata``) unless its ERROR response had begun, which then ends with its second cycle, and it is performed once if it had reached the core, otherwise not at all. An address phase at the first or second fabric edge after ``fab_rst_n`` falls is such an access. The next access after the reset is served normally.
 
 Reset values at the ports
 -------------------------
@@ -388,7 +388,7 @@ Reset values at the ports
 While the core is in reset ``desc_ready`` and ``disp_valid`` are low.
 ``disp_data`` is not reset and holds no defined value until the first packet.
 While the fabric side is in reset ``hreadyout`` is high and ``hresp`` low,
-except for the response to an address phase taken in reset, as given above. With no access, this holds
+except for the response to an address phase taken in reset and the second cycle of an ERROR response that had begun, as given above. With no access, this holds
 from the fourth fabric edge with ``fab_rst_n`` low, from any power-up state
 and with ``hready`` tied to ``hreadyout``. ``scan_out`` is low in the RTL. No
 control output is unknown once both synchronized resets have been asserted

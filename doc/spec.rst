@@ -494,10 +494,9 @@ Fabric reset alone
    keeps running, and the registers keep their values. An address phase
    taken while the fabric side is in reset gets one wait state and then the
    two-cycle ERROR response, and changes nothing (review case S4). An access under way when the reset
-   takes effect ends OKAY (a read with the previous ``hrdata``), and an
-   ERROR response that had begun is cut after its first cycle (limitation
-   L5). It is performed once if it had reached the core, otherwise not at
-   all. An address phase at
+   takes effect ends OKAY (a read with the previous ``hrdata``) unless its
+   ERROR response had begun, which then ends with its second cycle. It is
+   performed once if it had reached the core, otherwise not at all. An address phase at
    the first or second fabric edge after ``fab_rst_n`` falls is such an
    access.
 
@@ -537,11 +536,18 @@ fabric side is in reset for an address phase taken from the third fabric edge
 after ``fab_rst_n`` falls through the second fabric edge after it rises. A
 master that leaves reset with the pin can start an access in that tail. Every
 address phase taken in reset, with the pin low or in the tail, gets one wait
-state and then the two-cycle ERROR response. The phase is recorded for one
-cycle in a flop that no reset clears, because it must record the bus in
-reset, and the response starts from that record. The flop is set only by a
-phase taken at the edge before, so a random power-up state of it is gone at
-the first edge. With no access, ``hreadyout`` is high and ``hresp`` low from
+state and then the two-cycle ERROR response. Two flops that no reset clears,
+because they must record the bus in reset, carry that response: ``held``
+records the phase for one cycle and the response starts from it, and
+``held_error`` records the response's first cycle, so that the second cycle
+follows. ``held`` is set only by a phase taken at the edge before, and
+``held_error`` only by ``held``, so a random power-up state of ``held`` is
+gone at the first edge, while ``held_error`` can carry one to the second. An
+ERROR response whose first cycle had begun when the reset takes effect (the
+slave's state ERROR, with ``hresp`` high and ``hreadyout`` low) gets its
+second cycle in reset, and the bus is idle after it. A random power-up state
+that looks the same gives one stray ERROR cycle, which ends by the fourth
+fabric edge after the pin falls. With no access, ``hreadyout`` is high and ``hresp`` low from
 the fourth fabric edge with ``fab_rst_n`` low, from any power-up state, even
 when ``hready`` is tied straight to ``hreadyout``, as on a bus with this
 slave alone.

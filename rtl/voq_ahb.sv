@@ -78,9 +78,10 @@ module voq_ahb (
 
   // Slave and request state
   always_ff @(posedge fab_clk) begin
-    // The ERROR response to a phase taken in reset, in reset. Any other
-    // response is cut at the edge where the reset takes effect, because a
-    // random power-up state must leave hresp low from the first reset edge.
+    // In reset: the ERROR response to a phase taken in reset, and the second
+    // cycle of an ERROR response whose first cycle had begun. Any other
+    // response ends OKAY at the edge where the reset takes effect. A stray
+    // ERROR cycle from a power-up state ends by the fourth edge.
     if (fab_rst) begin
       state  <= IDLE;
       br_req <= 1'b0;
@@ -88,7 +89,7 @@ module voq_ahb (
         state     <= ERROR;
         hresp     <= 1'b1;
         hreadyout <= 1'b0;
-      end else if (held_error) begin
+      end else if (held_error || (state == ERROR && hresp && !hreadyout)) begin
         hresp     <= 1'b1;
         hreadyout <= 1'b1;
       end else begin

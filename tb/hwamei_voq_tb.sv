@@ -581,9 +581,10 @@ module hwamei_voq_tb;
       if (ahb_queue.size() > 0) addr_req = ahb_queue.pop_front();
     end
 
-    // End the transfer that a fabric reset interrupted
+    // End the transfer that a fabric reset interrupted, unless its ERROR response has begun
     ending = 0;
-    if (data_req != null) ending = fab_fall_cycle >= 0 && fcyc == fab_fall_cycle + 3 && data_req.taken_fab <= fab_fall_cycle + 2;
+    if (data_req != null) ending = fab_fall_cycle >= 0 && fcyc == fab_fall_cycle + 3 && data_req.taken_fab <= fab_fall_cycle + 2 &&
+                                   !error_first;
     if (ending) begin
       data_req.abandoned = 1;
       data_req.done_edge = cyc;
@@ -621,8 +622,8 @@ module hwamei_voq_tb;
     resp = hresp;
     rdata = hrdata;
 
-    // Check the slave response
-    if (fcyc >= 3) begin
+    // Check the slave response from the fourth edge, once a random power-up state has cleared
+    if (fcyc >= 4) begin
       if (data_req != null) begin
         wait_count++;
         if (!readyout && !resp) data_req.waits++;
@@ -2189,6 +2190,41 @@ module hwamei_voq_tb;
       ahb_touch(REG_BIAS);
       ahb_touch(REG_CNT_ACCEPTED);
       if (round % 4 == 3) read_estimates(150);
+      check_errors();
+    end
+
+    // Start fabric resets under misaligned writes taken at their first three edges. Each
+    // ERROR response runs through both cycles, also where the reset takes effect between
+    // them, and WEIGHT keeps its value.
+    $display("[reset_fab] ERROR responses at the start of a fabric reset");
+    for (int round = 0; round < 6; round++) begin
+      ahb_req odd;
+      int lead;
+      lead = round % 3;
+      odd = new();
+      odd.addr = REG_WEIGHT;
+      odd.write = 1;
+      odd.wdata = 32'h3C5;
+      odd.size = 1;
+      @(posedge fab_clk);
+      fab_rst_length = 16;
+      fab_rst_target = 1;
+      for (int i = 0; i < lead; i++) begin
+        ahb_req spacer;
+        spacer = new();
+        spacer.trans = 2'b00;
+        ahb_post(spacer);
+      end
+      ahb_post(odd);
+      ahb_wait(odd);
+      $display("[reset_fab] misaligned write at fabric edge %0d after fab_rst_n falls: %s after %0d wait states",
+               odd.taken_fab - fab_fall_cycle, odd.resp ? "ERROR" : "OKAY", odd.waits);
+      if (odd.taken_fab != fab_fall_cycle + 1 + lead)
+        model.fail($sformatf("misaligned write taken at fabric edge %0d after fab_rst_n falls, expected %0d",
+                             odd.taken_fab - fab_fall_cycle, 1 + lead));
+      while (fab_rst_n !== 1'b1) @(negedge fab_clk);
+      wait_fab(4);
+      ahb_touch(REG_WEIGHT);
       check_errors();
     end
     gen_alternate = 0;

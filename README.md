@@ -123,8 +123,6 @@ Open, with their reasons in `doc/design_review.rst` and the run records:
 - The grade's margins are thin: setup +4.8 ps at SS and hold +6.3 ps at FF,
   against +24.4 and +10.0 ps at release 1.1. Hold is under the ECO's 10 ps
   margin.
-- L5: a fabric reset that takes effect in the first cycle of an ERROR
-  response cuts that response after its first cycle.
 - L2: traffic confined to one estimate bank folds 15.8% of acknowledgments
   (850 MHz level).
 - L3: two mutants stand at four classes, three at eight. Bit 21 of
