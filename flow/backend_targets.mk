@@ -35,7 +35,9 @@ gds: synth
 # of its own on the last one's result, until no trunk shape is off M5 and M6
 # or a round mends none and frees none. Then rounds of the router's check of
 # the block (flow/trunk_check.tcl), each followed by the routing of the
-# signal nets that it freed beside the trunk, until a check frees none. The
+# signal nets that it freed beside the trunk, until a check frees none. Then
+# the register mean of core_clk is brought back within its bound of release
+# 1.0's where routing moved it out (flow/clock_mean.tcl, by Vt alone). The
 # final report and GDS are written from the result, which is the hand-off.
 TRUNK_REPAIR_ROUNDS ?= 6
 # A check round that finds a marker between two trunk nets marks both, and if
@@ -75,6 +77,9 @@ eco: final
 	    RUN_LOG_NAME_STEM=trunk_reroute_check_$$round TRUNK_REPAIR_ROUND=check_$$round || exit 1; \
 	  tail -n 1 $(ECO_LOGS)/trunk_reroute_check_$$round.log | grep -q "^Trunk reroute: wrote" || exit 1; \
 	done; true
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/clock_mean.tcl RUN_LOG_NAME_STEM=clock_mean \
+		CLOCK_MEAN_TARGET_PS=$(CHECK_REGISTER_MEAN_slow) CLOCK_MEAN_TOLERANCE_PS=$(CHECK_REGISTER_MEAN_TOLERANCE)
+	@tail -n 1 $(ECO_LOGS)/clock_mean.log | grep -q "^Clock mean: done"
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 # Hand-off views from the ECO's result: GDS, LEF abstract, a max and a min

@@ -51,10 +51,11 @@ CHECK_ASPECT_TOLERANCE ?= 0.01
 
 # Reference synthesized netlist of the released levels, without its
 # source-location attributes: that of the RTL with the fold-window and
-# fabric-reset repairs (rows F5 and F6 of the design review), synthesized
-# without FSM extraction (row F8). Both levels synthesize the same RTL with
-# the same settings, so both must give it.
-RELEASE_NETLIST_SHA256 ?= d5cf43e387be5e0ea30af39b10f3adf1d7e5eb86299bf8eb95860529a32a97ee
+# fabric-reset repairs (rows F5 and F6 of the design review) and the ERROR
+# response completed in reset (row F11), synthesized without FSM extraction
+# (row F8). Both levels synthesize the same RTL with the same settings, so
+# both must give it.
+RELEASE_NETLIST_SHA256 ?= bd776cb967b172df63fb56b2d9335650e5addbce4abdd4886f0cf714692bd7b4
 
 # Size that the level was planned at
 COUNT_PLAN_RELEASED = planned about 50,000
