@@ -177,7 +177,12 @@ change after the freeze of commit ``35829d4`` has its reason here.
      - A fabric reset that took effect in the first cycle of an ERROR response cut it: the next cycle had ``hreadyout`` high and ``hresp`` low, which a master takes as OKAY for a refused transfer (a read with the previous ``hrdata``). The reset branch of ``voq_ahb`` gave every state but the record of a phase taken in reset ``hresp`` low, on the reasoning that a random power-up state looks the same and that ``hresp`` had to be low from the first reset edge. The interface asks that only from the fourth fabric edge.
      - High
      - RTL: in reset, a slave in its first ERROR cycle (state ERROR, ``hresp`` high, ``hreadyout`` low) gives the second cycle and then goes idle. This covers the misaligned access, the refusal or cut by a core reset and the bridge's error alike. A stray ERROR cycle from a power-up state ends by the fourth edge.
-     - ``test=reset_fab`` (misaligned ``WEIGHT`` writes taken at the first three fabric edges after the fall, each ERROR response through both cycles, ``WEIGHT`` unchanged) passes on all three levels and fails on the RTL before the fix; ``make reset-starts`` 200 of 200
+     - ``test=reset_fab`` (misaligned ``WEIGHT`` writes taken at the first three fabric edges after the fall, each ERROR response through both cycles, ``WEIGHT`` unchanged) passes on all three levels and fails with 4 errors on the RTL before the fix; ``make reset-starts`` 200 of 200; every level's layout of ``e3b24d2`` (``runs/reset_error_route.rst``)
+   * - F12
+     - Routing moved the register mean of ``core_clk``. On the 850 MHz layout of ``e3b24d2`` it was 247.2 ps at SS, 10.6 ps before release 1.0's 257.8 ps, against 253.4 ps estimated after the tree, so the chip's neighbours, balanced to 1.0, would lose that much hold margin.
+     - Medium
+     - A scripted ECO stage after the router's check rounds (``flow/clock_mean.tcl``): it extracts the routed database, and where the mean misses the 10 ps bound, it swaps the tree's clock buffers a depth at a time from ``core_clk`` between LVT and RVT masters, which share footprint and pins, so no wire changes, and stops within 5 ps. On the 850 MHz level the two root buffers went to RVT (258.6 ps). The grade (-8.6 ps) and the derivative (no target) are left as they are.
+     - ``make clock-report`` on the 850 MHz layout: 258.7 ps (+0.9) at SS and 155.7 ps (-2.2) at FF; it failed at -10.6 ps before the stage (``runs/reset_error_route.rst``)
 
 Review of the 950 MHz speed grade
 ---------------------------------

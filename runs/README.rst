@@ -337,3 +337,30 @@ file named in the last column.
      - 0 router violations; LVS clean; deck clean on 52 of 260 windows; ``SIGNOFF PASS``; audit clock layers 3,892; abstract equal to 1.0's
      - 7,692 (sign-off's ``cell_area_um2``)
      - ``nofsm_route.rst``
+   * - ERROR response completed in reset, 850 MHz level: ``make views TRUNK_REPAIR_ROUNDS=0`` of ``e3b24d2`` with the clock-mean stage, own checks, then ``signoff run --record`` and a plain ``signoff run``
+     - Synthesis to the views, own checks and ``signoff run``
+     - +33.4
+     - 0
+     - +8.3 (sign-off)
+     - 0
+     - 0 router violations; LVS clean; deck clean on 52 of 260 windows; ``SIGNOFF PASS`` with ``--record`` and in a plain run (29 passed, ``record`` included); audit clock layers 3,982; abstract equal to 1.0's
+     - 7,673 (sign-off's ``cell_area_um2``)
+     - ``reset_error_route.rst``
+   * - The same for the grade ``hwamei_voq_950``
+     - Synthesis to the views, own checks and ``signoff run``
+     - +27.1
+     - 0
+     - +9.9 (sign-off)
+     - 0
+     - 0 router violations; LVS clean; deck clean on 52 of 260 windows; ``SIGNOFF PASS`` with ``--record`` and in a plain run (29 passed, ``record`` included); audit clock layers 3,623; abstract equal to 1.0's
+     - 7,668 (sign-off's ``cell_area_um2``)
+     - ``reset_error_route.rst``
+   * - The same for the derivative ``hwamei_voq_tc8``
+     - Synthesis to the views, own checks and ``signoff run``
+     - +24.7
+     - 0
+     - +10.0 (sign-off)
+     - 0
+     - 0 router violations; LVS clean; deck clean on 59 of 294 windows; ``SIGNOFF PASS`` with ``--record`` and in a plain run (29 passed, ``record`` included); audit clock layers 4,143
+     - 8,715 (sign-off's ``cell_area_um2``)
+     - ``reset_error_route.rst``

@@ -13,138 +13,123 @@ core clock at 950 MHz, built from the same scripts with `LEVEL=hwamei_voq_950`.
 
 ![hwamei_voq placed and routed](runs/layout.png)
 
-The 850 MHz level's layout of the repaired RTL, synthesized without FSM
-extraction and with release 1.0's pins (`runs/nofsm_route.rst`). The
-ten SRAM macros are outlined and named, the standard cells are coloured by
-unit, and the `core_clk` trunk is drawn on M5 (black) and M6 (red).
+The 850 MHz level's layout of the RTL of `e3b24d2`
+(`runs/reset_error_route.rst`). The ten SRAM macros are outlined and named,
+the standard cells are coloured by unit, and the `core_clk` trunk is drawn on
+M5 (black) and M6 (red).
 
-![hwamei_voq_tc8 placed and routed](runs/layout_tc8.png)
+![hwamei_voq_tc8 placed and routed](runs/layout_tc8_error.png)
 
 The eight-class derivative `hwamei_voq_tc8` on its own outline of 200.07 by
-133.38 um, drawn the same way (`runs/tc8_route.rst`). The added VOQ state of
-the queue fills the wider centre between the select and the store.
+133.38 um, drawn the same way from its layout of the same commit. The added
+VOQ state of the queue fills the wider centre between the select and the
+store.
 
 **Status:** release 1.1 is commit `517cf85`, with both released levels on
-the RTL before the repairs of `49eeb9a`. Those repairs (an acknowledgment past
-a lowered `FOLD.MAX_AGE` is dropped, and an AHB address phase taken while the
-fabric side is in reset ends with ERROR) pass the locked testbench on all
-three levels. The audit's clock-layer rule now excuses only the landings of
-via stacks to pins (`99e9da6`). Synthesis runs without FSM extraction, the
-850 MHz level takes release 1.0's pins, and the scan stitch keeps a
-cross-domain capture off a chain's end (`9208fc2`). Both released levels
-have been laid out on that commit (`runs/nofsm_route.rst`), with the results
-given below. Both end `SIGNOFF PASS`, and every own script passes but the
-audit, whose clock-layer rule is met on neither level (open,
-`signoff/pending`). The derivative has not been laid out on the repaired
-RTL: its build of `9208fc2` had reached the trunk pass when these results
-were written, and its column below is from its first routed run on the RTL
-before the repairs (`runs/tc8_route.rst`).
-Release 1.2 has not been built.
+the RTL before the repairs of `49eeb9a`. Since then the RTL drops an
+acknowledgment past a lowered `FOLD.MAX_AGE`, ends an AHB address phase taken
+in fabric reset with ERROR, and completes an ERROR response whose first cycle
+had begun when a fabric reset takes effect (`e3b24d2`); synthesis runs
+without FSM extraction, the 850 MHz level takes release 1.0's pins and the
+scan stitch keeps a cross-domain capture off a chain's end (`9208fc2`). All
+three levels have been laid out on `e3b24d2` (`runs/reset_error_route.rst`),
+with the results below. Each ends `SIGNOFF PASS`, with `--record` and in a
+plain run whose `record` check compares the figures, and every own script
+passes but the audit, whose clock-layer rule is met on no level
+(open, rows in `signoff/pending`). Release 1.2 has not been built.
 
 ## Targets and results
 
-The `hwamei_voq` and `hwamei_voq_950` columns come from the layouts of the
-repaired RTL of `49eeb9a` with the flow of `9208fc2`, built by `make views
-TRUNK_REPAIR_ROUNDS=0`, `make own-checks` and `signoff run` (`--record` for
-the grade; `--record`, then a plain run, for the 850 MHz level)
-(`runs/nofsm_route.rst`). The `hwamei_voq_tc8` column comes from the
-derivative's first routed run (`runs/tc8_route.rst`), on the RTL before the
-repairs.
+All three columns come from the layouts of the RTL of `e3b24d2`, built by
+`make views TRUNK_REPAIR_ROUNDS=0` (with `LEVEL=` for the grade and the
+derivative), `make own-checks`, `signoff run --record`, which wrote the rows
+of `runs/signoff.csv`, and a plain `signoff run`, which compared its figures
+with them and gave the same (`runs/reset_error_route.rst`).
 Figures are on extracted parasitics unless noted. Figures on SRAM paths, power
 and IR drop rest on the typical-only macro views and are estimates.
 
 | Target | Limit | `hwamei_voq`, 850 MHz | `hwamei_voq_950`, 950 MHz | `hwamei_voq_tc8`, 850 MHz, 8 classes | Source |
 | --- | --- | --- | --- | --- | --- |
-| Core clock setup at SS, `func`, 5% derates | WNS >= 0 at 1176 ps; at 1052 ps for the grade | +19.7 ps | +4.8 ps | +19.6 ps | `signoff` slack |
-| Hold at FF | WNS >= 0 | +10.0 ps | +6.3 ps | +7.4 ps | `signoff` slack |
+| Core clock setup at SS, `func`, 5% derates | WNS >= 0 at 1176 ps; at 1052 ps for the grade | +33.4 ps | +27.1 ps | +24.7 ps | `signoff` slack |
+| Hold at FF | WNS >= 0 | +8.3 ps | +9.9 ps | +10.0 ps | `signoff` slack |
 | Fabric clock, scan shift | 2500 ps, 10 ns | met | met | met | `signoff` slack |
-| Core clock insertion delay | <= 350 ps | 223.7 to 285.6 ps at SS, 133.4 to 176.5 ps at FF | 224.0 to 284.5 ps at SS, 131.5 to 179.2 ps at FF | 226.1 to 294.3 ps at SS, 135.8 to 194.1 ps at FF | `make clock-report` |
-| Core clock skew, every sink | <= 80 ps | 61.9 ps at SS, 43.1 ps at FF | 60.5 ps at SS, 47.6 ps at FF | 68.3 ps at SS, 58.3 ps at FF | `make clock-report` |
-| Register mean clock arrival | within 10 ps of 1.0's 257.8 ps (SS) and 157.9 ps (FF) | 256.6 ps (-1.2) at SS, 156.6 ps (-1.3) at FF | 254.8 ps (-3.0) at SS, 155.6 ps (-2.3) at FF | 260.8 ps at SS, 162.3 ps at FF (reported; not a drop-in) | `make clock-report` |
-| Clock pin slew at TT | <= 60 ps | met (42.0 ps) | met (41.1 ps) | met (45.4 ps) | `signoff` clocks |
-| SLVT share of the standard cells | <= 28% | 8.69% | 9.33% | 6.34% | `make vt-share` |
+| Core clock insertion delay | <= 350 ps | 222.8 to 282.4 ps at SS, 127.5 to 170.4 ps at FF | 215.5 to 280.1 ps at SS, 128.0 to 183.4 ps at FF | 227.4 to 282.0 ps at SS, 136.6 to 176.2 ps at FF | `make clock-report` |
+| Core clock skew, every sink | <= 80 ps | 59.6 ps at SS, 42.9 ps at FF | 64.6 ps at SS, 55.5 ps at FF | 54.6 ps at SS, 39.6 ps at FF | `make clock-report` |
+| Register mean clock arrival | within 10 ps of 1.0's 257.8 ps (SS) and 157.9 ps (FF) | 258.7 ps (+0.9) at SS, 155.7 ps (-2.2) at FF | 249.2 ps (-8.6) at SS, 152.6 ps (-5.3) at FF | 258.3 ps at SS, 160.0 ps at FF (reported; not a drop-in) | `make clock-report` |
+| Clock pin slew at TT | <= 60 ps | met (43.6 ps) | met (40.6 ps) | met (43.3 ps) | `signoff` clocks |
+| SLVT share of the standard cells | <= 28% | 6.42% | 7.14% | 8.16% | `make vt-share` |
 | Outline, 3:2 | die 190.35 x 126.90 um, frozen | 24,155.4 um2 | 24,155.4 um2 | 200.07 x 133.38 um, 26,685.3 um2 (its own) | `signoff` goals |
-| Utilization | 52% when the outline was frozen; reported for the grade | 52.95% on the floorplan, 55.66% after routing | 52.95% on the floorplan, 55.90% after routing (reported) | 51.95% on the floorplan, 54.85% after routing | `make utilization` |
-| Placed instances | about 50,000 | 53,704 | 54,095 | 62,909 (estimated about 62,000) | `make instance-count` |
-| Product-rule audit | 0 violations | padding 0, clock layers 3,284 (open, `signoff/pending`), M7 reservation 0 | padding 0, clock layers 3,892 (open, `signoff/pending`), M7 reservation 0 | padding 0, clock layers 0, M7 reservation 0 | `make audit` |
+| Utilization | 52% when the outline was frozen; reported for the grade | 52.97% on the floorplan, 55.82% after routing | 52.97% on the floorplan, 55.80% after routing (reported) | 51.90% on the floorplan, 54.51% after routing | `make utilization` |
+| Placed instances | about 50,000 | 53,598 | 53,881 | 62,016 (estimated about 62,000) | `make instance-count` |
+| Product-rule audit | 0 violations | padding 0, clock layers 3,982 on 221 of 401 trunk nets (open, `signoff/pending`), M7 reservation 0 | padding 0, clock layers 3,623 on 200 of 386 trunk nets (open, `signoff/pending`), M7 reservation 0 | padding 0, clock layers 4,143 on 216 of 424 trunk nets (open, `signoff/pending`), M7 reservation 0 | `make audit` |
 | Abstract against release 1.0's | pin for pin equal, reserved M7 tracks free | equal pins; 992 of 992 reserved tracks free | equal pins; 992 of 992 reserved tracks free | not a drop-in: its own outline and pins | `make compare-abstracts` |
-| Static IR drop | <= 3% per rail | 2.02% (14.2 mV), an estimate | 2.33% (16.3 mV), an estimate | 1.67% (11.7 mV), an estimate | `signoff` ir |
-| Power, `test=workload` at TT | none | 67.9 mW, 1.38 mW of it leakage, an estimate | 75.6 mW, 1.38 mW of it leakage, an estimate | 69.3 mW, 1.38 mW of it leakage, an estimate | `signoff` power |
-| DRC, LVS | clean | DRC: no deck marker outside the rules that stock blocks break, on the 52 of 260 windows that the deck ran; routing: 0 violations; LVS clean, by traced connectivity | DRC: no deck marker outside the rules that stock blocks break, on the 52 of 260 windows that the deck ran; routing: 0 violations; LVS clean, by traced connectivity | DRC: no deck marker outside the rules that stock blocks break, on the 59 of 294 windows that the deck ran; routing: 0 violations; LVS clean | `signoff` drc, routing, lvs |
+| Static IR drop | <= 3% per rail | 2.13% (14.9 mV), an estimate | 2.47% (17.3 mV), an estimate | 1.78% (12.4 mV), an estimate | `signoff` ir |
+| Power, `test=workload` at TT | none | 68.0 mW, 1.37 mW of it leakage, an estimate | 75.4 mW, 1.37 mW of it leakage, an estimate | 68.8 mW, 1.39 mW of it leakage, an estimate | `signoff` power |
+| DRC, LVS | clean | DRC: no deck marker outside the rules that stock blocks break, on the 52 of 260 windows that the deck ran; routing: 0 violations; LVS clean, by traced connectivity | DRC: no deck marker outside the rules that stock blocks break, on the 52 of 260 windows that the deck ran; routing: 0 violations; LVS clean, by traced connectivity | DRC: no deck marker outside the rules that stock blocks break, on the 59 of 294 windows that the deck ran; routing: 0 violations; LVS clean, by traced connectivity | `signoff` drc, routing, lvs |
 | Sustained accept and dispatch rate | >= 99.9% | 100% and 100% | 100% and 100% | 100% and 100% | `signoff` bench, `test=workload` |
-| Acknowledgments folded at full rate | none | 94.8% (random groups), 15.8% (one bank) | 95.4% (random groups), 15.1% (one bank) | 94.8% (random groups), 15.4% (one bank) | `test=workload`, `test=feedback` |
+| Acknowledgments folded at full rate | none | 94.8% (random groups), 15.8% (one bank) | 95.4% (random groups), 15.1% (one bank) | 94.8% (random groups), 15.8% (one bank) | `test=workload`, `test=feedback` |
 | Idle latency | <= 14 cycles | 10 | 10 | 10 | `signoff` bench, `test=idle` |
 | Coverage | >= 90% lines and branches | 99.7% and 99.6% | 99.7% and 99.6% | 99.7% and 99.6% | `signoff` coverage |
 | Mutants | 85% of 30, 70% of 20 control | 28 of 30, 20 of 20 control | 28 of 30, 20 of 20 control | 29 of 30, 18 of 20 control | `signoff` mutants |
-| Sign-off verdict | `SIGNOFF PASS` | `SIGNOFF PASS` (29 passed), after a `--record` run that failed only on the stale `rtl` row of `signoff/pending` | `SIGNOFF PASS` (28 passed) with `--record` | `SIGNOFF PASS` with `--record` (`record` not applicable), not yet with `--release` | `signoff run` |
+| Sign-off verdict | `SIGNOFF PASS` | `SIGNOFF PASS` (29 passed, `record` included) | `SIGNOFF PASS` (29 passed, `record` included) | `SIGNOFF PASS` (29 passed, `record` included) | `signoff run` |
 
 The block is one flat level, so there is no hierarchy to time flat.
 
 ## Closed and open
 
-Closed on the RTL of `49eeb9a`, on all three levels' testbench runs:
+Closed on the layouts of `e3b24d2`, on all three levels
+(`runs/reset_error_route.rst`):
 
-- F5: an acknowledgment past its window after software lowers
-  `FOLD.MAX_AGE` is dropped and counted, never folded (`test=feedback`).
-- F6: an AHB address phase taken while the fabric side is in reset gets one
-  wait state and the two-cycle ERROR response, with nothing performed
-  (`test=reset_fab`, `make reset-starts` with 200 of 200 starts passing).
-- F7: the audit's clock-layer rule excuses only the landings of via stacks
-  to pins, and its bad case with a 0.3 um M3 trunk wire fails.
-
-Closed with the flow of `9208fc2`, on the layouts of both released levels
-(`runs/nofsm_route.rst`):
-
-- F8: sign-off's `rtl` check had failed on 81 registers of `u_ahb`, since
-  Yosys recoded the AHB slave's state register to one-hot. Synthesis now runs
-  without FSM extraction, and `rtl` passes on both levels.
-- F9: the scan stitch keeps a flop that captures from the other clock off a
-  chain's end, and `make scan-sim` passes on both levels.
-- F10: the 850 MHz level places its pins where release 1.0 has them, and
-  its abstract equals 1.0's (`make compare-abstracts`).
-- Hold at FF is +10.0 ps on the 850 MHz layout (+2.7 ps before).
+- F11: a fabric reset that takes effect in the first cycle of an ERROR
+  response gives its second cycle, so the master never sees OKAY for a
+  refused transfer (`test=reset_fab`, which failed with 4 errors on the RTL
+  before; `make reset-starts` 200 of 200).
+- F12: routing had moved the 850 MHz level's `core_clk` register mean to
+  -10.6 ps from release 1.0's; the eco target's `flow/clock_mean.tcl` swaps
+  the two root clock buffers to RVT, and `make clock-report` reads +0.9 ps.
+- F5, F6, F8, F9 and F10 (the fold window, ERROR for a phase taken in reset,
+  synthesis without FSM extraction, the scan chain's end, the 850 MHz
+  level's pins) hold on all three layouts: `test=feedback`, `test=reset_fab`,
+  sign-off's `rtl`, `make scan-sim` and `make compare-abstracts` pass.
+- The derivative has a layout of the repaired RTL, with hold at FF of
+  +10.0 ps (+7.4 ps on its run before the repairs).
 
 Open, with their reasons in `doc/design_review.rst` and the run records:
 
-- The clock-layer rule is not met on either released level's layout: 3,284
-  trunk shapes lie off M5 and M6 outside via stacks on 190 of the 391 trunk
-  nets of the 850 MHz level, and 3,892 on 206 of the 396 trunk nets of the grade. The rows stand in
-  `signoff/pending`. The trunk pass's via-stack windows leave about a quarter
-  of the trunk nets with markers (94 and 116), which the main routing then
-  routes on any layer, and a repair round with the same windows took about 25
-  minutes on the earlier layout, so both layouts were finished without the
-  repair rounds (`TRUNK_REPAIR_ROUNDS=0`, `runs/stack_route.rst`,
-  `runs/nofsm_route.rst`).
-- The derivative has not been laid out on the repaired RTL. Its build of
-  `9208fc2` reached global routing beside the released levels and was
-  stopped, then started again from there; its column above is from the RTL
-  before the repairs, and its hold at FF stood at +7.4 ps there, under the
-  ECO's 10 ps margin.
-- The grade's margins are thin: setup +4.8 ps at SS and hold +6.3 ps at FF,
-  against +24.4 and +10.0 ps at release 1.1. Hold is under the ECO's 10 ps
-  margin.
+- The clock-layer rule is met on no level: 3,982 trunk shapes lie off M5
+  and M6 outside via stacks on 221 of the 850 MHz level's 401 trunk nets,
+  3,623 on 200 of the grade's 386, and 4,143 on 216 of the derivative's 424.
+  The rows stand in `signoff/pending`. The trunk pass's via-stack windows
+  end with markers on about a quarter of the trunk nets (105, 97 and 116),
+  which the main routing then routes on any layer. The attempts on the
+  windows are in `runs/stack_route.rst` and `runs/nofsm_route.rst`; the
+  trunk repair rounds (about 25 minutes a round) were not run.
+- Hold at FF is under the ECO's 10 ps margin on the 850 MHz level (+8.3 ps)
+  and the grade (+9.9 ps), though met.
 - L2: traffic confined to one estimate bank folds 15.8% of acknowledgments
   (850 MHz level).
 - L3: two mutants stand at four classes, three at eight. Bit 21 of
   `CNT_ACK_DROP_AGE` needs 2.1 million acknowledgments, beyond the
   testbench's time. The clock inverted at the gate of next-pointer word 52
   cannot be seen in zero-delay simulation. The derivative's two single-VOQ
-  faults are not reached by the locked testbench. On the RTL of `49eeb9a`
-  the mutants ran only inside `signoff run` (28 of 30 and 20 of 20 on both
-  released levels, the same two survivors).
+  faults are not reached by the locked testbench. On `e3b24d2` the mutants
+  ran only inside `signoff run` (28 of 30 and 20 of 20 on both released
+  levels, 29 of 30 and 18 of 20 on the derivative, the same survivors).
 - L4: the workload's model accepts every route choice that some set of
   dropped folds allows, so most of its route checks are not exact.
 - The router's blind spot beside held special wires: the trunk repair and
   the rerouting sessions route with every other net held, and the router's
   check of the whole block afterwards is what finds their errors.
 - Sign-off's DRC deck runs on about a fifth of the die's windows in one
-  draw. On the 850 MHz layout the sign-off run and four further draws
-  (`make drc-draw SEED=2` to `5`), each clean, covered 155 of the 260
-  windows (`make drc-windows`); 105 were not run. The grade's layout had its
-  sign-off run's one draw of 52 windows.
-- `signoff run`'s `rtl` check rests 3 of 31,516 compare points
-  (`u_select.cost_class[2]`, `pick_class[2]`, `term_class[2]`) on 20,000
-  random cycles rather than a proof; it notes this and passes.
+  draw (52 of 260 on the released levels, 59 of 294 on the derivative); no
+  further draws were made on these layouts.
+- Sign-off's `rtl` check rests 3 of its 31,516 compare points
+  (`u_select.cost_class[2]`, `u_select.pick_class[2]` and
+  `u_select.term_class[2]`) on 20,000 random cycles instead of a proof, on
+  both released levels; it passes and prints this as a note.
+- The router's check of the whole block takes about 30 GB; beside a detailed
+  routing session it was killed once for memory. Builds of two levels side
+  by side must run it alone.
 
 Sign-off found these checks not applicable, with the reasons it printed:
 
@@ -160,22 +145,22 @@ Sign-off found these checks not applicable, with the reasons it printed:
 
 The RTL of commit `35829d4` was frozen with a die of 190.35 by 126.90 um
 (24,155 um2), derived in `doc/spec.rst` (Floorplan) at 52% utilization and
-3:2, and the outline has been typed into `flow/config.mk` since. Four changes
-followed, each with its reason in `doc/design_review.rst` (rows F1, F2, F5 and
-F6): the AHB slave keeps `hreadyout` high in reset from any power-up state,
-the fold FIFOs are five entries deep, an acknowledgment past a lowered
-`FOLD.MAX_AGE` is dropped and never folded, and an AHB address phase taken
-while the fabric side is in reset ends with ERROR. The last two, at commit
-`49eeb9a`, change every level's netlist: the released levels synthesized
-45,556 cells, against 45,654 before. Since `9208fc2` synthesis runs without
-FSM extraction (row F8), and the released levels synthesize 46,027 cells,
-which `make netlist-release` holds to that netlist.
+3:2, and the outline has been typed into `flow/config.mk` since. Five changes
+followed, each with its reason in `doc/design_review.rst` (rows F1, F2, F5, F6
+and F11): the AHB slave keeps `hreadyout` high in reset from any power-up
+state, the fold FIFOs are five entries deep, an acknowledgment past a lowered
+`FOLD.MAX_AGE` is dropped and never folded, an AHB address phase taken while
+the fabric side is in reset ends with ERROR, and an ERROR response whose first
+cycle had begun when a fabric reset takes effect ends with its second cycle.
+Synthesis runs without FSM extraction (row F8). The released levels
+synthesize 45,809 cells (sign-off's `synth_cells`) from the RTL of `e3b24d2`, which `make
+netlist-release` holds to that netlist.
 
 The eight-class derivative `hwamei_voq_tc8` takes the same RTL with the one
 define `HWAMEI_VOQ_NUM_TC` at 8, which the released levels leave at its
 default of 4. Its RTL is frozen at commit `e0fe88a`, which added the define
-and nothing else, and since then it takes the repairs of `49eeb9a` with the
-released levels. Its placed timing met in every class
+and nothing else, and since then it takes every repair of the RTL with the
+released levels (the last at `e3b24d2`). Its placed timing met in every class
 (`runs/tc8_trial.rst`), so no RTL change was made for it alone.
 
 ## Checks
@@ -194,9 +179,9 @@ fail (`make own-checks-selftest`):
 | `scan_shift.tcl` | A shift through every scan chain of the final netlist |
 | `xprop.tcl` | A four-state Icarus simulation: no control output unknown after reset |
 | `check_floorplan.tcl` | Floorplan and scan targets of the placed design, in CI |
-| `reset_starts.sh` | The fabric reset on a one-slave bus from 200 random start states: `hreadyout` high and `hresp` low until `fab_rst_n` rises, and an access in the first cycle after the rise ends ERROR after a wait state (`make reset-starts`) |
+| `reset_starts.sh` | The fabric reset on a one-slave bus from 200 random start states: `hreadyout` high and `hresp` low from the fourth fabric edge after `fab_rst_n` falls until it rises, and an access in the first cycle after the rise ends ERROR after a wait state (`make reset-starts`) |
 | `instance_count.tcl` | Placed instances of the hand-off database by kind (`make instance-count`) |
-| `netlist_digest.sh` | The synthesized netlist, without its source-location attributes, against the reference digest of the netlist of `49eeb9a`'s RTL synthesized with the flow of `9208fc2` (`make netlist-release`) |
+| `netlist_digest.sh` | The synthesized netlist, without its source-location attributes, against the reference digest of the netlist of `e3b24d2`'s RTL synthesized with the flow of `9208fc2` (`make netlist-release`) |
 | `compare_abstracts.py` | The level's LEF abstract against release 1.0's (`flow/levels/release_1_0.lef`): outline, pins, pin layers and positions, and every reserved M7 track that 1.0 leaves free (`make compare-abstracts`) |
 | `path_classes.tcl` | The worst paths of each class (register to register, inputs, outputs, clock-gate enables, into and out of the SRAMs) and of the three groups that grow with `NUM_TC`, with depth, largest fanout and clock skew, read from a sign-off run's own inputs or from the placed database (`make place-paths`); a report, with no verdict |
 | `unit_cells.tcl` | Cells, flops and clock gates by unit of a synthesized or placed database; a report |
@@ -227,7 +212,7 @@ Verilog, KLayout with its Python module (`$PYTHON_EXE`), rumur (for
 | `make ci` | The test command: sign-off's lock, design, bench, coverage and mutants checks, the flow through placement, the grade's and the derivative's bench and flow through placement, `make netlist-release` of both released levels, `signoff run --early` on each level's placed database, the floorplan check and the own checks' bad cases |
 | `make bench` | The testbench on the RTL, through `signoff` |
 | `make place`, `make route`, `make final` | The flow to each stage (results in `build/flow/`); routing includes the clock trunk pass (`flow/trunk.tcl`) between global and detailed routing |
-| `make eco` | The ECO on the routed database: hold and setup repair, and the nets of any router marker; then the clock trunk repair (`flow/trunk_repair.tcl`, `flow/trunk_reroute.tcl`), which routes again the trunk nets with shapes off M5 and M6, and up to five rounds of the router's check of the whole block (`flow/trunk_check.tcl`) with the rerouting of the signal nets that it finds beside the trunk |
+| `make eco` | The ECO on the routed database: hold and setup repair, and the nets of any router marker; then the clock trunk repair (`flow/trunk_repair.tcl`, `flow/trunk_reroute.tcl`), which routes again the trunk nets with shapes off M5 and M6, and up to five rounds of the router's check of the whole block (`flow/trunk_check.tcl`) with the rerouting of the signal nets that it finds beside the trunk; last, where routing moved the `core_clk` register mean out of its bound, the clock buffers nearest the root are swapped between LVT and RVT (`flow/clock_mean.tcl`) |
 | `make views` | The hand-off views in `build/views/`: GDS, LEF abstract, Liberty for setup and for hold and SPEF at SS and FF, netlist, and standalone SDC for `func` and `shift`; then `make check-views` |
 | `make layout-picture` | A picture of the hand-off database (macros, cells by unit, the `core_clk` trunk on M5 and M6) in `build/flow/reports/asap7/hwamei_voq/eco/layout.png` |
 | `make signoff` | The whole flow from a clean checkout, the views, the own checks and `signoff run` |
@@ -268,6 +253,13 @@ A machine with less memory than 47 GB should build one level at a time. In the b
 scripts and `signoff run` ran outside the lock, beside the grade's ECO
 session, and memory in use reached 47.8 GB, with 0.55 GB available: they
 belong behind the lock, where `make signoff` keeps them.
+The layouts of `runs/reset_error_route.rst` were built with two of these
+sessions at a time, by a scheduler outside the project that took the place
+of the one lock. The router's check of the whole block (`flow/trunk_check.tcl`)
+reached 30 GB, and beside the derivative's detailed routing the kernel ended
+the 850 MHz level's first check session for memory; its eco steps were run
+again from that round. With the project's lock, one such session runs at a
+time.
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the
 committed files by `make`. The flow reads its inputs (`flow/`,
