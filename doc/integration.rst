@@ -30,7 +30,7 @@ Views
    * - ``hwamei_voq_<corner>.spef``
      - Parasitics for ``slow`` and ``fast``
    * - ``hwamei_voq_func.sdc``, ``hwamei_voq_shift.sdc``
-     - The constraints of each mode that the block was signed off with, as
+     - The constraints of each mode that sign-off timed the block with, as
        standalone files that read no other file
 
 Every timing figure on an SRAM pin rests on the typical-only macro views,

@@ -36,7 +36,8 @@ three levels have been laid out on `e3b24d2` (`runs/reset_error_route.rst`),
 with the results below. Each ends `SIGNOFF PASS`, with `--record` and in a
 plain run whose `record` check compares the figures, and every own script
 passes but the audit, whose clock-layer rule is met on no level
-(open, rows in `signoff/pending`). Release 1.2 has not been built.
+(open, rows in `signoff/pending`), so the design is not signed off. Release
+1.2 has not been built.
 
 ## Targets and results
 
@@ -82,17 +83,17 @@ Closed on the layouts of `e3b24d2`, on all three levels
 
 - F11: a fabric reset that takes effect in the first cycle of an ERROR
   response gives its second cycle, so the master never sees OKAY for a
-  refused transfer (`test=reset_fab`, which failed with 4 errors on the RTL
-  before; `make reset-starts` 200 of 200).
-- F12: routing had moved the 850 MHz level's `core_clk` register mean to
-  -10.6 ps from release 1.0's; the eco target's `flow/clock_mean.tcl` swaps
-  the two root clock buffers to RVT, and `make clock-report` reads +0.9 ps.
+  refused transfer (`test=reset_fab` passes; `make reset-starts` 200 of
+  200).
+- F12: on the 850 MHz level the eco target's `flow/clock_mean.tcl` sets the
+  two root clock buffers to RVT, and `make clock-report` reads the
+  `core_clk` register mean at +0.9 ps from release 1.0's at SS.
 - F5, F6, F8, F9 and F10 (the fold window, ERROR for a phase taken in reset,
   synthesis without FSM extraction, the scan chain's end, the 850 MHz
   level's pins) hold on all three layouts: `test=feedback`, `test=reset_fab`,
   sign-off's `rtl`, `make scan-sim` and `make compare-abstracts` pass.
 - The derivative has a layout of the repaired RTL, with hold at FF of
-  +10.0 ps (+7.4 ps on its run before the repairs).
+  +10.0 ps.
 
 Open, with their reasons in `doc/design_review.rst` and the run records:
 
@@ -127,9 +128,6 @@ Open, with their reasons in `doc/design_review.rst` and the run records:
   (`u_select.cost_class[2]`, `u_select.pick_class[2]` and
   `u_select.term_class[2]`) on 20,000 random cycles instead of a proof, on
   both released levels; it passes and prints this as a note.
-- The router's check of the whole block takes about 30 GB; beside a detailed
-  routing session it was killed once for memory. Builds of two levels side
-  by side must run it alone.
 
 Sign-off found these checks not applicable, with the reasons it printed:
 
@@ -165,10 +163,11 @@ released levels (the last at `e3b24d2`). Its placed timing met in every class
 
 ## Checks
 
-`signoff run signoff/hwamei_voq.toml`, the machine's `signoff` command, is the
-project's sign-off, and only its `SIGNOFF PASS` is signed off. The project's
-own scripts in `scripts/` stand beside it, each with a bad case that must
-fail (`make own-checks-selftest`):
+`signoff run signoff/hwamei_voq.toml` runs the machine's `signoff` command.
+The design is signed off when `signoff run` ends `SIGNOFF PASS` on every
+level and every own script below passes. The project's own scripts in
+`scripts/` stand beside it, each with a bad case that must fail
+(`make own-checks-selftest`):
 
 | Script | Target |
 | --- | --- |
@@ -238,28 +237,16 @@ The levels can be built side by side, each in its own folder. The
 850 MHz level runs on 8 threads and the grade and the derivative on 7, so
 the 850 MHz level and either of the others together fit the machine's 15
 cores (`LEVEL_THREADS` in `flow/level.mk`; a run repeats exactly
-only at the same count). Memory is the limit: side by side, the two builds'
-detailed routing and ECO sessions took up to 43.8 GB of the machine's 47,
-and their check rounds 45.2 GB, at which the kernel ended the 850 MHz
-level's check round. The
-sessions that take 15 GB or more (the trunk pass, detailed routing and the
-ECO's sessions) therefore hold a lock that every build on the machine shares
-(`HEAVY_LOCK`), so one waits for the other there; so do `make signoff`'s own
-checks and its `signoff run`. With the lock, release 1.1's two builds ran side by
-side in 4 h 57 min and 4 h 36 min, and the machine's memory in use peaked at
-42.8 GB, during the ECO's trunk check sessions, which take it from under
-10 GB to 40 GB or more for about two minutes each (`runs/release_1_1.rst`).
-A machine with less memory than 47 GB should build one level at a time. In the builds of `runs/nofsm_route.rst` the 850 MHz level's own
-scripts and `signoff run` ran outside the lock, beside the grade's ECO
-session, and memory in use reached 47.8 GB, with 0.55 GB available: they
-belong behind the lock, where `make signoff` keeps them.
-The layouts of `runs/reset_error_route.rst` were built with two of these
-sessions at a time, by a scheduler outside the project that took the place
-of the one lock. The router's check of the whole block (`flow/trunk_check.tcl`)
-reached 30 GB, and beside the derivative's detailed routing the kernel ended
-the 850 MHz level's first check session for memory; its eco steps were run
-again from that round. With the project's lock, one such session runs at a
-time.
+only at the same count). Memory is the limit. The sessions that take 15 GB
+or more (the trunk pass, detailed routing and the ECO's sessions, among them
+the router's check of the whole block, `flow/trunk_check.tcl`, at about
+30 GB) hold a lock that every build on the machine shares (`HEAVY_LOCK`),
+and so do `make signoff`'s own checks and its `signoff run`, so one build
+waits for the other there. With the lock, two builds side by side peaked at
+42.8 GB of the machine's 47 (`runs/release_1_1.rst`). A machine with less
+memory should build one level at a time. `make own-checks` and
+`signoff run` started by hand do not hold the lock for the whole round; run
+them with no heavy session beside them.
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the
 committed files by `make`. The flow reads its inputs (`flow/`,
