@@ -200,6 +200,15 @@ mutants are 28 of 30 and 20 of 20 control, with the same two survivors. The
 grade was not run again without ``--record``, so its ``record`` check has
 not compared these figures.
 
+Memory
+------
+
+The 850 MHz level's own scripts and ``signoff run`` ran by hand, outside
+the lock that the heavy sessions hold, beside the grade's ECO session.
+Memory in use on the machine reached 47.8 GB, with 0.55 GB available; no
+session was killed. ``make signoff`` runs its own scripts and ``signoff run``
+behind the lock.
+
 Not run
 -------
 
