@@ -205,9 +205,8 @@ Memory
 
 The 850 MHz level's own scripts and ``signoff run`` ran by hand, outside
 the lock that the heavy sessions hold, beside the grade's ECO session.
-Memory in use on the machine reached 47.8 GB, with 0.55 GB available; no
-session was killed. ``make signoff`` runs its own scripts and ``signoff run``
-behind the lock.
+Memory in use on the machine reached 47.8 GB, with 0.55 GB available.
+``make signoff`` runs its own scripts and ``signoff run`` behind the lock.
 
 Not run
 -------
